@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before design work,
+by working concrete cases through it. A second pass covered the plan as
+fixed. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are the
+testbench's ``+test=`` runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Rates returned in first-group order: a long open candidate on stream 0
+       with single-group candidates behind it fills the rate buffers, the input
+       stalls, and the open candidate's next group can never arrive.
+     - high
+     - Candidate order is the order of last groups, so every candidate ahead
+       of a waiting rate can finish without further input.
+     - ``review``: open candidate with 64 single-group candidates behind it,
+       ``rate_ready`` high and then held low
+   * - DR-2
+     - A prefetch held for a commit sits in the port queue ahead of the
+       write-back that the commit waits for, and the block hangs.
+     - high
+     - A held prefetch waits outside the arbiter, and write-backs pass it.
+       Store traffic never waits for a rate.
+     - pipeline model of the store port; its replay in ``murphi``
+   * - DR-3
+     - Two candidates of one destination set on one engine overwrite each
+       other's result before the commit, and a later candidate can write a
+       commit's target before the commit arrives.
+     - high
+     - Results go to round slots (set 4 + round) of the candidate's own
+       engine, an engine takes one candidate per undecided round, and
+       candidates never write context sets.
+     - ``review``: four undecided rounds on one engine, then a commit of each;
+       message model
+   * - DR-4
+     - At three engines per lane a 25th open stream finds no engine and
+       blocks the others, and a commit can name a missing engine.
+     - high
+     - A round holds at most as many candidates as engines and at most that
+       many streams are open. Breaches are flagged and dropped, and a commit
+       naming a missing engine is flagged and has no effect.
+     - ``breach``; message model at both sizes
+   * - DR-5
+     - ``aresetn`` alone during an init returns the request and set registers
+       to reset while the core streams on, or a stale acknowledge completes a
+       later init.
+     - medium
+     - The core latches the command and exports busy. After its own reset the
+       AXI side refuses ``INIT_CMD`` until acknowledge and busy are both low.
+     - ``reset``: ``aresetn`` in each cycle of an init handshake
+   * - DR-6
+     - A 32-entry order queue caps dense single-group traffic near 68% of
+       peak.
+     - medium
+     - The order queue has 64 entries.
+     - ``workload``: ``FIGURE sustained_pct``
+   * - DR-7
+     - Streaming all 32 rows of a set per commit idles dependent engines for
+       about 85 cycles.
+     - medium
+     - A commit streams only the winner's page. The other pages are copied
+       inside each store only when the target set differs from the source.
+     - ``workload`` with one commit a round
+   * - DR-8
+     - Request register, macro, fill register and cache load make the
+       prefetch three cycles, and four behind a commit write.
+     - medium
+     - The macro output is written straight into the free bank, off the
+       update loop. The arbiter sits ahead of the request register, and the
+       latency is stated from the grant.
+     - ``lone``: prefetch latency against the model; placed timing of the
+       macro-to-cache path
+   * - DR-9
+     - The lane's IR run fed over whole M6 pins and the top's stopping at them
+       leave the drop along the lane's M6 stripes uncounted.
+     - medium
+     - The lane's IR run is fed only where the top's M7 straps land, with an
+       M7 strap over each SRAM column.
+     - sign-off ``ir`` at both levels (not yet run)
+   * - DR-10
+     - The lane's cell area was underestimated, so 53% starting utilization
+       would be missed.
+     - medium
+     - The outline is derived from the synthesized area with scan flops at
+       their own size, and each SRAM clock is tapped early for its input hold.
+     - first synthesis count and the floorplan utilization in the run records
+   * - DR-11
+     - The top's 2.0% IR share has no margin with one feed point per bump.
+     - low
+     - The bump pattern and its feed points are stated in the integration
+       notes, with straps under each bump.
+     - sign-off ``ir`` at the top (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A first group of a fifth round waits in the skid buffer. If its place
+       in the order were its acceptance at the port, the oldest round's commit
+       would wait for its prefetch, which waits for that commit.
+     - high
+     - A candidate's place in the order is the cycle its first group leaves
+       the skid buffer for an engine. A group still in the skid buffer follows
+       a marker issued meanwhile.
+     - ``review``: fifth-round group waiting while the oldest round commits
+   * - SR-2
+     - With no order inside a lane, the oldest rate can wait behind younger
+       rates of its own lane, or the output can hang when a younger rate
+       stands at the head.
+     - high
+     - Each lane sends its rates in candidate order, taken from the last-group
+       flags on the broadcast.
+     - ``review``: all four engines of a lane finishing in one cycle
+   * - SR-3
+     - A candidate sent after the commit handshake could be dispatched before
+       the command reaches the dispatcher and use the old contexts.
+     - medium
+     - ``commit_ready`` rises only after the dispatcher has placed the
+       command in its order, and an init is acknowledged the same way.
+     - ``review``: candidate sent in the cycle after ``commit_ready``
+   * - SR-4
+     - A commit that replaces a set can mix a later winner's page with rows
+       of an unrelated set, if another undecided round started from the
+       target set.
+     - medium
+     - Mode decision must not commit with a different source onto a set that
+       another undecided round started from. The breach sets ``SET_HAZARD``.
+     - ``review``; message model

@@ -1,0 +1,89 @@
+Cuero-RDO integration notes
+===========================
+
+``cuero_rdo`` is delivered as one hardened block that contains eight copies of
+the hardened partition ``rdo_lane``. You place it with its coefficient input
+on the west, its rate and commit ports on the east and its AXI4-Lite port on
+the north. The encoder chip carries two copies, one per encoding pipeline,
+and nothing is shared between them.
+
+Floorplan
+---------
+
+The top holds two rows of four lanes. The south row is placed R0 and the
+north row MX, so that every lane's spine edge faces the 12 um horizontal spine
+between the rows and every lane keeps its data input on the west and its rate
+output on the east. Lanes are 12 um apart. The dispatcher sits in a west
+strip, the collector in an east strip and the AXI block in a north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - lane outline
+     - to be derived from the first synthesis
+     - the run records
+   * - die
+     - to be derived from the lane outline
+     - the run records
+   * - spine and channels
+     - 12 um
+     - the specification's limit
+
+Inside a lane the four SRAMs of the low store halves stand in a column flush
+with the west edge, mirrored so that their pins face east, and the four high
+halves in a column flush with the east edge. Each engine occupies a band
+between its two macros, so its 128-bit fill meets at the cache in the middle
+of the band and the update loop stays inside the band.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+   * - ``cuero_rdo``
+     - west
+     - ``coef_*``
+   * - ``cuero_rdo``
+     - east
+     - ``rate_*``, ``commit_*``
+   * - ``cuero_rdo``
+     - north
+     - ``s_axi_*``; ``clk``, ``aclk``, ``rst_n``, ``aresetn`` at the centre
+   * - ``cuero_rdo``
+     - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``rdo_lane``
+     - west, M6, south end
+     - ``grp_*``, ``credit``
+   * - ``rdo_lane``
+     - east, M6, south end
+     - ``lrate_*``
+   * - ``rdo_lane``
+     - north (spine), M5
+     - ``cw_*``, ``cr_*``, ``cs_*``, ``status_*``, ``cfg_lane``, ``clk``,
+       ``rst_n``, scan
+
+Clocks and resets
+-----------------
+
+``clk`` and ``aclk`` must come from one source with their rising edges
+aligned, because every crossing between them is a timed path and no
+synchronizer is present. ``rst_n`` and ``aresetn`` must be driven synchronously
+to their own clocks. The minimum lengths are 8 ``clk`` cycles and 2 ``aclk``
+cycles. After a reset of ``clk`` you must initialize the four context sets
+through ``INIT_CMD`` before you set ``CTRL.enable``, because the SRAM contents
+are not reset.
+
+Scan
+----
+
+Scan chains 0 to 3 run through the eight lanes in turn, chain 4 covers the
+top's ``clk`` registers and chain 5 the ``aclk`` registers. ``test_mode`` holds
+every clock gate open and must be high during shift.
