@@ -1,0 +1,712 @@
+// Cuero-RDO group dispatcher
+module rdo_dispatch
+  import rdo_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         rst_pin_n,
+  input  logic                         test_mode,
+
+  // Coefficient port
+  input  logic                         coef_valid,
+  output logic                         coef_ready,
+  input  logic [LEVELS*LEVEL_BITS-1:0] coef_level,
+  input  logic [TAG_BITS-1:0]          coef_tag,
+  input  logic                         enable,
+
+  // Engine credits by engine number {lane, local}
+  input  logic [LANES*4-1:0]           engine_credit,
+
+  // Group broadcast
+  output logic [LANES-1:0]             grp_valid,
+  output logic                         grp_op,
+  output logic [1:0]                   grp_engine,
+  output logic                         grp_first,
+  output logic                         grp_last,
+  output logic [1:0]                   grp_round,
+  output logic [1:0]                   grp_src_set,
+  output logic [1:0]                   grp_page,
+  output logic [LEVELS*LEVEL_BITS-1:0] grp_level,
+
+  // Candidate order
+  output logic                         order_push,
+  output logic [2:0]                   order_lane,
+  output logic [TAG_BITS-1:0]          order_tag,
+  input  logic                         order_free,
+
+  // Commit commands
+  input  logic                         command_valid,
+  // Bits 1:0 of a command are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]                  command,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                         command_taken,
+
+  // Set operations
+  output logic                         op_push,
+  output logic [1:0]                   op_slot,
+  output logic                         op_init,
+  output logic [1:0]                   op_target,
+  output logic [1:0]                   op_src_set,
+  output logic [1:0]                   op_page,
+  output logic                         op_all_pages,
+  output logic [4:0]                   op_engine,
+  output logic [1:0]                   op_round,
+  output logic [CTX_BITS-1:0]          op_word,
+  input  logic                         retire_valid,
+  input  logic [1:0]                   retire_slot,
+
+  // Init handshake
+  input  logic                         init_request,
+  input  logic [1:0]                   init_set,
+  input  logic [CTX_BITS-1:0]          init_word,
+  output logic                         init_ack,
+  output logic                         init_busy,
+
+  // Status and rounds
+  input  logic [7:0]                   status_clear,
+  output logic [7:0]                   status,
+  output logic [3:0]                   rounds_undecided,
+  output logic [1:0]                   rounds_current,
+  output logic [2:0]                   rounds_ops
+);
+
+  localparam int IDS = LANES * 4;
+  localparam int ENGINES_TOTAL = LANES * ENGINES;
+  localparam int GROUP_BITS = LEVELS * LEVEL_BITS;
+  localparam int STREAMS = 32;
+  localparam int ROUNDS = 4;
+  localparam int COUNT_BITS = $clog2(IDS + 1);
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH + 1);
+  localparam int OP_BITS = $clog2(OPS + 1);
+  localparam logic [COUNT_BITS-1:0] ENGINE_LIMIT = COUNT_BITS'(ENGINES_TOTAL);
+  localparam logic [ORDER_BITS-1:0] ORDER_LIMIT = ORDER_BITS'(ORDER_DEPTH);
+
+  localparam int ROUND_ORDER = 0;
+  localparam int STREAM_ORDER = 1;
+  localparam int ROUND_FULL = 2;
+  localparam int STREAM_FULL = 3;
+  localparam int COMMIT_ENGINE = 4;
+  localparam int COMMIT_ROUND = 5;
+  localparam int COMMIT_RESULT = 6;
+  localparam int SET_HAZARD = 7;
+
+  // Lowest set bit as a one-hot vector
+  function automatic logic [IDS-1:0] lowest_one(input logic [IDS-1:0] bits);
+    logic [IDS-1:0] below;
+    below = {bits[IDS-2:0], 1'b0};
+    for (int span = 1; span < IDS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    lowest_one = bits & ~below;
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [4:0] encode(input logic [IDS-1:0] onehot);
+    encode = '0;
+    for (int i = 0; i < IDS; i++) begin
+      if (onehot[i]) begin
+        encode = encode | 5'(i);
+      end
+    end
+  endfunction
+
+  logic [IDS-1:0] engine_exists;
+
+  for (genvar e = 0; e < IDS; e++) begin : g_exists
+    assign engine_exists[e] = (e % 4) < ENGINES;
+  end
+
+  // Skid buffer; tags move toward the head, levels stay where they were written
+  logic [1:0]            skid_valid;
+  logic [TAG_BITS-1:0]   skid_tag [2];
+  logic [GROUP_BITS-1:0] skid_level [2];
+  logic                  level_write;
+  logic                  level_read;
+  logic                  coef_ready_q;
+  logic                  coef_push;
+  logic                  skid_pop;
+  logic [1:0]            skid_kept;
+  logic                  load_head_from_tail;
+  logic                  load_head_from_port;
+  logic                  load_tail_from_port;
+
+  assign coef_ready = coef_ready_q;
+  assign coef_push = coef_valid & coef_ready_q;
+
+  always_comb begin
+    skid_kept = skid_pop ? {1'b0, skid_valid[1]} : skid_valid;
+    load_head_from_tail = skid_pop & skid_valid[1];
+    load_head_from_port = coef_push & ~skid_kept[0];
+    load_tail_from_port = coef_push & skid_kept[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= '0;
+      level_write <= 1'b0;
+      level_read <= 1'b0;
+    end else begin
+      skid_valid <= skid_kept | {load_tail_from_port, load_head_from_port};
+      level_write <= level_write ^ coef_push;
+      level_read <= level_read ^ skid_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_pin_n) begin
+      coef_ready_q <= 1'b0;
+    end else begin
+      coef_ready_q <= enable & ~(skid_kept[0] & (skid_kept[1] | coef_push));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head_from_tail) begin
+      skid_tag[0] <= skid_tag[1];
+    end else if (load_head_from_port) begin
+      skid_tag[0] <= coef_tag;
+    end
+    if (load_tail_from_port) begin
+      skid_tag[1] <= coef_tag;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic                  gated_clk;
+    logic [GROUP_BITS-1:0] level;
+
+    rdo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (coef_push && level_write == 1'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      level <= coef_level;
+    end
+
+    assign skid_level[i] = level;
+  end
+
+  // Head fields
+  logic       head_valid;
+  logic       head_first;
+  logic       head_last;
+  logic [4:0] head_stream;
+  logic [1:0] head_src_set;
+  logic [1:0] head_page;
+  logic [1:0] head_round;
+
+  assign head_valid = skid_valid[0];
+  assign head_first = skid_tag[0][31];
+  assign head_last = skid_tag[0][30];
+  assign head_stream = skid_tag[0][29:25];
+  assign head_src_set = skid_tag[0][24:23];
+  assign head_page = skid_tag[0][22:21];
+  assign head_round = skid_tag[0][20:19];
+
+  // Tables
+  logic [STREAMS-1:0]    stream_open;
+  logic [4:0]            stream_engine [STREAMS];
+  logic [1:0]            stream_round [STREAMS];
+  logic [IDS-1:0]        engine_open;
+  logic [1:0]            engine_credits [IDS];
+  logic [IDS-1:0]        engine_holds [ROUNDS];
+  logic [IDS-1:0]        credit_q;
+  logic [ROUNDS-1:0]     round_live;
+  logic [ROUNDS-1:0]     round_decided;
+  logic [1:0]            round_current;
+  logic                  round_started;
+  logic [COUNT_BITS-1:0] round_candidates [ROUNDS];
+  logic [3:0]            round_sources [ROUNDS];
+  logic [COUNT_BITS-1:0] open_streams;
+  logic [ROUNDS-1:0]     round_full;
+  logic                  streams_full;
+  logic [4:0]            rr_pointer;
+  logic [ORDER_BITS-1:0] order_credits;
+
+  // Operation table
+  logic [OPS-1:0]        op_valid;
+  logic [OPS-1:0]        op_is_init;
+  logic [1:0]            op_rounds [OPS];
+  logic [1:0]            op_alloc;
+  logic [OP_BITS-1:0]    op_count;
+
+  // Init state
+  logic                  init_ack_q;
+  logic                  init_busy_q;
+  logic                  init_pending;
+  logic [1:0]            init_set_q;
+  logic [CTX_BITS-1:0]   init_word_q;
+  logic                  init_take;
+
+  assign init_ack = init_ack_q;
+  assign init_busy = init_busy_q;
+  assign init_take = init_request & ~init_ack_q & ~init_busy_q;
+
+  // Stream lookup of the next head, one cycle ahead of its decision; an
+  // entry written by the departing head is forwarded.
+  logic [4:0]     next_stream;
+  logic           head_load;
+  logic [IDS-1:0] target_onehot;
+  logic [4:0]     target_engine;
+  logic [IDS-1:0] stream_onehot;
+  logic           stream_open_head;
+  logic [4:0]     stream_engine_head;
+  logic [1:0]     stream_round_head;
+  logic           dispatch;
+  logic           first_dispatch;
+  logic [1:0]     next_round;
+  logic [IDS-1:0] holds_head;
+  logic [3:0]     round_free;
+
+  always_comb begin
+    next_stream = load_head_from_tail ? skid_tag[1][29:25] : coef_tag[29:25];
+    next_round = load_head_from_tail ? skid_tag[1][20:19] : coef_tag[20:19];
+    head_load = load_head_from_tail | load_head_from_port;
+  end
+
+  // Results held in the round of the next head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holds_head <= '0;
+    end else if (head_load) begin
+      if (round_free[next_round]) begin
+        holds_head <= '0;
+      end else if (first_dispatch && head_round == next_round) begin
+        holds_head <= engine_holds[next_round] | target_onehot;
+      end else begin
+        holds_head <= engine_holds[next_round];
+      end
+    end else if (round_free[head_round]) begin
+      holds_head <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (dispatch && next_stream == head_stream) begin
+        stream_open_head <= ~head_last;
+        stream_engine_head <= target_engine;
+        stream_onehot <= target_onehot;
+        if (head_first) begin
+          stream_round_head <= head_round;
+        end
+      end else begin
+        stream_open_head <= stream_open[next_stream];
+        stream_engine_head <= stream_engine[next_stream];
+        stream_onehot <= IDS'(1) << stream_engine[next_stream];
+        stream_round_head <= stream_round[next_stream];
+      end
+    end
+  end
+
+  // Engine choice
+  logic [IDS-1:0] credit_available;
+  logic [IDS-1:0] has_credit;
+  logic [IDS-1:0] credit_kept;
+  logic [IDS-1:0] credit_spent;
+  logic [IDS-1:0] eligible;
+  logic [IDS-1:0] eligible_upper;
+  logic [IDS-1:0] pick_onehot;
+
+  always_comb begin
+    for (int e = 0; e < IDS; e++) begin
+      credit_kept[e] = (engine_credits[e] != 2'd0) | credit_q[e];
+      credit_spent[e] = (engine_credits[e] == 2'd2) | ((engine_credits[e] == 2'd1) & credit_q[e]);
+    end
+    credit_available = has_credit | credit_q;
+    eligible = engine_exists & ~engine_open & credit_available & ~holds_head;
+    eligible_upper = eligible & ~((IDS'(1) << rr_pointer) - IDS'(1));
+    pick_onehot = (eligible_upper != '0) ? lowest_one(eligible_upper) : lowest_one(eligible);
+    target_onehot = head_first ? pick_onehot : stream_onehot;
+    target_engine = head_first ? encode(pick_onehot) : stream_engine_head;
+  end
+
+  // Round and stream checks
+  logic is_current;
+  logic is_next;
+  logic joinable;
+  logic round_error;
+  logic fifth_wait;
+  logic round_start;
+  logic stream_error;
+  logic full_error;
+  logic streams_error;
+  logic engine_ready;
+  logic breach;
+
+  always_comb begin
+    is_current = round_started & (head_round == round_current);
+    is_next = round_started & (head_round == round_current + 2'd1);
+    joinable = round_live[head_round] & ~round_decided[head_round];
+    if (head_first) begin
+      round_error = round_started & ~(is_current & joinable) & ~is_next;
+      fifth_wait = is_next & round_live[head_round];
+      round_start = ~round_started | (is_next & ~round_live[head_round]);
+      stream_error = stream_open_head;
+      full_error = ~round_start & round_full[head_round];
+      streams_error = streams_full;
+      engine_ready = eligible != '0;
+    end else begin
+      round_error = ~is_current | (stream_open_head & (stream_round_head != head_round));
+      fifth_wait = 1'b0;
+      round_start = 1'b0;
+      stream_error = ~stream_open_head;
+      full_error = 1'b0;
+      streams_error = 1'b0;
+      engine_ready = (stream_onehot & credit_available) != '0;
+    end
+    breach = head_valid & (round_error | (~fifth_wait & (stream_error | full_error | streams_error)));
+  end
+
+  // Commit command checks
+  logic       command_live;
+  logic       command_commit;
+  logic [1:0] command_round;
+  logic [4:0] command_engine;
+  logic [1:0] command_target;
+  logic [1:0] command_src_set;
+  logic [1:0] command_page;
+  logic       command_taken_q;
+  logic       engine_missing;
+  logic       round_closed;
+  logic       no_result;
+  logic       hazard;
+  logic       op_free;
+  logic       command_take;
+  logic       commit_marker;
+  logic       release_take;
+  logic       init_marker;
+  logic       marker;
+  logic [3:0] undecided_others;
+  logic [3:0] hazard_rounds;
+
+  assign command_commit = command[15];
+  assign command_round = command[14:13];
+  assign command_engine = command[12:8];
+  assign command_target = command[7:6];
+  assign command_src_set = command[5:4];
+  assign command_page = command[3:2];
+
+  always_comb begin
+    command_live = command_valid & ~command_taken_q;
+    engine_missing = ~engine_exists[command_engine];
+    round_closed = ~round_live[command_round] | round_decided[command_round];
+    no_result = ~engine_holds[command_round][command_engine];
+    undecided_others = round_live & ~round_decided & ~(4'b0001 << command_round);
+    for (int r = 0; r < ROUNDS; r++) begin
+      hazard_rounds[r] = undecided_others[r] & round_sources[r][command_target];
+    end
+    hazard = (command_target != command_src_set) & (hazard_rounds != '0);
+    op_free = ~op_valid[op_alloc];
+    if (command_commit) begin
+      commit_marker = command_live & ~engine_missing & ~round_closed & ~no_result & op_free;
+      command_take = command_live & (engine_missing | round_closed | no_result | op_free);
+      release_take = 1'b0;
+    end else begin
+      commit_marker = 1'b0;
+      command_take = command_live;
+      release_take = command_live & ~round_closed;
+    end
+    init_marker = init_pending & op_free & ~commit_marker;
+    marker = commit_marker | init_marker;
+  end
+
+  // Dispatch decision
+  logic order_ok;
+
+  always_comb begin
+    order_ok = ~head_last | (order_credits != '0);
+    dispatch = head_valid & ~breach & ~fifth_wait & engine_ready & order_ok & ~command_take & ~init_marker;
+    first_dispatch = dispatch & head_first;
+    skid_pop = dispatch | breach;
+  end
+
+  // Status flags
+  logic [7:0] status_set;
+  logic [7:0] status_clear_q;
+  logic [7:0] status_q;
+
+  always_comb begin
+    status_set = '0;
+    if (breach) begin
+      if (round_error) begin
+        status_set[ROUND_ORDER] = 1'b1;
+      end else if (stream_error) begin
+        status_set[STREAM_ORDER] = 1'b1;
+      end else if (full_error) begin
+        status_set[ROUND_FULL] = 1'b1;
+      end else begin
+        status_set[STREAM_FULL] = 1'b1;
+      end
+    end
+    if (command_take) begin
+      if (command_commit & engine_missing) begin
+        status_set[COMMIT_ENGINE] = 1'b1;
+      end else if (round_closed) begin
+        status_set[COMMIT_ROUND] = 1'b1;
+      end else if (command_commit & no_result) begin
+        status_set[COMMIT_RESULT] = 1'b1;
+      end
+    end
+    if (commit_marker & hazard) begin
+      status_set[SET_HAZARD] = 1'b1;
+    end
+  end
+
+  // Clear a flag only in the first clk cycle of the strobe, so that a flag
+  // raised in its second cycle stays set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_clear_q <= '0;
+      status_q <= '0;
+    end else begin
+      status_clear_q <= status_clear;
+      status_q <= (status_q & ~(status_clear & ~status_clear_q)) | status_set;
+    end
+  end
+
+  assign status = status_q;
+
+  // Rounds freed this cycle
+  logic              retire_commit;
+
+  always_comb begin
+    retire_commit = retire_valid & op_valid[retire_slot] & ~op_is_init[retire_slot];
+    round_free = '0;
+    if (release_take) begin
+      round_free[command_round] = 1'b1;
+    end
+    if (retire_commit) begin
+      round_free[op_rounds[retire_slot]] = 1'b1;
+    end
+  end
+
+  // Engine and stream tables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+      has_credit <= engine_exists;
+      for (int e = 0; e < IDS; e++) begin
+        engine_credits[e] <= engine_exists[e] ? 2'd2 : 2'd0;
+      end
+      engine_open <= '0;
+      stream_open <= '0;
+      open_streams <= '0;
+      streams_full <= 1'b0;
+      rr_pointer <= '0;
+      order_credits <= ORDER_LIMIT;
+    end else begin
+      credit_q <= engine_credit & engine_exists;
+      has_credit <= (dispatch ? target_onehot : '0) & credit_spent | ~(dispatch ? target_onehot : '0) & credit_kept;
+      for (int e = 0; e < IDS; e++) begin
+        engine_credits[e] <= engine_credits[e] - {1'b0, dispatch & target_onehot[e]} + {1'b0, credit_q[e]};
+      end
+      order_credits <= order_credits - ORDER_BITS'(dispatch & head_last) + ORDER_BITS'(order_free);
+      if (first_dispatch) begin
+        rr_pointer <= target_engine + 5'd1;
+      end
+      if (dispatch) begin
+        if (head_first) begin
+          stream_open[head_stream] <= ~head_last;
+          engine_open <= engine_open | (head_last ? '0 : target_onehot);
+          open_streams <= open_streams + COUNT_BITS'(!head_last);
+          if (!head_last) begin
+            streams_full <= open_streams >= ENGINE_LIMIT - COUNT_BITS'(1);
+          end
+        end else if (head_last) begin
+          stream_open[head_stream] <= 1'b0;
+          engine_open <= engine_open & ~target_onehot;
+          open_streams <= open_streams - COUNT_BITS'(1);
+          streams_full <= open_streams > ENGINE_LIMIT;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_dispatch) begin
+      stream_engine[head_stream] <= target_engine;
+      stream_round[head_stream] <= head_round;
+    end
+  end
+
+  // Round state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_live <= '0;
+      round_decided <= '0;
+      round_current <= '0;
+      round_started <= 1'b0;
+      round_full <= '0;
+      for (int r = 0; r < ROUNDS; r++) begin
+        engine_holds[r] <= '0;
+        round_candidates[r] <= '0;
+        round_sources[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < ROUNDS; r++) begin
+        if (round_free[r]) begin
+          round_live[r] <= 1'b0;
+          round_decided[r] <= 1'b0;
+          engine_holds[r] <= '0;
+        end else if (first_dispatch && head_round == 2'(r)) begin
+          engine_holds[r] <= engine_holds[r] | target_onehot;
+        end
+        if (first_dispatch && head_round == 2'(r)) begin
+          if (round_start) begin
+            round_live[r] <= 1'b1;
+            round_candidates[r] <= COUNT_BITS'(1);
+            round_full[r] <= ENGINE_LIMIT <= COUNT_BITS'(1);
+            round_sources[r] <= 4'b0001 << head_src_set;
+          end else begin
+            round_candidates[r] <= round_candidates[r] + COUNT_BITS'(1);
+            round_full[r] <= round_candidates[r] >= ENGINE_LIMIT - COUNT_BITS'(1);
+            round_sources[r] <= round_sources[r] | (4'b0001 << head_src_set);
+          end
+        end
+        if (commit_marker && command_round == 2'(r)) begin
+          round_decided[r] <= 1'b1;
+        end
+      end
+      if (first_dispatch && round_start) begin
+        round_current <= head_round;
+        round_started <= 1'b1;
+      end
+    end
+  end
+
+  // Operation table and init handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= '0;
+      op_alloc <= '0;
+      op_count <= '0;
+      init_ack_q <= 1'b0;
+      init_busy_q <= 1'b0;
+      init_pending <= 1'b0;
+      command_taken_q <= 1'b0;
+    end else begin
+      command_taken_q <= command_take;
+      if (retire_valid) begin
+        op_valid[retire_slot] <= 1'b0;
+      end
+      if (marker) begin
+        op_valid[op_alloc] <= 1'b1;
+        op_alloc <= op_alloc + 2'd1;
+      end
+      op_count <= op_count + OP_BITS'(marker) - OP_BITS'(retire_valid);
+      if (init_take) begin
+        init_ack_q <= 1'b1;
+      end else if (!init_request) begin
+        init_ack_q <= 1'b0;
+      end
+      if (init_take) begin
+        init_busy_q <= 1'b1;
+      end else if (retire_valid && op_valid[retire_slot] && op_is_init[retire_slot]) begin
+        init_busy_q <= 1'b0;
+      end
+      if (init_take) begin
+        init_pending <= 1'b1;
+      end else if (init_marker) begin
+        init_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker) begin
+      op_is_init[op_alloc] <= init_marker;
+      op_rounds[op_alloc] <= command_round;
+    end
+    if (init_take) begin
+      init_set_q <= init_set;
+      init_word_q <= init_word;
+    end
+  end
+
+  assign command_taken = command_taken_q;
+  assign op_word = init_word_q;
+
+  // Broadcast register
+  logic [LANES-1:0] grp_valid_q;
+  logic [14:0]      marker_fields;
+
+  always_comb begin
+    if (init_marker) begin
+      marker_fields = {2'd0, 5'd0, 1'b1, 2'd0, init_set_q, 1'b1, op_alloc};
+    end else begin
+      marker_fields = {command_round, command_engine, command_target != command_src_set,
+                       command_page, command_target, 1'b0, op_alloc};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grp_valid_q <= '0;
+    end else if (marker) begin
+      grp_valid_q <= '1;
+    end else if (dispatch) begin
+      grp_valid_q <= LANES'(1) << target_engine[4:2];
+    end else begin
+      grp_valid_q <= '0;
+    end
+  end
+
+  // The fields load every cycle, so that only grp_valid waits for the decision
+  always_ff @(posedge clk) begin
+    grp_op <= marker;
+    grp_engine <= marker ? 2'd0 : target_engine[1:0];
+    grp_first <= ~marker & head_first;
+    grp_last <= ~marker & head_last;
+    grp_round <= marker ? 2'd0 : head_round;
+    grp_src_set <= marker ? 2'd0 : head_src_set;
+    grp_page <= marker ? 2'd0 : head_page;
+    grp_level <= marker ? {{(GROUP_BITS-15){1'b0}}, marker_fields} : skid_level[level_read];
+  end
+
+  assign grp_valid = grp_valid_q;
+
+  // Order queue and operation pushes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_push <= 1'b0;
+      op_push <= 1'b0;
+    end else begin
+      order_push <= dispatch & head_last;
+      op_push <= marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_lane <= target_engine[4:2];
+    order_tag <= skid_tag[0];
+    if (marker) begin
+      op_slot <= op_alloc;
+      op_init <= init_marker;
+      op_target <= init_marker ? init_set_q : command_target;
+      op_src_set <= command_src_set;
+      op_page <= init_marker ? 2'd0 : command_page;
+      op_all_pages <= init_marker | (command_target != command_src_set);
+      op_engine <= command_engine;
+      op_round <= command_round;
+    end
+  end
+
+  // Register view
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rounds_undecided <= '0;
+      rounds_current <= '0;
+      rounds_ops <= '0;
+    end else begin
+      rounds_undecided <= round_live;
+      rounds_current <= round_current;
+      rounds_ops <= 3'(op_count);
+    end
+  end
+
+endmodule
