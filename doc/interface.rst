@@ -108,8 +108,8 @@ Top ports
      - 6, 6
      -
      - south
-     - scan chains 0 to 3 through the lanes (``clk``), 4 the top's ``clk``
-       registers, 5 the ``aclk`` registers
+     - scan chains 0 to 3 through lanes 0 to 7 in turn (``clk``), 4 the
+       top's ``clk`` registers, 5 the ``aclk`` registers
 
 The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
@@ -117,6 +117,9 @@ The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
+
+The flow stitches the scan chains, so in the RTL of the top and of the lane
+``scan_out`` is 0 and ``scan_en`` and ``scan_in`` are unused.
 
 Group tag
 ~~~~~~~~~
@@ -155,7 +158,8 @@ Rate word
    * - [63:32]
      - tag of the candidate's last group
    * - [31:27]
-     - engine, ``{lane[2:0], local[1:0]}``
+     - engine, ``{lane[2:0], local[1:0]}``, the lane to which the candidate's
+       last group was sent and the local engine that the lane reports
    * - [26:0]
      - rate, unsigned, 8 fraction bits, saturating
 
@@ -188,9 +192,11 @@ Commit command
 ``commit_ready`` rises for one cycle once the dispatcher has placed the
 command in its order, and never before. A group whose transfer on the
 coefficient port happens in that cycle or later is ordered after the command.
-A group accepted earlier may be ordered either way. A commit or release of a
-round that is not undecided, or a commit naming a missing engine or one with
-no result in that round, is accepted, flagged and has no effect.
+A group accepted earlier may be ordered either way. A commit that passes its
+checks is placed only when the next operation table entry is free, so
+``commit_ready`` stays low while the table is full. A commit or release of a
+round that is not undecided, or a commit naming a missing engine or one that
+took no candidate of that round, is accepted, flagged and has no effect.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,20 +224,30 @@ Outcomes where requests meet
      - the read returns the value before the write
    * - two AXI writes
      - one write is outstanding at a time; they take effect in order
-   * - a status bit set by the core in the cycle that a write clears it
-     - the bit stays set
+   * - a status bit set by the core in either ``clk`` cycle of the ``aclk``
+       cycle in which a write clears it
+     - the bit stays set, because the clear acts in the first ``clk`` cycle
+       only
 
 AXI4-Lite registers
 -------------------
 
-A write transfers the address and data together: ``s_axi_awready`` and
-``s_axi_wready`` rise together, in a cycle where both valids are high and no
-write response is pending. ``s_axi_bvalid`` follows in the next cycle. A read
-is accepted when no read response is pending, and ``s_axi_rvalid`` follows in
-the next cycle. Byte strobes apply to ``CTRL`` and ``INIT_WORD``; the other
-writable registers act on any write with ``wstrb`` not zero. An address that
-is not in the table returns ``DECERR`` (``2'b11``) and reads 0. A write to a
-read-only register returns ``SLVERR`` (``2'b10``) and changes nothing.
+Every AXI output comes from a register, and cycles here are ``aclk``
+cycles. A write transfers the address and data together. ``s_axi_awready``
+and ``s_axi_wready`` are high together for one cycle, in the cycle after one
+in which both valids are high and no write response is pending, and
+``s_axi_bvalid`` follows in the next cycle. A read is accepted the same way,
+with ``s_axi_arready`` high for one cycle after a cycle in which
+``s_axi_arvalid`` is high and no read response is pending, and
+``s_axi_rvalid`` follows in the next cycle. With ``s_axi_bready`` high, one
+write is accepted at most every three cycles, and reads likewise.
+
+Byte strobes apply to ``CTRL`` and ``INIT_WORD``. ``STATUS`` and ``INIT_CMD``
+act on any write with ``wstrb`` not zero, and a write to them with ``wstrb``
+0 does nothing and returns ``OKAY``. An address that is not in the table,
+including ``0x01C`` and every address with ``addr[1:0]`` not 0, returns
+``DECERR`` (``2'b11``), reads 0 and changes nothing. A write to a read-only
+register returns ``SLVERR`` (``2'b10``) and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +266,8 @@ read-only register returns ``SLVERR`` (``2'b10``) and changes nothing.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``enable``: the dispatcher takes groups only while it is 1
+     - [0] ``enable``: ``coef_ready`` is low while it is 0 (groups in the
+       skid buffer, commits and inits carry on)
    * - 0x008
      - ``CONFIG``
      - RO
@@ -270,14 +287,16 @@ read-only register returns ``SLVERR`` (``2'b10``) and changes nothing.
      - ``INIT_CMD``
      - W, R
      - 0
-     - write: [1:0] set, starts an init; read: [31] init pending or running,
-       [30] core in reset, [1:0] set of the last accepted init
+     - write: [1:0] set, starts an init; read: [31] request pending or
+       acknowledged or core busy, [30] core in reset (the top's registered
+       ``rst_n`` low), [1:0] set of the last accepted init
    * - 0x018
      - ``ROUNDS``
      - RO
      - 0
-     - [3:0] undecided rounds, [5:4] current round, [10:8] set operations
-       outstanding
+     - [3:0] rounds started and not yet freed (a committed round until its
+       commit retires), [5:4] current round, [10:8] operation table entries
+       in use, from marker to retire
    * - 0x020
      - ``RATES``
      - RO
@@ -289,9 +308,13 @@ read-only register returns ``SLVERR`` (``2'b10``) and changes nothing.
      - 0
      - set operations retired since the ``clk`` reset, modulo 2**32
 
-A write to ``INIT_CMD`` is refused with ``SLVERR``, and sets ``INIT_REFUSED``,
-while an init is pending or running, while the core is in reset, or after an
-``aresetn`` until the core's acknowledge and busy are both low.
+A write to ``INIT_CMD`` is refused with ``SLVERR``, and sets
+``INIT_REFUSED``, while the AXI side's request, the core's acknowledge or the
+core's busy is high, or while the core is in reset. An accepted write latches
+the set and the ``INIT_WORD`` value of that moment and raises the request.
+The core takes the request, raising acknowledge and busy, and stays busy
+until the init retires. The AXI side drops its request when it sees the
+acknowledge, or when it sees the core in reset.
 
 STATUS flags
 ~~~~~~~~~~~~
@@ -314,7 +337,8 @@ STATUS flags
      - a first group would give its round more candidates than engines; dropped
    * - 3
      - ``STREAM_FULL``
-     - a first group would open more streams than engines; dropped
+     - a first group arrives while as many streams are open as there are
+       engines; dropped
    * - 4
      - ``COMMIT_ENGINE``
      - a commit names an engine that the build does not have; no effect
@@ -323,11 +347,13 @@ STATUS flags
      - a commit or release names a round that is not undecided; no effect
    * - 6
      - ``COMMIT_RESULT``
-     - a commit names an engine that holds no result of the round; no effect
+     - a commit names an engine that took no candidate of the round; no
+       effect
    * - 7
      - ``SET_HAZARD``
-     - a commit with ``target_set`` unequal to ``src_set`` targets a set from
-       which another undecided round started; the commit runs
+     - at the marker of a commit with ``target_set`` unequal to ``src_set``,
+       another undecided round (not the commit's own) has dispatched a first
+       group from ``target_set``; the commit runs
    * - 8
      - ``INIT_REFUSED``
      - a write to ``INIT_CMD`` was refused
@@ -338,7 +364,13 @@ lives in the ``aclk`` domain and is cleared by ``aresetn``.
 Lane ports
 ----------
 
-Every lane port is registered next to its pin inside the lane.
+Every lane input except ``clk`` and ``test_mode`` is registered next to its
+pin inside the lane, and every lane output comes from a register.
+``test_mode`` goes to the clock gates without a register, because a register
+on it would sit in a scan chain and close the gates during shift. The pin
+registers of ``grp_valid``, ``cw_valid``, ``cr_valid`` and ``lrate_credit``
+are reset, and the data pin registers, that of ``cfg_lane`` included, are
+not.
 
 .. list-table::
    :header-rows: 1
@@ -387,29 +419,32 @@ Every lane port is registered next to its pin inside the lane.
      - out
      - 1
      - east
-     - a rate, in the lane's candidate order
+     - one-cycle pulse per rate, in the lane's candidate order
    * - ``lrate_engine``, ``lrate_rate``
      - out
      - 2, 27
      - east
-     - local engine and rate
+     - local engine and rate, held between rates
    * - ``lrate_credit``
      - in
      - 1
      - east
-     - one pulse each time the collector frees an entry of this lane's rate
-       queue (four entries)
+     - one pulse each time the collector takes a rate from this lane's rate
+       queue (four entries). The lane starts with four credits and can use a
+       pulse in the cycle after its pin register takes it.
    * - ``cw_valid``, ``cw_kind``
      - in
      - 1, 2
      - spine
      - store command to every engine: 0 write, 1 copy read, 2 copy write,
-       3 retire
+       3 retire. A copy write must arrive exactly two cycles after its copy
+       read, because it writes the macro output of its grant cycle.
    * - ``cw_set``, ``cw_row``, ``cw_slot``
      - in
      - 2, 5, 2
      - spine
-     - context set and row, or the retired table entry
+     - context set and row (store address ``{0, cw_set, cw_row}``), or the
+       retired table entry
    * - ``cw_data``
      - in
      - 128
@@ -429,9 +464,9 @@ Every lane port is registered next to its pin inside the lane.
      - out
      - 4, 4
      - spine
-     - per operation table entry: marker seen; and no earlier prefetch is
-       waiting, and for a commit, the winner's round slot is written if the
-       winner is in this lane
+     - per operation table entry: armed once the marker is seen, and clear
+       while armed with no candidate waiting ahead of it and, for a commit
+       whose winner is in this lane, the winner's round slot written
    * - ``cfg_lane``
      - in
      - 3
@@ -450,4 +485,10 @@ Every lane port is registered next to its pin inside the lane.
 
 Marker fields in ``grp_level``: [1:0] table entry, [2] kind (0 commit, 1 init),
 [4:3] target set, [6:5] page, [7] all pages, [12:8] winner's engine, [14:13]
-round. The other bits are 0.
+round. The other bits are 0. An init marker changes every row of its target
+set whatever bit 7 says.
+
+A ``cw`` store command and a ``cr`` read to one engine in the same cycle give
+the ``cw`` command the store port and drop the read. A retire and a marker of
+one table entry in the same cycle leave the entry valid with the marker's
+fields. The top sends neither pair.

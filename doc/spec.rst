@@ -38,12 +38,12 @@ Units
      - AXI4-Lite slave, configuration and status registers, init handshake
    * - ``rdo_lane``
      - partition
-     - pin registers, four engines, lane order queue, set operation table,
-       commit write fan-out, source read
+     - pin registers, level classifier, four engines, lane order queue, set
+       operation table, commit write fan-out, source read
    * - ``rdo_engine``
      - lane
      - input buffer, binarizer, context cache, update and pricing, rate
-       accumulator, store port arbiter
+       accumulator, finished rate queue, store port arbiter
    * - ``rdo_binarizer``
      - engine
      - significance, greater-than-1 and greater-than-2 bins with context
@@ -156,6 +156,9 @@ Rate
 A candidate's rate is the sum over its groups of ``256 * bypass_bits`` and the
 prices of all its context-coded bins, 27 bits unsigned with 8 fraction bits,
 saturating at ``2**27 - 1``. The saturation is applied after every addition.
+An engine keeps a sticky overflow bit beside its accumulator and clamps the
+rate where it leaves the finished rate queue. Because every addend is
+positive, the result equals saturation after every addition.
 
 The reference model (``model/rdo_model.py``) implements this arithmetic bit for
 bit and is the arbiter of any doubt.
@@ -169,29 +172,44 @@ candidate carries both). The tag fields are given in the interface document.
 A round is the set of candidates that one decision of mode decision chooses
 among. Rounds are numbered modulo 4 in the tag.
 
+A round is started when the first group of its first candidate is
+dispatched. It is undecided until the dispatcher takes its release or its
+commit, and it is freed when the release is taken or the commit retires. The
+current round is the round started last, so it moves only when a first group
+of the next round (modulo 4) is dispatched. After a reset the first group of
+any round number starts that round.
+
 The quantizer must keep to these rules. The dispatcher checks each one, sets
-the status bit named, and drops the offending group.
+the status bit named, and drops the offending group. A group that breaks
+several rules sets only the bit of the first one in table order.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Status bit
-   * - A first group belongs to the current round or the next one (modulo 4).
-       A later group belongs to the current round.
+   * - A first group belongs to the current round while that round is
+       undecided, or to the next round.
+     - ``ROUND_ORDER``
+   * - A later group belongs to the current round (there is none before the
+       first round starts) and to the round in which its stream's candidate
+       was opened.
      - ``ROUND_ORDER``
    * - A first group arrives on a stream with no open candidate. A later group
        arrives on a stream with an open candidate.
      - ``STREAM_ORDER``
    * - A round has at most as many candidates as there are engines.
      - ``ROUND_FULL``
-   * - At most as many streams are open as there are engines.
+   * - A first group arrives while fewer streams are open than there are
+       engines.
      - ``STREAM_FULL``
 
-After a reset the first group of any round number starts that round. A first
-group of round ``r + 1`` while round ``r + 1 - 4`` (the same number) is still
-undecided is a fifth round: it is not a breach, and it waits in the skid
-buffer until that round is decided.
+A first group of the next round belongs to a fifth round if the earlier round
+with the same number is not yet freed. It is not a breach.
+It waits at the head of the skid buffer until the old round is freed, because
+the engines' results of that round are cleared only then. The wait is decided
+after the round rules and before the stream and capacity rules, so those are
+checked when the wait ends.
 
 Engine assignment
 ~~~~~~~~~~~~~~~~~
@@ -199,10 +217,11 @@ Engine assignment
 The dispatcher looks at the head of its skid buffer once per cycle. A first
 group is given the lowest-numbered eligible engine at or after the round-robin
 pointer, which then moves to the engine after it. An engine is eligible when
-it exists, has no open candidate, has at least one input credit and holds no
-undecided result of the group's round. A later group goes to its stream's
-engine and needs one credit of that engine. If the head cannot be dispatched
-it waits, and nothing behind it passes.
+it exists, has no open candidate, has at least one input credit and has taken
+no candidate of the group's round since that round was last freed. A later
+group goes to its stream's engine and needs one credit of that engine. A last
+group also needs a free entry in the collector's order queue (64 entries). If
+the head cannot be dispatched it waits, and nothing behind it passes.
 
 The rules above guarantee that an eligible engine exists for every legal first
 group once the engines drain their input, and that an engine never holds
@@ -215,7 +234,10 @@ The dispatcher is the ordering point. A candidate's place in the order is the
 cycle in which its first group leaves the skid buffer for an engine. A set
 operation (commit or init) takes its place in the cycle in which the
 dispatcher issues its marker. A group that is still in the skid buffer when a
-marker is issued follows that set operation.
+marker is issued follows that set operation. In a cycle in which the
+dispatcher takes a command from the commit port or issues an init marker, it
+dispatches no group. A commit takes the marker before an init waiting in the
+same cycle.
 
 The candidate order for rates is different. It is the order in which the
 candidates' last groups leave the skid buffer, because every candidate ahead
@@ -248,11 +270,14 @@ contexts), built from two ``fakeram_256x64`` on one address. The withdrawn
      - sets 4 to 7, private to the engine; a candidate of round ``r`` writes
        its result page into set ``4 + r``, at its own page's rows
 
-A candidate uses the one page given by its tag. At its first group the engine
-prefetches the page's eight rows from ``src_set`` into the free cache bank.
-After its last bin the engine writes the bank back to its round slot. While
-one bank prices, the other is written back and refilled, so a dense candidate
-of one group sees no bubble.
+A candidate uses the one page given by its tag. Banks are given in candidate
+order, so the oldest first group in the input buffer without a bank takes the
+next bank in turn once that bank's write-back has finished. A candidate held
+by a set operation still takes its bank. The engine prefetches the page's
+eight rows from ``src_set`` into the bank, and after the candidate's last bin
+it writes the bank back to its round slot. While one bank prices, the other
+is written back and refilled, so a dense candidate of one group sees no
+bubble.
 
 Store port
 ~~~~~~~~~~
@@ -270,8 +295,12 @@ cycle. The macro samples it at the next edge. Read data is written into the
 free bank at the edge after that, straight from the macro output, so a
 prefetch row reaches the cache two cycles after its request register is
 loaded. The limit is three cycles. A write-back row is read from the bank in
-the grant cycle into the request register. A held prefetch waits outside the
-arbiter, so write-backs pass it.
+the grant cycle into the request register.
+
+Prefetches run in the order in which banks were given and write-backs in
+pricing order. A held prefetch waits outside the arbiter, so write-backs pass
+it, but it also delays the prefetch of a younger candidate of the same
+engine.
 
 Engine pipeline
 ---------------
@@ -285,21 +314,36 @@ Engine pipeline
      - binarizer emits one bin: value, context index, bank, first bin of a
        group (with the group's bypass count), last bin of a candidate
    * - E2
-     - read the addressed context from the bin's bank into the E2 register
+     - read the addressed context from the bin's bank into the E2 register,
+       and register the forward bit (index and bank equal to those of the bin
+       ahead)
    * - E3
-     - forwarding mux (the previous E3 result when the index and bank are
-       equal), update of both windows and the count, cache write, price lookup
+     - update of both windows and the count and lookup of the 11-bit price,
+       each done for the E2 word and for the previous E3 result, with the
+       forward bit selecting one of the two, then the cache write
    * - E4
-     - accumulate price and bypass bits; at a candidate's last bin, load the
-       finished rate register and clear the accumulator
+     - add the price, and at a group's first bin ``256 * bypass_bits``, to
+       the accumulator. A candidate's first bin loads the accumulator instead
+       of adding to it, and its last bin writes the sum to the finished rate
+       queue.
 
 E3 to E3 is the only single-cycle loop. A bin in E2 reads the cache as written
-by the bin two ahead of it, and the forwarding mux supplies the bin one ahead.
+by the bin two ahead of it, and the forward select in E3 supplies the bin one
+ahead. The select sits after the update, so it stays off the loop.
+
+The lane classifies the levels of each group once, between its ``grp_level``
+pin register and the engines. An input buffer entry therefore holds the 48
+bin flags and eight 6-bit bypass counts of level pairs instead of the 192
+level bits. The binarizer registers the pair counts with the flags when it
+loads a group and adds them in the next cycle, two cycles before E4 needs
+the total.
 
 The input buffer holds two groups. A credit returns to the dispatcher when a
 group leaves the buffer for the binarizer. The binarizer starts a candidate's
-first group only when the candidate's bank is filled and the finished rate
-queue (two entries) has a free entry counting candidates already in E1 to E4.
+first group in the cycle after the edge that writes the last prefetch row
+into its bank, and only while fewer than two candidates hold a place in the
+finished rate queue (two entries). A place is taken when a first group
+enters the binarizer and given back when the lane takes the rate.
 
 Set operations
 --------------
@@ -326,32 +370,51 @@ Flow of a commit
 ~~~~~~~~~~~~~~~~
 
 1. The collector latches ``commit_cmd`` and passes it to the dispatcher.
-2. The dispatcher checks it (status bits ``COMMIT_ENGINE``, ``COMMIT_ROUND``,
-   ``COMMIT_RESULT``, ``SET_HAZARD`` in the interface document). A checked
-   commit gets a free entry of the four-entry operation table, and the
-   dispatcher issues its marker on the group broadcast, in place of a group.
-   A commit that fails a check other than ``SET_HAZARD`` is dropped.
+2. The dispatcher checks it (status bits ``COMMIT_ENGINE``, ``COMMIT_ROUND``
+   and ``COMMIT_RESULT`` in the interface document, in that order). A commit
+   that fails a check is dropped with only the first failing bit set, and a
+   release is checked for ``COMMIT_ROUND`` alone. A checked commit takes the
+   next entry of the four-entry operation table, which is allocated in a ring
+   (0, 1, 2, 3, 0 and so on) to match the in-order retire. While that entry
+   is in use the commit waits in the collector, and groups are still
+   dispatched. The dispatcher then issues the commit's marker on the group
+   broadcast, in place of a group.
 3. Only then does ``commit_ready`` rise for one cycle. A group accepted on the
    coefficient port in or after that cycle follows the commit.
-4. Each lane records the marker in its copy of the operation table. For every
-   candidate already accepted whose prefetch is not finished and reads a row
-   that the operation changes, the lane marks the entry as waiting. Every
-   later candidate whose prefetch reads a changed row is held until the entry
-   retires.
+4. Each lane records the marker in its copy of the operation table. Every
+   candidate in an input buffer whose prefetch is not finished and reads a
+   row that the operation changes is marked as waiting ahead of the entry. A
+   prefetch is finished at the grant of its eighth row, because the macro
+   reads that row at the next edge, before any write of the operation can
+   reach the store. Every later candidate whose prefetch reads a changed row
+   is held until the entry retires.
 5. The collector starts the operation when it is the oldest, every lane
-   reports the entry armed and clear (no earlier prefetch waiting), and the
-   winner's lane reports the winner's round slot written back.
+   reports the entry armed and clear (no candidate waiting ahead of it), and
+   the winner's lane reports the winner's round slot written. After a retire
+   the collector ignores the entry's status until it has seen the entry's
+   ``status_armed`` low, so a new operation in the entry never starts on the
+   old one's status.
 6. If ``target_set`` differs from ``src_set``, every store copies the 24 rows
    of the other pages from ``src_set`` to ``target_set``, one copy-read and
    one copy-write step per row.
 7. The collector reads the winner's eight rows from its round slot into the
    page buffer, then writes them to the target set of every store.
-8. The collector sends a retire for the entry. The lanes release the held
-   prefetches, and the dispatcher frees the round: every engine may take a
+8. The collector sends a retire for the entry to the lanes and to the
+   dispatcher in the same cycle. The lanes release the held prefetches and
+   clear the entry's waiting and hold marks in every candidate, so a later
+   marker that reuses the entry cannot hold a candidate ordered before it.
+   The dispatcher frees the entry and the round, and every engine may take a
    candidate of that round number again.
 
-An init follows steps 2 to 8 with a constant row of four ``INIT_WORD`` copies
-written to all 32 rows and no copy or read steps. It frees no round.
+A lane keeps one written bit per engine and round. The bit is 1 after reset,
+is cleared when a first group of that round enters the engine's input buffer,
+and is set at the grant of the last write-back row of a candidate of that
+round. A winner engine
+that the build does not have counts as written.
+
+An init follows steps 2 to 8 without copy or read steps. It writes all 32
+rows of its target set with four copies of the ``INIT_WORD`` value latched
+when the ``INIT_CMD`` write was accepted, and it frees no round.
 
 Why the order holds
 ~~~~~~~~~~~~~~~~~~~
@@ -364,14 +427,16 @@ write-backs, which need no further input. A held prefetch never blocks a
 write-back. So every operation finishes.
 
 Mode decision must commit only a candidate whose rate it has received. A
-commit of a round in which the named engine holds no result is flagged
+commit naming an engine that took no candidate of the round is flagged
 (``COMMIT_RESULT``) and dropped.
 
 A commit whose ``target_set`` differs from ``src_set`` replaces the other 24
-rows too. If another undecided round has started from ``target_set``, the
-status bit ``SET_HAZARD`` is set and the commit still runs. Mode decision must
-avoid this case, since that round's winner would later be combined with rows
-that it did not start from.
+rows too. If another round that is still undecided has dispatched a first
+group whose ``src_set`` is the commit's ``target_set``, the status bit
+``SET_HAZARD`` is set when the marker is issued, and the commit still runs.
+The commit's own round is not checked. Mode decision must avoid this case,
+since that round's winner would later be combined with rows that it did not
+start from.
 
 Rate path
 ---------
@@ -384,18 +449,258 @@ Rate path
    * - 0
      - the candidate's last context-coded bin is in E3
    * - 1
-     - E4 accumulates and loads the finished rate register
+     - E4 accumulates and writes the finished rate queue
    * - 2
      - the lane selects the rate of the oldest candidate into its output register
    * - 3
-     - the collector merges it into the output register
+     - ``lrate_valid`` is high, and the collector's input register takes the
+       rate unchanged
    * - 4
+     - the collector merges it into the output register
+   * - 5
      - ``rate_valid`` is high with the rate word
 
-The rate latency is 4 cycles for a candidate with none earlier pending, and
-the limit is 6. Each lane sends its rates in candidate order, taken from the
-last-group flags on the broadcast, so a rate never waits behind a younger one
-of its own lane, even when all four engines finish in the same cycle.
+The rate latency is 5 cycles for a candidate with none earlier pending, and
+the limit is 6. No logic sits between the lane's output register and the
+collector's input register, because the lanes are far from the collector.
+Each lane sends its rates in candidate order, taken from the last-group flags
+on the broadcast, so a rate never waits behind a younger one of its own lane,
+even when all four engines finish in the same cycle. The lane keeps that
+order in a 32-entry queue without an overflow check, because its engines can
+hold at most five candidates each that wait for their rate.
+
+Cycle tables
+------------
+
+Every latency in this document is counted in ``clk`` cycles from an event in
+cycle 0. A signal is in cycle n when it is high during that cycle, and the
+rising edge that ends the cycle, called the end of cycle n, samples it, so a
+transfer in cycle n completes at that edge. Lane events are counted at the
+lane's ports. An input is counted in the cycle in which it reaches the lane
+(its pin register holds it one cycle later), and an output in the cycle in
+which it leaves. Every row assumes a block that is idle apart from the event
+named and the condition given.
+
+The top registers the group broadcast and the ``cw`` and ``cr`` commands
+once between the dispatcher or collector and the lane pins. The lanes'
+``credit`` and ``lrate_*`` outputs go straight into the first register of the
+dispatcher or collector, while ``status_armed`` and ``status_clear`` are
+ANDed, and ``cs_valid`` and ``cs_data`` ORed, across the lanes in front of a
+collector register.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From (cycle 0)
+     - To
+     - Cycle
+     - Condition
+   * - coefficient transfer
+     - dispatch decision
+     - 1
+     - skid buffer empty, an engine eligible, no command or init marker in
+       cycle 1
+   * -
+     - ``grp_valid`` at the lane pins
+     - 3
+     -
+   * - ``credit`` pulse at a lane output
+     - dispatch decision that can use the credit
+     - 1
+     -
+   * - ``lrate_valid`` at a lane output
+     - ``rate_valid``
+     - 2
+     - ``rate_ready`` high, no earlier rate pending
+   * - ``commit_valid`` first high
+     - command taken by the dispatcher
+     - 1
+     - commit port idle, table entry free
+   * -
+     - marker at the lane pins, ``commit_ready`` high for one cycle
+     - 3
+     -
+   * - ``status_armed`` and ``status_clear`` of the oldest entry high at
+       every lane output
+     - first ``cw`` or ``cr`` command at the lane pins
+     - 4
+     - sequencer idle
+   * - retire at the lane pins
+     - dispatch decision that sees the round and the entry free
+     - 0
+     -
+   * -
+     - marker reusing the entry at the lane pins
+     - 2 at the earliest
+     -
+   * - AXI write transfer at the ``aclk`` edge that ends cycle 0
+     - ``clk`` logic sees the new ``CTRL``, ``STATUS`` or ``INIT_CMD`` value
+     - 1
+     -
+   * -
+     - ``coef_ready`` follows ``CTRL.enable``
+     - 2
+     - skid buffer not full
+   * -
+     - ``STATUS`` bits 0 to 7 cleared
+     - end of 1
+     -
+   * -
+     - dispatcher takes an ``INIT_CMD`` request
+     - 1
+     - write not refused
+   * -
+     - init marker at the lane pins
+     - 4
+     - table entry free, no commit marker in cycle 2
+   * -
+     - first ``cw`` write at the lane pins
+     - 11
+     -
+   * -
+     - retire at the lane pins
+     - 43
+     -
+   * - ``rst_n`` first low
+     - ``coef_ready`` and ``commit_ready`` low
+     - 1
+     -
+   * -
+     - ``rate_valid`` low, and ``grp_valid``, ``cw_valid`` and ``cr_valid``
+       low at the lane pins
+     - 2
+     -
+   * -
+     - lane outputs low
+     - 3
+     -
+   * - ``rst_n`` first high after a reset
+     - ``coef_ready`` high at the earliest
+     - 2
+     - ``CTRL.enable`` set
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From (cycle 0)
+     - To
+     - Cycle
+     - Condition
+   * - group at the lane pins
+     - ``credit`` pulse
+     - 3
+     - a later group that can enter the binarizer at once
+   * - first group at the lane pins
+     - first prefetch grant
+     - 3
+     - idle engine, no other store traffic (bank given at the end of 2, rows
+       granted in 3 to 10)
+   * -
+     - last prefetch row in the cache
+     - end of 12
+     -
+   * -
+     - first bin in E1, ``credit`` pulse
+     - 14
+     -
+   * - last bin in E3
+     - ``lrate_valid``
+     - 3
+     - oldest rate of the lane, a rate credit available
+   * -
+     - first write-back grant
+     - 1
+     - no lane store command (rows granted in 1 to 8)
+   * -
+     - written bit set
+     - end of 8
+     -
+   * -
+     - ``status_clear`` of a commit naming the candidate
+     - 10
+     - marker already armed, nothing else waiting
+   * - ``lrate_credit``
+     - next ``lrate_valid``
+     - 2
+     - a rate waiting only for the credit
+   * - marker
+     - ``status_armed``
+     - 3
+     - ``status_clear`` rises with it when nothing waits
+   * - eighth prefetch grant of a candidate waiting ahead of a marker
+     - ``status_clear``
+     - 2
+     - nothing else waiting
+   * - retire
+     - ``status_armed`` and ``status_clear`` low
+     - 3
+     -
+   * -
+     - grant of a held prefetch
+     - 2
+     - the held candidate's bank given, port free
+   * -
+     - first bin of that candidate in E1
+     - 13
+     -
+   * - ``cw`` write or copy write
+     - macro write
+     - end of 2
+     - grant in 1, request register loaded at the end of 1
+   * - ``cr``
+     - ``cs_valid`` and ``cs_data``
+     - 4
+     -
+
+Set operation sequencer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The collector registers the combined lane status, and in its idle step starts
+the oldest operation once that entry is armed, clear and not ignored after a
+retire. The commands of a step reach the lane pins two cycles after the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Commands
+   * - idle
+     - 1 at least
+     - none
+   * - copy (commit with ``target_set`` unequal to ``src_set``)
+     - 48
+     - 12 groups of copy read row a, copy read row b, copy write row a, copy
+       write row b, over the 24 rows outside the winner's page in ascending
+       order
+   * - source read (commit)
+     - 8
+     - ``cr`` of address ``{1, round, page, i}``, i = 0 to 7, to the winner's
+       lane and engine
+   * - page fill (commit)
+     - 8
+     - none, until the eighth row is in the page buffer (the lane's ``cr`` to
+       ``cs_valid`` latency plus 4)
+   * - write
+     - 8 (commit), 32 (init)
+     - ``cw`` kind 0 of the page buffer rows to ``target_set``, rows
+       ``page * 8 + i``, or of four copies of the init word to rows 0 to 31
+   * - retire
+     - 1
+     - ``cw`` kind 3 with ``cw_slot``, and the retire to the dispatcher
+
+Counted from armed and clear at the lane outputs in cycle 0, the first
+command is at the lane pins in cycle 4. The retire is at the lane pins in
+cycle 28 for a commit of one page, 76 for a commit with all pages and 36 for
+an init. The next operation's first command can follow the retire at the
+lane pins by two cycles. The bus never carries a ``cw`` store command and a
+``cr`` read in the same cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -417,13 +722,16 @@ Clocks, resets and modes
      - scan chains, one set per clock domain
 
 Resets are synchronous and active low, and no flip-flop has an asynchronous
-reset. Data registers (levels, cache, page buffer, rate words) have no reset.
+reset. Data registers (levels, cache, page buffer, rate words and the lane's
+data pin registers) have no reset.
 
 ``rst_n`` is registered once at the top. The top's ``clk`` logic is reset from
 that register, one cycle after ``rst_n`` is sampled low, and the lanes one
-cycle later again, through their own pin register. The minimum length of
-``rst_n`` is 8 ``clk`` cycles, which covers both stages and lets ``aclk`` see
-the core's reset indicator at two of its edges.
+cycle later again, through their own pin register. ``coef_ready`` and
+``commit_ready`` are also cleared by ``rst_n`` directly, so they fall at the
+first edge that samples ``rst_n`` low. The cycle tables give the exact cycles.
+The minimum length of ``rst_n`` is 8 ``clk`` cycles, which covers both stages
+and lets ``aclk`` see the core's reset indicator at two of its edges.
 
 ``aresetn`` resets the AXI4-Lite slave directly and has a minimum length of 2
 ``aclk`` cycles.
@@ -433,17 +741,22 @@ operation in flight, clears the status bits and tables, aborts an init, and
 leaves the SRAM contents as they are. A context set that an aborted commit or
 init was writing must be initialized again. A transfer accepted in the cycle
 in which ``rst_n`` is first sampled low is in flight and is discarded with the
-rest. The ready outputs are low from then until the first cycle after the
-reset ends, in which they may rise.
+rest. A ``clk`` reset also cancels an init request that the core has not yet
+taken.
 
 A reset of ``aclk`` alone returns the registers to their reset values and drops
 the AXI transaction in flight. An init that the core has acknowledged
-completes. Until the core's acknowledge and busy levels are both low, a write
-to ``INIT_CMD`` is refused.
+completes, and ``INIT_CMD`` refuses writes until it has.
 
 Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 (``scan_en`` high, ``test_mode`` high). ``test_mode`` holds every clock gate
-open.
+open. Clock gates (``rdo_clock_gate``) hold the large registers that load on
+an enable. In a lane these are the cache context words, the input buffer
+entries, the binarizer's flags and pair counts, each engine's write row
+register, the accumulator, the finished rate queue entries, ``lrate_rate``
+and the operation table entries. At the top they are the order queue
+entries, the lane rate queue entries, the page buffer rows, the two skid
+buffer level entries, and the broadcast and ``cw`` stages.
 
 Floorplan and clocking
 ----------------------
