@@ -1,0 +1,216 @@
+# Cuero-RDO implementation targets
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STAGE := $(PYTHON) flow/stage.py
+
+# Macro list
+MACRO_LIST := build/macros/asap7_macros.mk
+
+.PHONY: macro-list
+macro-list:
+	@$(STAGE) macro-list --stamp build/macros/macro_list.stamp \
+	  --inputs flow/macros/macro_list.py --settings "$(PLATFORM_DIR)" "$(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)" \
+	  --outputs $(MACRO_LIST) -- \
+	  $(PYTHON) flow/macros/macro_list.py --platform $(PLATFORM_DIR) --use fakeram_256x64 --out $(MACRO_LIST)
+
+# Lane settings
+LANE_BUILD := build/rdo_lane
+LANE_RESULTS := $(LANE_BUILD)/results/asap7/rdo_lane/base
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rdo_lane.json"))["files"]))')
+LANE_FLOW_FILES := flow/lane/rdo_lane.sdc $(MACRO_LIST)
+LANE_SYNTH_KEYS := DESIGN|VERILOG|SDC|ADDITIONAL|CORNER|SLOW|FAST|ASAP7|SYNTH|ADDER|ABC
+LANE_FLOORPLAN_KEYS := LANE_|DIE_|CORE_|FOOTPRINT|POST_FLOORPLAN|MACRO_ROWS|TAPCELL|PDN|IO_PLACER|M[AI][XN]_ROUTING
+LANE_PLACE_KEYS := PLACE_DENSITY|GPL_|HOLD_SLACK|SETUP_SLACK|POST_GLOBAL_PLACE|POST_RESIZE|POST_DETAIL_PLACE
+lane_config = "$$(grep -E '^export ($(1))' flow/lane/config.mk)"
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+  WORK_HOME=$(CURDIR)/$(LANE_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LANE_DONT_USE)"
+LANE_SETTINGS = "threads=$(FLOW_THREADS)" "dont_use=$(LANE_DONT_USE)" "orfs=$(FLOW_HOME)"
+SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+FAST_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+LANE_TIMING = TIMING_SDC=flow/lane/rdo_lane.sdc TIMING_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/timing_report.tcl
+
+# Lane synthesis, with the withdrawn-macro check on its netlist and the
+# cell report that derives the outline
+.PHONY: lane-synth
+lane-synth: macro-list
+	@$(STAGE) lane-synth --stamp $(LANE_STAMPS)/synth.stamp \
+	  --inputs $(LANE_RTL) $(LANE_FLOW_FILES) flow/lane/synth_keep.tcl \
+	  --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_SYNTH_KEYS)) \
+	  --outputs $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/synth_cells.txt -- \
+	  '$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	   REPORT_ODB=$(LANE_RESULTS)/1_synth.odb REPORT_UTILIZATION=0.53 REPORT_CORE_HEIGHT=181.98 \
+	     REPORT_MARGIN=1.08 $(OPENROAD) flow/cell_report.tcl > $(LANE_BUILD)/synth_cells.txt'
+	$(PYTHON) flow/macros/check_withdrawn.py $(LANE_RESULTS)/1_2_yosys.v
+	@grep -E '^(cells|logic|slvt|outline)' $(LANE_BUILD)/synth_cells.txt
+
+# Lane floorplan: the die width comes from the synthesized area (cell_report).
+# Macros, pins and taps are placed in the floorplan step, so the macro placer
+# step is replaced by a copy of its input.
+LANE_DERIVED_WIDTH = awk '$$1 == "outline" { print $$9 }' $(LANE_BUILD)/synth_cells.txt
+.PHONY: lane-floorplan
+lane-floorplan: lane-synth
+	@LANE_WIDTH=$$($(LANE_DERIVED_WIDTH)) $(STAGE) lane-floorplan --stamp $(LANE_STAMPS)/floorplan.stamp \
+	  --inputs $(LANE_STAMPS)/synth.stamp $(LANE_BUILD)/synth_cells.txt $(LANE_FLOW_FILES) flow/lane/floorplan.tcl \
+	    flow/scan_swap.tcl flow/lane/pdn.tcl --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_FLOORPLAN_KEYS)) \
+	  --outputs $(LANE_BUILD)/floorplan.odb $(LANE_BUILD)/floorplan_cells.txt -- \
+	  '$(LANE_ORFS) do-2_1_floorplan && \
+	   cp $(LANE_RESULTS)/2_1_floorplan.odb $(LANE_RESULTS)/2_2_floorplan_macro.odb && \
+	   $(LANE_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
+	   cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_BUILD)/floorplan.odb && \
+	   REPORT_ODB=$(LANE_BUILD)/floorplan.odb $(OPENROAD) flow/cell_report.tcl > $(LANE_BUILD)/floorplan_cells.txt'
+	@grep -E '^(cells|logic|slvt|core)' $(LANE_BUILD)/floorplan_cells.txt
+
+# Lane placement, then its timing at SS. The pins were placed with the
+# floorplan, so the pin placer step is replaced by a copy of its input.
+.PHONY: lane-place
+lane-place: lane-floorplan
+	@$(STAGE) lane-place --stamp $(LANE_STAMPS)/place.stamp \
+	  --inputs $(LANE_STAMPS)/floorplan.stamp $(LANE_FLOW_FILES) \
+	  --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_PLACE_KEYS)) \
+	  --outputs $(LANE_BUILD)/placed.odb $(LANE_BUILD)/placed_timing.txt -- \
+	  '$(LANE_ORFS) do-3_1_place_gp_skip_io && \
+	   cp $(LANE_RESULTS)/3_1_place_gp_skip_io.odb $(LANE_RESULTS)/3_2_place_iop.odb && \
+	   $(LANE_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	   cp $(LANE_RESULTS)/3_place.odb $(LANE_BUILD)/placed.odb && \
+	   REPORT_ODB=$(LANE_BUILD)/placed.odb $(OPENROAD) flow/cell_report.tcl > $(LANE_BUILD)/placed_cells.txt && \
+	   TIMING_ODB=$(LANE_BUILD)/placed.odb $(LANE_TIMING) > $(LANE_BUILD)/placed_timing.txt'
+	@grep -E '^(cells|logic|slvt|core|timing:|wns|tns)' $(LANE_BUILD)/placed_cells.txt $(LANE_BUILD)/placed_timing.txt
+
+# CI subset: the lane through global placement, held to its constraints,
+# macros and supplies
+.PHONY: lane-ci
+lane-ci: lane-floorplan
+	@$(STAGE) lane-global-place --stamp $(LANE_STAMPS)/global_place.stamp \
+	  --inputs $(LANE_STAMPS)/floorplan.stamp $(LANE_FLOW_FILES) \
+	  --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_PLACE_KEYS)) \
+	  --outputs $(LANE_RESULTS)/3_3_place_gp.odb -- \
+	  '$(LANE_ORFS) do-3_1_place_gp_skip_io && \
+	   cp $(LANE_RESULTS)/3_1_place_gp_skip_io.odb $(LANE_RESULTS)/3_2_place_iop.odb && \
+	   $(LANE_ORFS) do-3_3_place_gp'
+	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/lane/rdo_lane.sdc CHECK_LIBS="$(SLOW_LIBS)" \
+	  $(OPENROAD) flow/ci_check.tcl
+
+# Checks on the lane's netlist and layout, and on bad inputs that they must
+# fail: a turned SRAM, a routing layer above M6 and a constraint that matches
+# nothing. $(1) is the placed database that the checks read, and $(2) sets
+# CHECK_LEGAL where its cells are legalized.
+LANE_BAD := $(LANE_BUILD)/bad_inputs
+define lane_checks
+	$(PYTHON) flow/macros/check_withdrawn.py $(LANE_RESULTS)/1_2_yosys.v
+	@if $(PYTHON) flow/macros/check_withdrawn.py tests/cases/withdrawn_macro.v; then \
+	  echo "check_withdrawn passed a netlist with the withdrawn macro"; exit 1; \
+	else echo "check_withdrawn: fails on tests/cases/withdrawn_macro.v as it must"; fi
+	CHECK_FLOORPLAN_ODB=$(LANE_BUILD)/floorplan.odb CHECK_ODB=$(1) $(2) \
+	  CHECK_SETTINGS=flow/lane/config.mk $(OPENROAD) flow/check_floorplan.tcl
+	mkdir -p $(LANE_BAD)
+	BAD_INPUT_ODB=$(1) BAD_OUTPUT_ODB=$(LANE_BAD)/turned_sram.odb $(OPENROAD) flow/bad_floorplan.tcl
+	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/lane/config.mk > $(LANE_BAD)/config.mk
+	@if CHECK_FLOORPLAN_ODB=$(LANE_BUILD)/floorplan.odb CHECK_ODB=$(LANE_BAD)/turned_sram.odb $(2) \
+	  CHECK_SETTINGS=flow/lane/config.mk $(OPENROAD) flow/check_floorplan.tcl > $(LANE_BAD)/turned_sram.log; \
+	  then echo "check_floorplan passed a turned SRAM"; exit 1; fi
+	grep FAIL $(LANE_BAD)/turned_sram.log
+	@if CHECK_FLOORPLAN_ODB=$(LANE_BUILD)/floorplan.odb CHECK_ODB=$(1) \
+	  CHECK_SETTINGS=$(LANE_BAD)/config.mk $(OPENROAD) flow/check_floorplan.tcl > $(LANE_BAD)/wrong_layer.log; \
+	  then echo "check_floorplan passed a routing layer above M6"; exit 1; fi
+	grep FAIL $(LANE_BAD)/wrong_layer.log
+	@if CHECK_ODB=$(1) CHECK_SDC=tests/cases/unmatched_constraint.sdc CHECK_LIBS="$(SLOW_LIBS)" \
+	  $(OPENROAD) flow/ci_check.tcl > $(LANE_BAD)/unmatched_constraint.log; \
+	  then echo "ci_check passed a constraint that matches nothing"; exit 1; fi
+	grep FAIL $(LANE_BAD)/unmatched_constraint.log
+	@echo "lane checks: every check passed on the lane and failed on its bad input"
+endef
+
+.PHONY: lane-checks
+lane-checks: lane-place
+	$(call lane_checks,$(LANE_BUILD)/placed.odb,CHECK_LEGAL=1)
+
+# The same checks on the CI subset's global placement
+.PHONY: lane-ci-checks
+lane-ci-checks: lane-ci
+	$(call lane_checks,$(LANE_RESULTS)/3_3_place_gp.odb)
+
+# Early sign-off of the lane (on the CI subset's global placement) and of the
+# top (on its synthesized netlist)
+LANE_EARLY_ODB ?= $(LANE_RESULTS)/3_3_place_gp.odb
+
+.PHONY: lane-early
+lane-early: lane-ci
+	$(SIGNOFF) run signoff/rdo_lane.toml --early $(LANE_EARLY_ODB) --out $(LANE_BUILD)/early
+
+.PHONY: top-early
+top-early: top-synth
+	$(SIGNOFF) run signoff/cuero_rdo.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/early
+
+# Layout snapshots of the lane
+.PHONY: lane-images
+lane-images:
+	mkdir -p $(LANE_BUILD)/images
+	for stage in floorplan placed; do \
+	  SNAPSHOT_ODB=$(LANE_BUILD)/$$stage.odb SNAPSHOT_POWER=0 SNAPSHOT_WIDTH=1000 \
+	  SNAPSHOT_PNG=$(LANE_BUILD)/images/$$stage.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init flow/snapshot.tcl || exit 1; \
+	done
+
+# Lane views for the top: abstract from the placed lane, and one timing view
+# per corner, each in a session of its own (estimates before the clock tree)
+LANE_VIEWS := $(LANE_BUILD)/views
+TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LANE_VIEW_RUN = VIEW_ODB=$(LANE_BUILD)/placed.odb VIEW_SDC=flow/lane/rdo_lane.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) flow/lane/write_views.tcl
+
+.PHONY: lane-views
+lane-views: lane-place
+	@mkdir -p $(LANE_VIEWS)
+	@$(STAGE) lane-views --stamp $(LANE_STAMPS)/views.stamp \
+	  --inputs $(LANE_STAMPS)/place.stamp flow/lane/write_views.tcl flow/lane/rdo_lane.sdc \
+	  --outputs $(LANE_VIEWS)/rdo_lane.lef $(LANE_VIEWS)/rdo_lane_fast.lib -- \
+	  'VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_LEF=$(LANE_VIEWS)/rdo_lane.lef \
+	     VIEW_LIB=$(LANE_VIEWS)/rdo_lane_slow.lib $(LANE_VIEW_RUN) && \
+	   VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS)" VIEW_LEF= \
+	     VIEW_LIB=$(LANE_VIEWS)/rdo_lane_typical.lib $(LANE_VIEW_RUN) && \
+	   VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_LEF= \
+	     VIEW_LIB=$(LANE_VIEWS)/rdo_lane_fast.lib $(LANE_VIEW_RUN)'
+
+# Top settings
+TOP_BUILD := build/cuero_rdo
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/cuero_rdo/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/cuero_rdo.json"))["files"]))')
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LANE_DONT_USE)"
+TOP_CONFIG = "$$(grep -E '^export ' flow/top/config.mk)"
+
+# Top synthesis, with the lanes as black boxes
+.PHONY: top-synth
+top-synth: macro-list
+	@$(STAGE) top-synth --stamp $(TOP_STAMPS)/synth.stamp \
+	  --inputs $(TOP_RTL) flow/top/cuero_rdo.sdc flow/top/strip_block_parameters.py $(MACRO_LIST) \
+	  --settings $(LANE_SETTINGS) $(TOP_CONFIG) \
+	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- \
+	  '$(TOP_ORFS) do-yosys-canonicalize do-yosys && \
+	   $(PYTHON) flow/top/strip_block_parameters.py $(TOP_RESULTS)/1_2_yosys.v rdo_lane'
+	$(PYTHON) flow/macros/check_withdrawn.py $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+
+# Top floorplan from the lane abstract
+.PHONY: top-floorplan
+top-floorplan: top-synth lane-views
+	@$(STAGE) top-floorplan --stamp $(TOP_STAMPS)/floorplan.stamp \
+	  --inputs $(TOP_STAMPS)/synth.stamp $(LANE_STAMPS)/views.stamp flow/top/floorplan.tcl \
+	    flow/top/pdn.tcl flow/scan_swap.tcl --settings $(LANE_SETTINGS) $(TOP_CONFIG) \
+	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
+	  '$(TOP_ORFS) do-1_synth do-2_1_floorplan && \
+	   cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb && \
+	   $(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb

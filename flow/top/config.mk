@@ -1,0 +1,63 @@
+# cuero_rdo flow settings
+
+TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(realpath $(TOP_DIR)/../..)
+MACRO_LIST ?= $(PROJECT_ROOT)/build/macros/asap7_macros.mk
+include $(MACRO_LIST)
+
+# Design, with the lanes as hardened blocks
+export DESIGN_NAME = cuero_rdo
+export DESIGN_NICKNAME = cuero_rdo
+export PLATFORM = asap7
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/cuero_rdo.json))
+export SDC_FILE = $(TOP_DIR)/cuero_rdo.sdc
+export SYNTH_BLACKBOXES = rdo_lane
+export LANE_VIEWS ?= $(PROJECT_ROOT)/build/rdo_lane/views
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(LANE_VIEWS)/rdo_lane.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(LANE_VIEWS)/rdo_lane_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(LANE_VIEWS)/rdo_lane_fast.lib)
+export ASAP7_USE_VT ?= LVT RVT SLVT
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS ?= -noabc
+
+# Floorplan around the lane abstract
+export TOP_MARGIN ?= 2.16
+export TOP_WEST_STRIP ?= 15
+export TOP_EAST_STRIP ?= 20
+export TOP_NORTH_STRIP ?= 14
+export TOP_SOUTH_STRIP ?= 12
+export TOP_SPINE ?= 12
+export TOP_CHANNEL ?= 12
+LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_VIEWS)/rdo_lane.lef 2>/dev/null)
+ifeq ($(LANE_SIZE),)
+LANE_SIZE := 126.576 184.14
+endif
+export TOP_WIDTH := $(shell echo "2 * $(TOP_MARGIN) + $(TOP_WEST_STRIP) + 4 * $(word 1,$(LANE_SIZE)) + 3 * $(TOP_CHANNEL) + $(TOP_EAST_STRIP)" | bc)
+export TOP_HEIGHT := $(shell echo "2 * $(TOP_MARGIN) + $(TOP_SOUTH_STRIP) + 2 * $(word 2,$(LANE_SIZE)) + $(TOP_SPINE) + $(TOP_NORTH_STRIP)" | bc)
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo "$(TOP_WIDTH) - $(TOP_MARGIN)" | bc) $(shell echo "$(TOP_HEIGHT) - $(TOP_MARGIN)" | bc)
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export TOP_SRAM_STRAP_OFFSETS := 9.168 $(shell echo "$(word 1,$(LANE_SIZE)) - 9.712" | bc)
+
+# Placement and routing
+export PLACE_DENSITY ?= 0.55
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 15
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl

@@ -1,0 +1,32 @@
+# cuero_rdo power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails for the strips' cells, M7 straps, and the M8 and M9 mesh on top
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lanes: their M6 supply pins join the M7 straps that cross them. One more
+# strap runs over each SRAM column, at the lane pitch.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rdo_lane -halo {1.0 1.0 1.0 1.0}
+set lane_pitch [expr { [ord::dbu_to_microns [[[ord::get_db] findMaster rdo_lane] getWidth]] \
+  + $::env(TOP_CHANNEL) }]
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 20.0
+foreach column_offset $::env(TOP_SRAM_STRAP_OFFSETS) {
+  add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.128 -pitch $lane_pitch \
+    -offset $column_offset
+}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M7 M8}
