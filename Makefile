@@ -33,3 +33,8 @@ model:
 
 clean:
 	rm -rf build/*
+
+# Run every landing check
+.PHONY: check
+check:
+	bash tests/run_checks.sh
