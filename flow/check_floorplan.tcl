@@ -32,27 +32,24 @@ proc setting { name } {
 check { [setting MIN_ROUTING_LAYER] == "M2" && [setting MAX_ROUTING_LAYER] == "M6" } \
   "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER] (rails on M1)"
 
-# Utilization of the free core at the floorplan
+# Utilization at the floorplan: cells (flops already at their scan size),
+# taps and SRAMs together over the whole core, as sign-off counts it
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN_ODB)
 set block [[$floorplan_db getChip] getBlock]
 set area_unit [expr { double([[$floorplan_db getTech] getDbUnitsPerMicron]) ** 2 }]
 set core [$block getCoreArea]
 set core_area [expr { [$core dx] * [$core dy] / $area_unit }]
-set cell_area 0.0
-set macro_area 0.0
+set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr { [$master getWidth] * [$master getHeight] / $area_unit }]
-  if { [$master isBlock] } {
-    set macro_area [expr { $macro_area + $area }]
-  } elseif { [$master getType] != "CORE_WELLTAP" && [$master getType] != "ENDCAP" } {
-    set cell_area [expr { $cell_area + $area }]
+  if { ![$master isFiller] } {
+    set used_area [expr { $used_area + [$master getWidth] * [$master getHeight] / $area_unit }]
   }
 }
-set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
-check { abs($utilization - 53.0) <= 3.0 } \
-  [format "utilization of the free core at the floorplan %.1f%% (53%% +- 3)" $utilization]
+set utilization [expr { 100.0 * $used_area / $core_area }]
+check { abs($utilization - 53.0) <= 1.0 } \
+  [format "utilization at the floorplan %.1f%% of the core, cells, taps and SRAMs (53%% +- 1)" $utilization]
 
 # The placed lane from here on
 read_db $::env(CHECK_ODB)

@@ -39,18 +39,27 @@ OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 LANE_TIMING = TIMING_SDC=flow/lane/rdo_lane.sdc TIMING_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/timing_report.tcl
 
-# Lane synthesis, with the withdrawn-macro check on its netlist and the
-# cell report that derives the outline
+# Lane synthesis, with the withdrawn-macro check on its netlist
 .PHONY: lane-synth
 lane-synth: macro-list
 	@$(STAGE) lane-synth --stamp $(LANE_STAMPS)/synth.stamp \
 	  --inputs $(LANE_RTL) $(LANE_FLOW_FILES) flow/lane/synth_keep.tcl \
 	  --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_SYNTH_KEYS)) \
-	  --outputs $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/synth_cells.txt -- \
-	  '$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
-	   REPORT_ODB=$(LANE_RESULTS)/1_synth.odb REPORT_UTILIZATION=0.53 REPORT_CORE_HEIGHT=181.98 \
-	     REPORT_MARGIN=1.08 $(OPENROAD) flow/cell_report.tcl > $(LANE_BUILD)/synth_cells.txt'
+	  --outputs $(LANE_RESULTS)/1_synth.odb -- \
+	  '$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth'
 	$(PYTHON) flow/macros/check_withdrawn.py $(LANE_RESULTS)/1_2_yosys.v
+
+# Lane outline: cells at their scan size, taps and SRAMs fill 53% of the
+# core, whose height holds four SRAM bands and the strip under the spine.
+# Taps take 0.29% of the core at the kit's 25 um distance.
+LANE_OUTLINE := REPORT_UTILIZATION=0.53 REPORT_TAP_SHARE=0.0029 REPORT_CORE_HEIGHT=181.98 REPORT_MARGIN=1.08
+.PHONY: lane-outline
+lane-outline: lane-synth
+	@$(STAGE) lane-outline --stamp $(LANE_STAMPS)/outline.stamp \
+	  --inputs $(LANE_STAMPS)/synth.stamp flow/cell_report.tcl --settings $(LANE_OUTLINE) \
+	  --outputs $(LANE_BUILD)/synth_cells.txt -- \
+	  '$(LANE_OUTLINE) REPORT_ODB=$(LANE_RESULTS)/1_synth.odb $(OPENROAD) flow/cell_report.tcl \
+	     > $(LANE_BUILD)/synth_cells.txt'
 	@grep -E '^(cells|logic|slvt|outline)' $(LANE_BUILD)/synth_cells.txt
 
 # Lane floorplan: the die width comes from the synthesized area (cell_report).
@@ -58,7 +67,7 @@ lane-synth: macro-list
 # step is replaced by a copy of its input.
 LANE_DERIVED_WIDTH = awk '$$1 == "outline" { print $$9 }' $(LANE_BUILD)/synth_cells.txt
 .PHONY: lane-floorplan
-lane-floorplan: lane-synth
+lane-floorplan: lane-outline
 	@LANE_WIDTH=$$($(LANE_DERIVED_WIDTH)) $(STAGE) lane-floorplan --stamp $(LANE_STAMPS)/floorplan.stamp \
 	  --inputs $(LANE_STAMPS)/synth.stamp $(LANE_BUILD)/synth_cells.txt $(LANE_FLOW_FILES) flow/lane/floorplan.tcl \
 	    flow/scan_swap.tcl flow/lane/pdn.tcl --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_FLOORPLAN_KEYS)) \
@@ -151,15 +160,22 @@ lane-early: lane-ci
 top-early: top-synth
 	$(SIGNOFF) run signoff/cuero_rdo.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/early
 
-# Layout snapshots of the lane
+# Layout snapshots, reduced to 32 colours to stay small. $(1) is the build
+# folder.
+define snapshots
+	mkdir -p $(1)/images
+	for stage in floorplan placed; do \
+	  SNAPSHOT_ODB=$(1)/$$stage.odb SNAPSHOT_POWER=0 SNAPSHOT_WIDTH=1000 \
+	  SNAPSHOT_PNG=$(1)/images/$$stage.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(FLOW_THREADS) flow/snapshot.tcl || exit 1; \
+	  convert $(1)/images/$$stage.png -colors 32 PNG8:$(1)/images/$$stage.png || exit 1; \
+	done
+	ls -l $(1)/images/floorplan.png $(1)/images/placed.png
+endef
+
 .PHONY: lane-images
 lane-images:
-	mkdir -p $(LANE_BUILD)/images
-	for stage in floorplan placed; do \
-	  SNAPSHOT_ODB=$(LANE_BUILD)/$$stage.odb SNAPSHOT_POWER=0 SNAPSHOT_WIDTH=1000 \
-	  SNAPSHOT_PNG=$(LANE_BUILD)/images/$$stage.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init flow/snapshot.tcl || exit 1; \
-	done
+	$(call snapshots,$(LANE_BUILD))
 
 # Lane views for the top: abstract from the placed lane, and one timing view
 # per corner, each in a session of its own (estimates before the clock tree)
@@ -189,28 +205,75 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/cuero_rdo.json"))["files"]))')
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LANE_DONT_USE)"
-TOP_CONFIG = "$$(grep -E '^export ' flow/top/config.mk)"
+TOP_SYNTH_KEYS := DESIGN|VERILOG|SDC|SYNTH|ADDER|ABC|CORNER|SLOW|FAST|ASAP7|ADDITIONAL|LANE_VIEWS
+TOP_FLOORPLAN_KEYS := TOP_|DIE_|CORE_|FOOTPRINT|POST_FLOORPLAN|MACRO_ROWS|TAPCELL|PDN|M[AI][XN]_ROUTING
+TOP_GLOBAL_PLACE_KEYS := PLACE_DENSITY|GPL_|POST_GLOBAL_PLACE
+TOP_PLACE_KEYS := HOLD_SLACK|SETUP_SLACK|POST_RESIZE|DETAIL_PLACEMENT|POST_DETAIL_PLACE|TOP_REPAIR
+top_config = "$$(grep -E '^export ($(1))' flow/top/config.mk)"
+TOP_TIMING = TIMING_SDC=flow/top/cuero_rdo.sdc TIMING_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/rdo_lane_slow.lib" \
+  TIMING_FAST_LIBS="$(FAST_LIBS) $(LANE_VIEWS)/rdo_lane_fast.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) flow/timing_report.tcl
 
 # Top synthesis, with the lanes as black boxes
 .PHONY: top-synth
 top-synth: macro-list
 	@$(STAGE) top-synth --stamp $(TOP_STAMPS)/synth.stamp \
-	  --inputs $(TOP_RTL) flow/top/cuero_rdo.sdc flow/top/strip_block_parameters.py $(MACRO_LIST) \
-	  --settings $(LANE_SETTINGS) $(TOP_CONFIG) \
+	  --inputs $(TOP_RTL) flow/top/cuero_rdo.sdc flow/top/synth_keep.tcl flow/top/strip_block_parameters.py \
+	    $(MACRO_LIST) --settings $(LANE_SETTINGS) $(call top_config,$(TOP_SYNTH_KEYS)) \
 	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- \
 	  '$(TOP_ORFS) do-yosys-canonicalize do-yosys && \
 	   $(PYTHON) flow/top/strip_block_parameters.py $(TOP_RESULTS)/1_2_yosys.v rdo_lane'
 	$(PYTHON) flow/macros/check_withdrawn.py $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
 
-# Top floorplan from the lane abstract
+# Top floorplan from the lane abstract, with the unit regions
 .PHONY: top-floorplan
 top-floorplan: top-synth lane-views
 	@$(STAGE) top-floorplan --stamp $(TOP_STAMPS)/floorplan.stamp \
-	  --inputs $(TOP_STAMPS)/synth.stamp $(LANE_STAMPS)/views.stamp flow/top/floorplan.tcl \
-	    flow/top/pdn.tcl flow/scan_swap.tcl --settings $(LANE_SETTINGS) $(TOP_CONFIG) \
-	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
+	  --inputs $(TOP_STAMPS)/synth.stamp $(LANE_STAMPS)/views.stamp flow/top/floorplan.tcl flow/top/regions.tcl \
+	    flow/top/pdn.tcl flow/scan_swap.tcl --settings $(LANE_SETTINGS) $(call top_config,$(TOP_FLOORPLAN_KEYS)) \
+	  --outputs $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan_cells.txt -- \
 	  '$(TOP_ORFS) do-1_synth do-2_1_floorplan && \
 	   cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb && \
-	   $(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'
-	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+	   $(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
+	   cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb && \
+	   REPORT_ODB=$(TOP_BUILD)/floorplan.odb $(OPENROAD) flow/cell_report.tcl > $(TOP_BUILD)/floorplan_cells.txt'
+	@grep -E '^(cells|logic|slvt|core)' $(TOP_BUILD)/floorplan_cells.txt
+
+# Top global placement, shared by top-place and top-ci. The pins were placed
+# with the floorplan, so the pin placer step is replaced by a copy.
+.PHONY: top-global-place
+top-global-place: top-floorplan
+	@$(STAGE) top-global-place --stamp $(TOP_STAMPS)/global_place.stamp \
+	  --inputs $(TOP_STAMPS)/floorplan.stamp flow/top/blockages.tcl \
+	  --settings $(LANE_SETTINGS) $(call top_config,$(TOP_GLOBAL_PLACE_KEYS)) \
+	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb -- \
+	  '$(TOP_ORFS) do-3_1_place_gp_skip_io && \
+	   cp $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_2_place_iop.odb && \
+	   $(TOP_ORFS) do-3_3_place_gp && \
+	   cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/global_placed.odb'
+
+# Top placement: repair, detailed placement and timing at SS against the
+# lanes' placement views
+.PHONY: top-place
+top-place: top-global-place
+	@$(STAGE) top-place --stamp $(TOP_STAMPS)/place.stamp \
+	  --inputs $(TOP_STAMPS)/global_place.stamp flow/top/repair.tcl flow/timing_report.tcl \
+	  --settings $(LANE_SETTINGS) $(call top_config,$(TOP_PLACE_KEYS)) \
+	  --outputs $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed_timing.txt -- \
+	  '$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	   cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb && \
+	   REPORT_ODB=$(TOP_BUILD)/placed.odb $(OPENROAD) flow/cell_report.tcl > $(TOP_BUILD)/placed_cells.txt && \
+	   TIMING_ODB=$(TOP_BUILD)/placed.odb $(TOP_TIMING) > $(TOP_BUILD)/placed_timing.txt'
+	@grep -E '^(cells|logic|slvt|core|timing:|wns|tns)' $(TOP_BUILD)/placed_cells.txt $(TOP_BUILD)/placed_timing.txt
+
+# CI subset of the top: global placement, held to its constraints, macros
+# and supplies
+.PHONY: top-ci
+top-ci: top-global-place
+	CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/top/cuero_rdo.sdc \
+	  CHECK_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/rdo_lane_slow.lib" $(OPENROAD) flow/ci_check.tcl
+
+.PHONY: top-images
+top-images:
+	$(call snapshots,$(TOP_BUILD))

@@ -27,7 +27,12 @@ proc worst { delay scene } {
   if { ![llength $paths] } {
     return "none"
   }
-  return [sta::format_time [[lindex $paths 0] slack] 1]
+  # Take the worst over every path group, not the first group's
+  set slack [[lindex $paths 0] slack]
+  foreach path $paths {
+    set slack [expr { min($slack, [$path slack]) }]
+  }
+  return [sta::format_time $slack 1]
 }
 
 puts "timing: worst setup slack slow [worst max slow] ps, fast [worst max fast] ps"

@@ -34,7 +34,7 @@ export SYNTH_ARGS ?= -noabc
 export ABC_AREA ?= 0
 
 # Floorplan; flow.mk passes LANE_WIDTH from the synthesized area
-export LANE_WIDTH ?= 123.552
+export LANE_WIDTH ?= 154.656
 export LANE_HEIGHT ?= 184.14
 export LANE_MARGIN ?= 1.08
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)

@@ -18,4 +18,18 @@ if { $::env(VIEW_LEF) != "" } {
   puts "write_views: wrote $::env(VIEW_LEF)"
 }
 write_timing_model -library_name rdo_lane_$::env(VIEW_CORNER) $::env(VIEW_LIB)
-puts "write_views: wrote $::env(VIEW_LIB)"
+
+# Drop the clock tree arcs. Before the tree they hold the delay of the
+# unbuffered gated clock nets (several ns), which the top would take as the
+# lane's insertion delay, while every data arc counts from an ideal clock.
+set handle [open $::env(VIEW_LIB)]
+set text [read $handle]
+close $handle
+set arcs [regsub -all {\n\s*timing\(\) \{\n\s*timing_sense : positive_unate;\n\s*timing_type : (min|max)_clock_tree_path;\n\s*cell_rise\(scalar\) \{\n\s*values\("[^"]*"\);\n\s*\}\n\s*cell_fall\(scalar\) \{\n\s*values\("[^"]*"\);\n\s*\}\n\s*\}} $text {} text]
+if { $arcs != 2 } {
+  error "write_views: found $arcs clock tree arcs in $::env(VIEW_LIB), expected 2"
+}
+set handle [open $::env(VIEW_LIB) w]
+puts -nonewline $handle $text
+close $handle
+puts "write_views: wrote $::env(VIEW_LIB) without its $arcs clock tree arcs"

@@ -23,32 +23,42 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(LANE_VIE
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(wildcard $(LANE_VIEWS)/rdo_lane_fast.lib)
 export ASAP7_USE_VT ?= LVT RVT SLVT
 
-# Synthesis
+# Synthesis, keeping the three units as modules so that the floorplan
+# finds their cells by instance name. The flat flow is used, because the
+# size threshold of the hierarchical one stops on the black-boxed lanes.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_keep.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS ?= -noabc
 
 # Floorplan around the lane abstract
+# The west strip and the channels are whole multiples of 0.432 um (sites
+# and M4 tracks), so every lane starts on that grid and no channel is under
+# 12 um. The side strips are twice the planned width, because the
+# dispatcher's one-cycle decision and the collector's queues missed timing
+# by over 2 ns when spread along a 13 um strip.
 export TOP_MARGIN ?= 2.16
-export TOP_WEST_STRIP ?= 15
-export TOP_EAST_STRIP ?= 20
+export TOP_WEST_STRIP ?= 30.24
+export TOP_EAST_STRIP ?= 40
 export TOP_NORTH_STRIP ?= 14
 export TOP_SOUTH_STRIP ?= 12
 export TOP_SPINE ?= 12
-export TOP_CHANNEL ?= 12
+export TOP_CHANNEL ?= 12.096
 LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_VIEWS)/rdo_lane.lef 2>/dev/null)
 ifeq ($(LANE_SIZE),)
-LANE_SIZE := 126.576 184.14
+LANE_SIZE := 154.656 184.14
 endif
 export TOP_WIDTH := $(shell echo "2 * $(TOP_MARGIN) + $(TOP_WEST_STRIP) + 4 * $(word 1,$(LANE_SIZE)) + 3 * $(TOP_CHANNEL) + $(TOP_EAST_STRIP)" | bc)
 export TOP_HEIGHT := $(shell echo "2 * $(TOP_MARGIN) + $(TOP_SOUTH_STRIP) + 2 * $(word 2,$(LANE_SIZE)) + $(TOP_SPINE) + $(TOP_NORTH_STRIP)" | bc)
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo "$(TOP_WIDTH) - $(TOP_MARGIN)" | bc) $(shell echo "$(TOP_HEIGHT) - $(TOP_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 2.16
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/regions.tcl
+export TOP_REGION_DENSITY ?= 0.45
+export TOP_LANE_HALO ?= 2.16
+export MACRO_ROWS_HALO_X = $(TOP_LANE_HALO)
+export MACRO_ROWS_HALO_Y = $(TOP_LANE_HALO)
 export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_SRAM_STRAP_OFFSETS := 9.168 $(shell echo "$(word 1,$(LANE_SIZE)) - 9.712" | bc)
@@ -58,6 +68,11 @@ export PLACE_DENSITY ?= 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 15
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/blockages.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+# Buffers that repair drops over a lane can only be legalized in the
+# channels or strips, up to half a lane width (about 80 um) away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 400}
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
+export TOP_REPAIR_MARGIN ?= 20
+export TOP_REPAIR_PASSES ?= 0

@@ -1,0 +1,119 @@
+# cuero_rdo unit regions
+
+# Swap in the scan flops first, because the swap makes new instances
+source [file join [file dirname [info script]] .. scan_swap.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+# Find the lane rows, the spine between them and the strips around them
+set lanes_left $core_right
+set lanes_right $core_left
+set spine_bottom $core_bottom
+set spine_top $core_top
+set lanes_top $core_bottom
+set west_edges {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "rdo_lane" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  set lanes_left [expr { min($lanes_left, $left) }]
+  set lanes_right [expr { max($lanes_right, $right) }]
+  set lanes_top [expr { max($lanes_top, $top) }]
+  if { [$inst getOrient] == "R0" } {
+    set spine_bottom [expr { max($spine_bottom, $top) }]
+  } else {
+    set spine_top [expr { min($spine_top, $bottom) }]
+  }
+  lappend west_edges $left
+}
+set spine_middle [expr { ($spine_bottom + $spine_top) / 2 }]
+set spine_low [expr { $spine_bottom + $halo_y }]
+set spine_high [expr { $spine_top - $halo_y }]
+
+# Collect each unit's instances by name
+proc unit_cells { pattern } {
+  set cells {}
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![regexp $pattern [$inst getName]] } {
+      continue
+    }
+    lappend cells $inst
+    set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] \
+      * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+  return [list $cells $area]
+}
+
+# Make an inclusive region for a unit, centred on a point and clipped to a box
+proc unit_region { name pattern centre_x centre_y left bottom right top } {
+  lassign [unit_cells $pattern] cells area
+  if { ![llength $cells] } {
+    utl::error FLW 930 "regions: no instance matches $pattern for $name"
+  }
+  set width [expr { $right - $left }]
+  set height [expr { $top - $bottom }]
+  set needed [expr { $area / $::env(TOP_REGION_DENSITY) }]
+  if { $width >= $height } {
+    set span [expr { min($width, max($needed / $height, 20.0)) }]
+    set left [expr { max($left, min($right - $span, $centre_x - $span / 2)) }]
+    set right [expr { $left + $span }]
+  } else {
+    set span [expr { min($height, max($needed / $width, 20.0)) }]
+    set bottom [expr { max($bottom, min($top - $span, $centre_y - $span / 2)) }]
+    set top [expr { $bottom + $span }]
+  }
+
+  # Shrink the box onto whole sites and rows, so that no row is cut by it
+  set core [[ord::get_db_block] getCoreArea]
+  set core_left [ord::dbu_to_microns [$core xMin]]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set left [expr { $core_left + ceil(($left - $core_left) / 0.054 - 1e-6) * 0.054 }]
+  set right [expr { $core_left + floor(($right - $core_left) / 0.054 + 1e-6) * 0.054 }]
+  set bottom [expr { $core_bottom + ceil(($bottom - $core_bottom) / 0.27 - 1e-6) * 0.27 }]
+  set top [expr { $core_bottom + floor(($top - $core_bottom) / 0.27 + 1e-6) * 0.27 }]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "regions: %s, %d cells of %.1f um2 in %.2f %.2f %.2f %.2f (%.0f%%)" $name \
+    [llength $cells] $area $left $bottom $right $top \
+    [expr { 100.0 * $area / (($right - $left) * ($top - $bottom)) }]]
+}
+
+# Dispatcher in the west strip beside the spine, collector in the whole east
+# strip, AXI block in the north strip under its pins
+unit_region dispatch {^u_dispatch/} 0 $spine_middle \
+  $core_left $core_bottom [expr { $lanes_left - $halo_x }] $core_top
+unit_region collect {^u_collect/} 0 $spine_middle \
+  [expr { $lanes_right + $halo_x }] $core_bottom $core_right $core_top
+set die_middle [expr { [ord::dbu_to_microns [[$block getDieArea] xMax]] / 2 }]
+unit_region axi {^u_axi_regs/} [expr { $die_middle - 53 }] 0 \
+  $core_left [expr { $lanes_top + $halo_y }] $core_right $core_top
+
+# The broadcast stage sits in the spine midway along the lanes' west edges,
+# where its wires to the nearest and farthest lanes are equal. The store
+# command stage sits at the middle of the spine, under every lane's spine pins.
+set west_edges [lsort -real $west_edges]
+unit_region broadcast {^(grp_|u_grp_gate)} \
+  [expr { ([lindex $west_edges 0] + [lindex $west_edges end]) / 2 }] $spine_middle \
+  $lanes_left $spine_low $lanes_right $spine_high
+unit_region command {^(cw_|cr_|u_cw_gate)} [expr { ($lanes_left + $lanes_right) / 2 }] $spine_middle \
+  $lanes_left $spine_low $lanes_right $spine_high
