@@ -26,15 +26,14 @@ First review
      - high
      - Candidate order is the order of last groups, so every candidate ahead
        of a waiting rate can finish without further input.
-     - ``review``: open candidate with 64 single-group candidates behind it,
-       ``rate_ready`` high and then held low
+     - ``review``: a 150-group open candidate passed by 31 candidates (a round holds 32), then 96 behind it with ``rate_ready`` low for 1,200 cycles
    * - DR-2
      - A prefetch held for a commit sits in the port queue ahead of the
        write-back that the commit waits for, and the block hangs.
      - high
      - A held prefetch waits outside the arbiter, and write-backs pass it.
        Store traffic never waits for a rate.
-     - pipeline model of the store port; its replay in ``murphi``
+     - pipeline model of the store port (no testbench replay yet)
    * - DR-3
      - Two candidates of one destination set on one engine overwrite each
        other's result before the commit, and a later candidate can write a
@@ -43,8 +42,7 @@ First review
      - Results go to round slots (set 4 + round) of the candidate's own
        engine, an engine takes one candidate per undecided round, and
        candidates never write context sets.
-     - ``review``: four undecided rounds on one engine, then a commit of each;
-       message model
+     - ``review``: four undecided rounds on every engine, then commits of one engine's winners; message model
    * - DR-4
      - At three engines per lane a 25th open stream finds no engine and
        blocks the others, and a commit can name a missing engine.
@@ -52,7 +50,7 @@ First review
      - A round holds at most as many candidates as engines and at most that
        many streams are open. Breaches are flagged and dropped, and a commit
        naming a missing engine is flagged and has no effect.
-     - ``breach``; message model at both sizes
+     - ``review`` (each reachable breach at four engines; ``STREAM_FULL`` and the missing engine only in a three-engine build); message model at both sizes
    * - DR-5
      - ``aresetn`` alone during an init returns the request and set registers
        to reset while the core streams on, or a stale acknowledge completes a
@@ -60,7 +58,7 @@ First review
      - medium
      - The core latches the command and exports busy. After its own reset the
        AXI side refuses ``INIT_CMD`` until acknowledge and busy are both low.
-     - ``reset``: ``aresetn`` in each cycle of an init handshake
+     - ``handshake``: ``aresetn`` in each of 30 ``aclk`` cycles of an init handshake
    * - DR-6
      - A 32-entry order queue caps dense single-group traffic near 68% of
        peak.
@@ -81,8 +79,7 @@ First review
      - The macro output is written straight into the free bank, off the
        update loop. The arbiter sits ahead of the request register, and the
        latency is stated from the grant.
-     - ``lone``: prefetch latency against the model; placed timing of the
-       macro-to-cache path
+     - ``workload`` and ``second``: exact timing of lone candidates against the model; placed timing of the macro-to-cache path
    * - DR-9
      - The lane's IR run fed over whole M6 pins and the top's stopping at them
        leave the drop along the lane's M6 stripes uncounted.
@@ -124,7 +121,7 @@ Second review
      - A candidate's place in the order is the cycle its first group leaves
        the skid buffer for an engine. A group still in the skid buffer follows
        a marker issued meanwhile.
-     - ``review``: fifth-round group waiting while the oldest round commits
+     - ``second``: fifth-round group waiting while the oldest round commits; message model
    * - SR-2
      - With no order inside a lane, the oldest rate can wait behind younger
        rates of its own lane, or the output can hang when a younger rate
@@ -132,14 +129,14 @@ Second review
      - high
      - Each lane sends its rates in candidate order, taken from the last-group
        flags on the broadcast.
-     - ``review``: all four engines of a lane finishing in one cycle
+     - ``second``: all four engines of a lane finishing in one cycle, oldest on engine 3 (latency 5)
    * - SR-3
      - A candidate sent after the commit handshake could be dispatched before
        the command reaches the dispatcher and use the old contexts.
      - medium
      - ``commit_ready`` rises only after the dispatcher has placed the
        command in its order, and an init is acknowledged the same way.
-     - ``review``: candidate sent in the cycle after ``commit_ready``
+     - ``second``: candidate sent after the commit handshake is held until the retire
    * - SR-4
      - A commit that replaces a set can mix a later winner's page with rows
        of an unrelated set, if another undecided round started from the
@@ -147,4 +144,4 @@ Second review
      - medium
      - Mode decision must not commit with a different source onto a set that
        another undecided round started from. The breach sets ``SET_HAZARD``.
-     - ``review``; message model
+     - ``second``; message model

@@ -22,15 +22,27 @@ strip, the collector in an east strip and the AXI block in a north strip.
    * - Item
      - Value
      - Source
-   * - lane outline
-     - to be derived from the first synthesis
-     - the run records
-   * - die
-     - to be derived from the lane outline
-     - the run records
-   * - spine and channels
+   * - lane die
+     - 154.656 x 184.14 um, core inset 1.08 um
+     - 53.0% at floorplan, lane run 6
+   * - top die
+     - 729.472 x 410.6 um, core inset 2.16 um
+     - top run 8
+   * - channels between lanes
+     - 12.096 um (28 placement sites)
+     - the specification's limit of 12 um, rounded up to the site grid
+   * - spine
      - 12 um
      - the specification's limit
+   * - west and east strips
+     - 30.24 um and 40 um
+     - top run 8
+
+The lane's core is derived from the synthesized area: scan-sized cells plus
+SRAMs over 53% of the core (less 0.29% for taps), with the height fixed by
+four SRAM bands of 43.2 um and a 10.4 um strip under the spine edge. The RTL
+is larger than the plan's estimate (63,600 cells a lane at synthesis), so the
+lane and the die are wider than planned. These outlines are not frozen yet.
 
 Inside a lane the four SRAMs of the low store halves stand in a column flush
 with the west edge, mirrored so that their pins face east, and the four high
@@ -69,6 +81,18 @@ Pins
      - north (spine), M5
      - ``cw_*``, ``cr_*``, ``cs_*``, ``status_*``, ``cfg_lane``, ``clk``,
        ``rst_n``, scan
+
+Lane port budgets
+-----------------
+
+Every lane port is registered next to its pin, and every path between a lane
+and the top runs from one flip-flop to one flip-flop across up to about
+560 um of the top. The top's part was estimated at SS as a flop's
+clock-to-output (155 ps) and four buffered 140 um segments of M7, about
+600 ps, or 630 ps with 5% OCV. The lane's constraints therefore give every
+input and output an external delay of 875 ps (70% of the cycle) against the
+mean clock arrival, which leaves 335 ps inside the lane after the 40 ps
+uncertainty. In shift mode every port has 2.0 ns.
 
 Clocks and resets
 -----------------

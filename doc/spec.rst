@@ -764,3 +764,13 @@ Floorplan and clocking
 See the plan of record in the integration document (Cuero-RDO integration
 notes) for outlines, pin sides, macro placement and the clock trunk. The main
 sizes are derived there from the synthesized area.
+
+Rules from model checking
+-------------------------
+
+The model checking document (Cuero-RDO model checking, section Decisions)
+settles eleven further points of the set-operation protocol, among them when
+a placed commit decides its round, a ``COMMIT_RESULT`` check of the winner's
+``src_set`` and ``page``, and ``SET_HAZARD`` on an init. They are rules of
+this specification. The RTL has not yet been checked against each of them,
+and the testbench does not yet replay the counterexamples listed there.

@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run below used 8 OpenROAD threads (Yosys on one) on the commit named.
+Setup is at SS with 40 ps uncertainty and hold at FF with 8 ps; before the
+clock tree the clocks are ideal. Every figure rests on the SRAM's
+typical-only timing view and is an estimate. Overflow before global routing
+is the placer's estimate of overflowed tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Worst hold ps
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Record
+   * - lane 1
+     - ``rdo_lane``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,738
+     - `lane front end <lane_front_end.rst>`_
+   * - lane 3
+     - ``rdo_lane``
+     - detailed placement, 64% utilization
+     - +170.9
+     - 0
+     - -15.9
+     - not run
+     - not run
+     - 8,684
+     - `lane front end <lane_front_end.rst>`_
+   * - lane 5
+     - ``rdo_lane``
+     - detailed placement, 64% utilization
+     - +106.5
+     - 0
+     - -15.8
+     - 0.24% (est.)
+     - not run
+     - 8,820
+     - `lane front end <lane_front_end.rst>`_
+   * - lane 6
+     - ``rdo_lane``
+     - detailed placement, 53.0% utilization
+     - +114.5
+     - 0
+     - -15.0
+     - 0.19% (est.)
+     - not run
+     - 8,825
+     - `lane outline <lane_outline.rst>`_
+   * - top 2
+     - ``cuero_rdo``
+     - synthesis and floorplan
+     -
+     -
+     -
+     -
+     -
+     - 4,245
+     - `top placement <top_placement.rst>`_
+   * - top 3 to 7
+     - ``cuero_rdo``
+     - placement failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top placement <top_placement.rst>`_
+   * - top 8
+     - ``cuero_rdo``
+     - detailed placement
+     - -1,339.3
+     - -955,778
+     - +22.6
+     - 75.9% (est.)
+     - not run
+     - 5,168
+     - `top placement <top_placement.rst>`_
