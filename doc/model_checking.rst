@@ -156,12 +156,12 @@ Results
      - pass
      - 1,167,761
      - 4,671,102
-     - 206
+     - 188
    * - ``order3``
      - pass
      - 1,169,816
      - 5,429,267
-     - 125
+     - 120
    * - ``flow4``
      - pass
      - 1,721,942
@@ -171,12 +171,12 @@ Results
      - pass
      - 949,781
      - 4,868,820
-     - 57
+     - 58
    * - ``wrap3``
      - pass
      - 177,776
      - 882,777
-     - 26
+     - 25
    * - ``full2``
      - pass
      - 618,864
@@ -186,7 +186,7 @@ Results
      - pass
      - 828,211
      - 3,209,662
-     - 137
+     - 139
 
 The seconds are wall time with two threads on the project machine. Every
 ``cover`` property of each run was reached.
@@ -301,7 +301,7 @@ Sizes and results
 
 The run ``port`` uses one operation entry, one row per page and one lane
 store command per operation, with two rounds and four descriptors. It
-passes with 313,582 states and 9,293,144 rules fired in 237 seconds. Eight
+passes with 313,582 states and 9,293,144 rules fired in 240 seconds. Eight
 rows, four entries and the full command stream of an operation were beyond
 the time limit. They only lengthen the same sequences, since every row of a
 prefetch or write-back takes the same path through the port.
@@ -324,8 +324,10 @@ prefetch or write-back takes the same path through the port.
 Decisions
 ---------
 
-The specification left these points open or wrong. The models use the
-decision given here, and each one has a run above that fails without it.
+The models use the decisions below. Decisions 1, 2, 4, 5, 6, 9 and 10 each
+have a run above that fails without them. Decisions 1, 5 (on the collector's
+side), 7 and 8 agree with the specification as it now stands, and the others
+are not in it yet.
 
 #. A commit decides its round when the dispatcher places it. From then on a
    commit or release of that round is flagged ``COMMIT_ROUND``. The round is
@@ -342,7 +344,9 @@ decision given here, and each one has a run above that fails without it.
    specification (section Why the order holds) rules out.
 #. The "written" bit of an engine and round is set only by the write-back of
    the youngest candidate of that round in the engine. An older candidate of
-   a freed round with the same number may still be writing back.
+   a freed round with the same number may still be writing back, and the
+   specification (section Flow of a commit) lets its last write-back row set
+   the bit after the new candidate has cleared it.
 #. The dispatcher frees an operation table entry, and the commit's round,
    only after the collector has seen ``status_armed`` of that entry low in
    every lane. This covers both the retire reaching the lanes before a new

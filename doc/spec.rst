@@ -769,8 +769,20 @@ Rules from model checking
 -------------------------
 
 The model checking document (Cuero-RDO model checking, section Decisions)
-settles eleven further points of the set-operation protocol, among them when
-a placed commit decides its round, a ``COMMIT_RESULT`` check of the winner's
-``src_set`` and ``page``, and ``SET_HAZARD`` on an init. They are rules of
-this specification. The RTL has not yet been checked against each of them,
-and the testbench does not yet replay the counterexamples listed there.
+settles further points of the set-operation protocol. They are rules of this
+specification. These six are not yet in the RTL or not yet checked there,
+and the testbench does not yet replay their counterexamples:
+
+#. Only the write-back of the youngest candidate of a round in an engine sets
+   that engine's written bit for the round.
+#. ``COMMIT_RESULT`` also flags a commit whose ``src_set`` or ``page``
+   differs from the winner's first group, and one whose winner's last group
+   has not been dispatched.
+#. A first group of the next round while any candidate is open is a
+   ``ROUND_ORDER`` breach and is dropped.
+#. ``SET_HAZARD`` is also set by an init of a set from which an undecided
+   round started.
+#. An engine holds four candidate descriptors (one writing back, one
+   pricing, two buffered), or the write-back keeps its round and page in a
+   register of its own.
+#. A retire reaches every lane before any marker that reuses its table entry.
