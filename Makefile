@@ -10,6 +10,7 @@ all: ci
 
 # Include the implementation flow
 -include flow/flow.mk
+-include flow/lane/backend.mk
 
 # Run the landing checks
 ci:

@@ -60,6 +60,16 @@ is the placer's estimate of overflowed tiles.
      - not run
      - 8,825
      - `lane outline <lane_outline.rst>`_
+   * - lane route
+     - ``rdo_lane``
+     - routed, GDS (flow's final report)
+     - +51.9
+     - 0
+     - +13.3
+     - 0 at global route
+     - 0 router markers
+     - 9,410
+     - `lane back end <lane_back_end.rst>`_
    * - top 2
      - ``cuero_rdo``
      - synthesis and floorplan

@@ -1,0 +1,64 @@
+Lane back end
+=============
+
+The lane at 53% was taken through the clock tree, global and detailed routing,
+fill and the final report to a GDS with ``flow/lane/backend.mk`` (8 threads,
+build folder ``build/rdo_lane_be``). These are the flow's own figures with
+each corner read with its own SPEF. The whole ``signoff`` run was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Setup slow ps
+     - Hold fast ps
+     - Figures
+   * - ``cts_stock_1`` (4 threads)
+     - SRAMs on the tree builder's macro tree
+     - +98.4
+     - +15.0
+     - 4,856 hold buffers; SRAMs clocked 106 ps after the flops feeding them
+   * - ``cts_3``
+     - a BUFx12 beside each SRAM, fed about 60 ps early at FF
+     - +95.2
+     - +15.0
+     - 1,775 hold buffers, none on an SRAM input
+   * - ``grt_1``
+     - global route stopped, not converging
+     -
+     -
+     - gcells with 208 tracks used of 21, at the stacked cache word gates
+   * - ``cts_grt_4``
+     - word gates spread over their banks, no trees below them
+     - +50.0 at global route
+     - +15.0
+     - 0 overflow, 54.4%
+   * - ``route_final_1``
+     - killed by the out-of-memory killer at 24 GB
+     -
+     -
+     - another job held 43 GB
+   * - ``route_final_2`` and ``final_3``
+     - routed, filled, GDS written
+     - +51.9 (TNS 0)
+     - +13.3 (slow corner +11.1)
+     - 0 router violations, 0 antenna violations, 64,724 cells, 54.4%
+
+The early SRAM tap saved 3,081 hold buffers. The global route of ``grt_1``
+failed because each cache word's 32 flops are spread bit by bit over the
+bank, so the placer stacked a bank's 32 word gates in one spot and the tree
+builder put every word's leaf buffers at the same few centroids::
+
+    net:clknet_0_g_engine\[2\].u_engine\/u_cache.g_bank\[0\].g_word\[10\].u_gate.gated_clk ...
+    comment: capacity:21 usage:208 overflow:187
+
+The hook before the tree now moves each word gate onto one of its flops on a
+grid over the bank, sizes it to ICGx4 and builds trees only on ``clk`` and the
+other gated nets. About 1,420 hold buffers remain on the input pins, because
+the minimum input delay is 0 from the mean register arrival.
+
+``report_clock_skew`` gives 297.5 ps, measured between an early SRAM clock
+and a late register, so it includes the deliberate 60 ps lead. Not run:
+timing views of the routed lane, the whole ``signoff`` run (power, IR drop,
+DRC, LVS), scan stitching, and a check of the word gates' clock slew.
