@@ -62,3 +62,13 @@ the minimum input delay is 0 from the mean register arrival.
 and a late register, so it includes the deliberate 60 ps lead. Not run:
 timing views of the routed lane, the whole ``signoff`` run (power, IR drop,
 DRC, LVS), scan stitching, and a check of the word gates' clock slew.
+
+The back-end targets pass their clock-tree and routing settings on make's
+command line. To make them the lane's own, move ``PRE_CTS_TCL``,
+``POST_CTS_TCL`` (``cts_taps.tcl``, which runs ``post_cts.tcl``),
+``CTS_BUF_LIST``, ``LANE_WORD_GATE``, ``LANE_SRAM_TAP``,
+``CTS_SRAM_EARLY_PS``, ``FILL_CELLS`` (fillers only, no decaps) and
+``POST_FINAL_REPORT_TCL`` into ``flow/lane/config.mk``, point
+``[files]`` of ``signoff/rdo_lane.toml`` and the top's ``rdo_lane``
+``[[macro]]`` at the back end's results and views, and write the views with
+``backend-views``.
