@@ -91,6 +91,7 @@ module rdo_engine (
   logic                  assign_turn;
   logic                  fill_turn;
   logic                  drain_turn;
+  logic [3:0][2:0]       unwritten;
 
   // Candidate flow
   logic                  head;
@@ -255,7 +256,7 @@ module rdo_engine (
       assign_turn <= 1'b0;
       fill_turn <= 1'b0;
       drain_turn <= 1'b0;
-      written <= '1;
+      unwritten <= '0;
     end else begin
       if (assign_go) begin
         bank_busy[assign_turn] <= 1'b1;
@@ -283,12 +284,21 @@ module rdo_engine (
         drain_pending[drain_turn] <= 1'b0;
         bank_busy[drain_turn] <= 1'b0;
         drain_turn <= !drain_turn;
-        written[bank_round[drain_turn]] <= 1'b1;
       end
-      if (push_valid && push_first) begin
-        written[push_round] <= 1'b0;
+
+      // Count the candidates of each round between push and write-back
+      for (int round = 0; round < 4; round++) begin
+        unwritten[round] <= unwritten[round]
+                          + 3'(push_valid && push_first && push_round == 2'(round))
+                          - 3'(drain_grant && drain_row == 3'd7 && bank_round[drain_turn] == 2'(round));
       end
     end
+  end
+
+  // Keep a round unwritten until its youngest candidate is written back. An older candidate of a freed
+  // round with the same number can still be draining, and its write-back must not release a commit.
+  for (genvar round = 0; round < 4; round++) begin : g_written
+    assign written[round] = unwritten[round] == 3'd0;
   end
 
   always_ff @(posedge clk) begin
