@@ -28,7 +28,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=review", "+test=second", "+test=axi", "+test=resets",
-                 "+test=handshake"]
+                 "+test=handshake", "+test=replay", "+test=rules",
+                 "+test=order"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdo_model.py",

@@ -33,7 +33,7 @@ First review
      - high
      - A held prefetch waits outside the arbiter, and write-backs pass it.
        Store traffic never waits for a rate.
-     - pipeline model of the store port (no testbench replay yet)
+     - pipeline model of the store port, and its counterexample ``cex_held_prefetch`` in the testbench run ``replay``
    * - DR-3
      - Two candidates of one destination set on one engine overwrite each
        other's result before the commit, and a later candidate can write a

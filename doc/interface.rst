@@ -192,11 +192,15 @@ Commit command
 ``commit_ready`` rises for one cycle once the dispatcher has placed the
 command in its order, and never before. A group whose transfer on the
 coefficient port happens in that cycle or later is ordered after the command.
-A group accepted earlier may be ordered either way. A commit that passes its
-checks is placed only when the next operation table entry is free, so
-``commit_ready`` stays low while the table is full. A commit or release of a
-round that is not undecided, or a commit naming a missing engine or one that
-took no candidate of that round, is accepted, flagged and has no effect.
+A group accepted earlier may be ordered either way. ``commit_ready`` rises
+four cycles after ``commit_valid`` at the earliest. A commit, whether it
+passes its checks or not, is taken only when the next operation table entry
+is free, so ``commit_ready`` stays low while the table is full. A release is
+taken at once. A commit or release of a round that is not undecided, or a
+commit naming a missing engine, an engine that took no candidate of that
+round, a candidate whose last group has not been dispatched, or a
+``src_set`` or ``page`` other than its first group's, is accepted, flagged
+and has no effect.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,9 +298,10 @@ register returns ``SLVERR`` (``2'b10``) and changes nothing.
      - ``ROUNDS``
      - RO
      - 0
-     - [3:0] rounds started and not yet freed (a committed round until its
-       commit retires), [5:4] current round, [10:8] operation table entries
-       in use, from marker to retire
+     - [3:0] rounds started and not yet freed (a committed round until every
+       lane has dropped its table entry after the retire), [5:4] current
+       round, [10:8] operation table entries in use, from marker until every
+       lane has dropped the entry after its retire
    * - 0x020
      - ``RATES``
      - RO
@@ -312,9 +317,10 @@ A write to ``INIT_CMD`` is refused with ``SLVERR``, and sets
 ``INIT_REFUSED``, while the AXI side's request, the core's acknowledge or the
 core's busy is high, or while the core is in reset. An accepted write latches
 the set and the ``INIT_WORD`` value of that moment and raises the request.
-The core takes the request, raising acknowledge and busy, and stays busy
-until the init retires. The AXI side drops its request when it sees the
-acknowledge, or when it sees the core in reset.
+The core takes the request, raising acknowledge and busy, and stays busy until
+every lane has dropped the init's table entry after its retire. The AXI side
+drops its request when it sees the acknowledge, or when it sees the core in
+reset.
 
 STATUS flags
 ~~~~~~~~~~~~
@@ -327,7 +333,8 @@ STATUS flags
      - Set when
    * - 0
      - ``ROUND_ORDER``
-     - a group breaks the round order; the group is dropped
+     - a group breaks the round order, or a first group of the next round
+       arrives while a candidate is open; the group is dropped
    * - 1
      - ``STREAM_ORDER``
      - a first group arrives on an open stream or a later group on a closed
@@ -347,13 +354,15 @@ STATUS flags
      - a commit or release names a round that is not undecided; no effect
    * - 6
      - ``COMMIT_RESULT``
-     - a commit names an engine that took no candidate of the round; no
-       effect
+     - a commit names an engine that took no candidate of the round, or one
+       whose candidate of the round is still open or started from another
+       ``src_set`` or ``page``; no effect
    * - 7
      - ``SET_HAZARD``
      - at the marker of a commit with ``target_set`` unequal to ``src_set``,
        another undecided round (not the commit's own) has dispatched a first
-       group from ``target_set``; the commit runs
+       group from ``target_set``, or at an init marker, an undecided round has
+       dispatched a first group from the init's set; the operation runs
    * - 8
      - ``INIT_REFUSED``
      - a write to ``INIT_CMD`` was refused

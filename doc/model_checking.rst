@@ -325,9 +325,10 @@ Decisions
 ---------
 
 The models use the decisions below. Decisions 1, 2, 4, 5, 6, 9 and 10 each
-have a run above that fails without them. Decisions 1, 5 (on the collector's
-side), 7 and 8 agree with the specification as it now stands, and the others
-are not in it yet.
+have a run above that fails without them. Every decision is now a rule of
+the specification and is in the RTL. The testbench replays each
+counterexample run at the ports (run ``replay``) and checks each decision
+that the RTL had to take up (run ``rules``).
 
 #. A commit decides its round when the dispatcher places it. From then on a
    commit or release of that round is flagged ``COMMIT_ROUND``. The round is

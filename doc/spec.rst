@@ -174,8 +174,9 @@ among. Rounds are numbered modulo 4 in the tag.
 
 A round is started when the first group of its first candidate is
 dispatched. It is undecided until the dispatcher takes its release or its
-commit, and it is freed when the release is taken or the commit retires. The
-current round is the round started last, so it moves only when a first group
+commit, and it is freed when the release is taken or, after the commit
+retires, once every lane has dropped the commit's table entry. The current
+round is the round started last, so it moves only when a first group
 of the next round (modulo 4) is dispatched. After a reset the first group of
 any round number starts that round.
 
@@ -189,7 +190,7 @@ several rules sets only the bit of the first one in table order.
    * - Rule
      - Status bit
    * - A first group belongs to the current round while that round is
-       undecided, or to the next round.
+       undecided, or to the next round while no candidate is open.
      - ``ROUND_ORDER``
    * - A later group belongs to the current round (there is none before the
        first round starts) and to the round in which its stream's candidate
@@ -203,6 +204,10 @@ several rules sets only the bit of the first one in table order.
    * - A first group arrives while fewer streams are open than there are
        engines.
      - ``STREAM_FULL``
+
+A first group of the next round is dropped while any candidate is open,
+because that candidate could then never close and would keep its engine
+until reset.
 
 A first group of the next round belongs to a fifth round if the earlier round
 with the same number is not yet freed. It is not a breach.
@@ -237,7 +242,7 @@ dispatcher issues its marker. A group that is still in the skid buffer when a
 marker is issued follows that set operation. In a cycle in which the
 dispatcher takes a command from the commit port or issues an init marker, it
 dispatches no group. A commit takes the marker before an init waiting in the
-same cycle.
+same cycle, and the init follows in the next cycle.
 
 The candidate order for rates is different. It is the order in which the
 candidates' last groups leave the skid buffer, because every candidate ahead
@@ -278,6 +283,11 @@ eight rows from ``src_set`` into the bank, and after the candidate's last bin
 it writes the bank back to its round slot. While one bank prices, the other
 is written back and refilled, so a dense candidate of one group sees no
 bubble.
+
+Each bank keeps the round, ``src_set`` and page of its candidate from the
+cycle in which it is given until the grant of its last write-back row, and
+the write-back takes its address from there. With the two input buffer
+entries, an engine holds four candidate descriptors.
 
 Store port
 ~~~~~~~~~~
@@ -369,16 +379,19 @@ when the dispatcher takes it.
 Flow of a commit
 ~~~~~~~~~~~~~~~~
 
-1. The collector latches ``commit_cmd`` and passes it to the dispatcher.
-2. The dispatcher checks it (status bits ``COMMIT_ENGINE``, ``COMMIT_ROUND``
-   and ``COMMIT_RESULT`` in the interface document, in that order). A commit
-   that fails a check is dropped with only the first failing bit set, and a
-   release is checked for ``COMMIT_ROUND`` alone. A checked commit takes the
-   next entry of the four-entry operation table, which is allocated in a ring
-   (0, 1, 2, 3, 0 and so on) to match the in-order retire. While that entry
-   is in use the commit waits in the collector, and groups are still
-   dispatched. The dispatcher then issues the commit's marker on the group
-   broadcast, in place of a group.
+1. The collector latches ``commit_cmd`` and passes it to the dispatcher,
+   which registers it again on its own side of the die.
+2. The dispatcher takes a release at once, and a commit once the next entry
+   of the four-entry operation table is free. The entries are allocated in a
+   ring (0, 1, 2, 3, 0 and so on) to match the in-order retire. While the
+   entry is in use the commit waits in the collector, and groups are still
+   dispatched. The dispatcher checks the command in the cycle in which it
+   takes it (status bits ``COMMIT_ENGINE``, ``COMMIT_ROUND`` and
+   ``COMMIT_RESULT`` in the interface document, in that order). A commit that
+   fails a check is dropped with only the first failing bit set, and a
+   release is checked for ``COMMIT_ROUND`` alone. A commit that passes takes
+   the entry, and the dispatcher issues its marker on the group broadcast, in
+   place of a group.
 3. Only then does ``commit_ready`` rise for one cycle. A group accepted on the
    coefficient port in or after that cycle follows the commit.
 4. Each lane records the marker in its copy of the operation table. Every
@@ -399,20 +412,26 @@ Flow of a commit
    one copy-write step per row.
 7. The collector reads the winner's eight rows from its round slot into the
    page buffer, then writes them to the target set of every store.
-8. The collector sends a retire for the entry to the lanes and to the
-   dispatcher in the same cycle. The lanes release the held prefetches and
-   clear the entry's waiting and hold marks in every candidate, so a later
-   marker that reuses the entry cannot hold a candidate ordered before it.
-   The dispatcher frees the entry and the round, and every engine may take a
-   candidate of that round number again.
+8. The collector sends a retire for the entry to the lanes. The lanes release
+   the held prefetches and clear the entry's waiting and hold marks in every
+   candidate, so a later marker that reuses the entry cannot hold a candidate
+   ordered before it.
+9. Once the collector has seen the entry's ``status_armed`` low from every
+   lane, it tells the dispatcher, which frees the entry and the round. Every
+   engine may then take a candidate of that round number again. A marker that
+   reuses the entry therefore reaches every lane after the retire, and the
+   collector never acts on the old entry's reports.
 
-A lane keeps one written bit per engine and round. The bit is 1 after reset,
-is cleared when a first group of that round enters the engine's input buffer,
-and is set at the grant of the last write-back row of a candidate of that
-round. A winner engine
-that the build does not have counts as written.
+A lane keeps one written bit per engine and round. The bit is 1 after
+reset. It falls when a first group of that round enters the engine's input
+buffer and rises at the grant of the last write-back row of the youngest
+candidate of that round in the engine. An older candidate of a freed round
+with the same number can still be writing back when a new one enters, and its
+write-back leaves the bit low. The engine counts these candidates for each
+round, at most four. A winner engine that the build does not have counts as
+written.
 
-An init follows steps 2 to 8 without copy or read steps. It writes all 32
+An init follows steps 2 to 9 without copy or read steps. It writes all 32
 rows of its target set with four copies of the ``INIT_WORD`` value latched
 when the ``INIT_CMD`` write was accepted, and it frees no round.
 
@@ -426,17 +445,24 @@ write on the same in-order bus. An operation waits only for prefetches and
 write-backs, which need no further input. A held prefetch never blocks a
 write-back. So every operation finishes.
 
-Mode decision must commit only a candidate whose rate it has received. A
-commit naming an engine that took no candidate of the round is flagged
-(``COMMIT_RESULT``) and dropped.
+Mode decision must commit only a candidate whose rate it has received. The
+dispatcher keeps the ``src_set`` and ``page`` of every candidate's first group
+by engine and round. A commit is flagged (``COMMIT_RESULT``) and dropped when
+its engine took no candidate of the round, when that candidate's last group
+has not been dispatched, or when the commit's ``src_set`` or ``page`` differs
+from that first group's. An unfinished winner would make the operation wait
+for quantizer input, and the rate word carries the last group's tag, whose
+``src_set`` and ``page`` are not used.
 
 A commit whose ``target_set`` differs from ``src_set`` replaces the other 24
 rows too. If another round that is still undecided has dispatched a first
 group whose ``src_set`` is the commit's ``target_set``, the status bit
 ``SET_HAZARD`` is set when the marker is issued, and the commit still runs.
-The commit's own round is not checked. Mode decision must avoid this case,
-since that round's winner would later be combined with rows that it did not
-start from.
+The commit's own round is not checked. An init sets ``SET_HAZARD`` in the
+same way when any undecided round has dispatched a first group whose
+``src_set`` is the init's set. Mode decision must avoid both cases, since
+that round's winner would later be combined with rows that it did not start
+from.
 
 Rate path
 ---------
@@ -482,7 +508,10 @@ which it leaves. Every row assumes a block that is idle apart from the event
 named and the condition given.
 
 The top registers the group broadcast and the ``cw`` and ``cr`` commands
-once between the dispatcher or collector and the lane pins. The lanes'
+once between the dispatcher or collector and the lane pins. The dispatcher
+and the collector sit at opposite edges of the die, so every signal between
+them leaves a register on one side and enters a register on the other with
+at most that register's reset between. The lanes'
 ``credit`` and ``lrate_*`` outputs go straight into the first register of the
 dispatcher or collector, while ``status_armed`` and ``status_clear`` are
 ANDed, and ``cs_valid`` and ``cs_data`` ORed, across the lanes in front of a
@@ -501,8 +530,8 @@ Top
    * - coefficient transfer
      - dispatch decision
      - 1
-     - skid buffer empty, an engine eligible, no command or init marker in
-       cycle 1
+     - skid buffer empty, an engine eligible, no command taken and no init
+       marker in cycle 1
    * -
      - ``grp_valid`` at the lane pins
      - 3
@@ -517,11 +546,11 @@ Top
      - ``rate_ready`` high, no earlier rate pending
    * - ``commit_valid`` first high
      - command taken by the dispatcher
-     - 1
+     - 2
      - commit port idle, table entry free
    * -
      - marker at the lane pins, ``commit_ready`` high for one cycle
-     - 3
+     - 4
      -
    * - ``status_armed`` and ``status_clear`` of the oldest entry high at
        every lane output
@@ -530,11 +559,11 @@ Top
      - sequencer idle
    * - retire at the lane pins
      - dispatch decision that sees the round and the entry free
-     - 0
-     -
+     - 7
+     - ``status_armed`` of the entry low at every lane output in cycle 3
    * -
      - marker reusing the entry at the lane pins
-     - 2 at the earliest
+     - 9 at the earliest
      -
    * - AXI write transfer at the ``aclk`` edge that ends cycle 0
      - ``clk`` logic sees the new ``CTRL``, ``STATUS`` or ``INIT_CMD`` value
@@ -555,7 +584,7 @@ Top
    * -
      - init marker at the lane pins
      - 4
-     - table entry free, no commit marker in cycle 2
+     - table entry free, no command taken in cycle 2
    * -
      - first ``cw`` write at the lane pins
      - 11
@@ -620,7 +649,7 @@ Lane
    * -
      - written bit set
      - end of 8
-     -
+     - no lane store command, youngest candidate of its round in the engine
    * -
      - ``status_clear`` of a commit naming the candidate
      - 10
@@ -693,14 +722,16 @@ retire. The commands of a step reach the lane pins two cycles after the step.
        ``page * 8 + i``, or of four copies of the init word to rows 0 to 31
    * - retire
      - 1
-     - ``cw`` kind 3 with ``cw_slot``, and the retire to the dispatcher
+     - ``cw`` kind 3 with ``cw_slot``
 
-Counted from armed and clear at the lane outputs in cycle 0, the first
-command is at the lane pins in cycle 4. The retire is at the lane pins in
-cycle 28 for a commit of one page, 76 for a commit with all pages and 36 for
-an init. The next operation's first command can follow the retire at the
-lane pins by two cycles. The bus never carries a ``cw`` store command and a
-``cr`` read in the same cycle.
+Counted from armed and clear at the lane outputs in cycle 0, the first command
+is at the lane pins in cycle 4. The retire is at the lane pins in cycle 28 for
+a commit of one page, 76 for a commit with all pages and 36 for an init. The
+next operation's first command can follow the retire at the lane pins by two
+cycles. Once the collector's register of the combined ``status_armed`` shows
+the retired entry low, it sends the entry to the dispatcher as freed, from a
+register. The bus never carries a ``cw`` store command and a ``cr`` read in
+the same cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -770,19 +801,9 @@ Rules from model checking
 
 The model checking document (Cuero-RDO model checking, section Decisions)
 settles further points of the set-operation protocol. They are rules of this
-specification. These six are not yet in the RTL or not yet checked there,
-and the testbench does not yet replay their counterexamples:
-
-#. Only the write-back of the youngest candidate of a round in an engine sets
-   that engine's written bit for the round.
-#. ``COMMIT_RESULT`` also flags a commit whose ``src_set`` or ``page``
-   differs from the winner's first group, and one whose winner's last group
-   has not been dispatched.
-#. A first group of the next round while any candidate is open is a
-   ``ROUND_ORDER`` breach and is dropped.
-#. ``SET_HAZARD`` is also set by an init of a set from which an undecided
-   round started.
-#. An engine holds four candidate descriptors (one writing back, one
-   pricing, two buffered), or the write-back keeps its round and page in a
-   register of its own.
-#. A retire reaches every lane before any marker that reuses its table entry.
+specification and are given in their sections: the round rules, the checks
+and the freeing of an entry in Flow of a commit, ``SET_HAZARD`` for an init
+in Why the order holds, the written bit of the youngest candidate in Flow of
+a commit, and the four candidate descriptors of an engine in Memories and
+banking. The testbench replays every counterexample of both models and
+checks each rule at the ports (runs ``replay`` and ``rules``).

@@ -562,9 +562,14 @@ def run_review(engines_per_lane):
     return case
 
 
-def held_by_commit(case, all_pages, group_after):
-    """Timing of a lone candidate sent right after the last commit's handshake and held by it."""
+def held_by_commit(case, all_pages, delay=0):
+    """Timing of a lone candidate sent delay cycles after the last commit's handshake and held by it.
+
+    The bench drives a group in the cycle after it sees commit_ready, so the group is transferred
+    COMMIT_TO_READY + 1 + delay cycles after the first cycle of commit_valid.
+    """
     commit = case.commands - 1
+    group_after = case.timing.COMMIT_TO_READY + 1 + delay
     return lambda c: (-2 - commit, case.timing.held_rate_delay(c.bins, all_pages, group_after))
 
 
@@ -611,8 +616,8 @@ def run_second(engines_per_lane):
         commit = case.commands - 1
         rolling[oldest] = case.candidate(
             14, oldest, [sparse_levels(rng, 5)], src_set=3, page=3, opaque=0x1500 + offset,
-            timed=lambda c, commit=commit, after=offset + 4: (-2 - commit,
-                                                               timing.reuse_rate_delay(c.bins, False, after)))
+            timed=lambda c, commit=commit, after=offset + timing.COMMIT_TO_READY + 1: (
+                -2 - commit, timing.reuse_rate_delay(c.bins, False, after)))
         case.wait("idle", case.expected)
         r = (r + 1) % 4
     for step in range(4):
@@ -661,7 +666,7 @@ def run_second(engines_per_lane):
     case.wait("commits", case.commands)
     for number in range(2):
         case.candidate(9 + number, (r + 1) % 4, [dense_levels(rng)], src_set=2, page=1, opaque=0x6100 + number,
-                       timed=held_by_commit(case, False, 4 + number))
+                       timed=held_by_commit(case, False, number))
     case.wait("idle", case.expected)
     case.release((r + 1) % 4)
     case.wait("commits", case.commands)
@@ -676,7 +681,7 @@ def run_second(engines_per_lane):
     r = (r + 1) % 4
     for page in range(4):
         case.candidate(page, r, [dense_levels(rng)], src_set=1, page=page, opaque=0x6300 + page,
-                       timed=held_by_commit(case, True, 4 + page))
+                       timed=held_by_commit(case, True, page))
     case.wait("idle", case.expected)
     case.release(r)
     case.wait("commits", case.commands)
@@ -689,7 +694,7 @@ def run_second(engines_per_lane):
     case.commit(r, lone, 1, lone=True)
     case.wait("commits", case.commands)
     r = (r + 1) % 4
-    case.candidate(12, r, [dense_levels(rng)], src_set=1, page=0, opaque=0x6701, timed=held_by_commit(case, False, 4))
+    case.candidate(12, r, [dense_levels(rng)], src_set=1, page=0, opaque=0x6701, timed=held_by_commit(case, False))
     case.wait("idle", case.expected)
     case.release(r)
     case.wait("commits", case.commands)
@@ -1269,6 +1274,456 @@ def run_handshake(engines_per_lane):
     return case
 
 
+# Model-checking replays and rules
+
+def next_round(case):
+    current = case.block.current
+    return 0 if current is None else (current + 1) % 4
+
+
+def full_levels(rng, low, high):
+    """Sixteen nonzero levels; with low of 2 or more a group has exactly 48 context-coded bins."""
+    return [rng.choice((-1, 1)) * rng.randint(low, high) for _ in range(16)]
+
+
+def fresh(case, words):
+    """Reset the core and write every context set, so that a phase starts from a known block."""
+    case.emit("X c 8")
+    case.wait("reset")
+    case.epoch(True)
+    case.core_reset()
+    for set_ in range(4):
+        case.init(set_, words[set_])
+
+
+def walk(case, round_, engine, stream, src_set, page, opaque):
+    """Send lone sparse candidates of one round until the next first group would go to engine."""
+    fillers = []
+    while case.block.choose(round_, lambda unit: True) != engine:
+        fillers.append(case.candidate(stream, round_, [sparse_levels(case.rng, 2)], src_set=src_set, page=page,
+                                      opaque=opaque + len(fillers)))
+    return fillers
+
+
+def refuse_group(case, tag, levels, bit):
+    """Send a group that the dispatcher must drop with one status bit."""
+    assert not case.waiting
+    case.emit(f"G 0 {tag:08x} {m.pack_levels(levels):048x}")
+    case.groups += 1
+    case.block.flag(bit)
+
+
+def refuse_command(case, command, winner, bit):
+    """Send a commit that must be flagged and dropped; a winner gives the engine field from its rate."""
+    index = -1 if winner is None else winner.expected
+    case.emit(f"C 0 {command:04x} {index} -1")
+    case.commands += 1
+    case.block.flag(bit)
+
+
+def hazard_init(case, set_, word=None):
+    """Init of one set, with SET_HAZARD when an undecided round started from that set."""
+    if any(set_ in case.block.round_src[r] for r in case.block.undecided):
+        case.block.flag(m.SET_HAZARD)
+    case.init(set_, word)
+
+
+def start_init(case, set_):
+    """Write INIT_CMD without waiting for the response."""
+    case.axi("w", waddr=INIT_CMD, wdata=set_, block=False)
+    case.block.init(set_)
+    case.retired_total += 1
+
+
+def release_all(case, rounds):
+    """Release rounds once every queued group has been dispatched, so no release overtakes a first group."""
+    case.wait("groups", case.groups)
+    case.wait("cycles", 4)
+    for r in rounds:
+        case.release(r)
+
+
+def settle(case, cycles):
+    """Wait a bounded time, then check that every group, command and rate sent so far has passed."""
+    case.wait("cycles", cycles)
+    case.emit(f"K groups {case.groups}")
+    case.emit(f"K commits {case.commands}")
+    case.emit(f"K rates {case.expected}")
+
+
+REPLAY_WORDS = [0x80080000, 0x40060000, 0xC00A0000, 0x20030000]
+
+
+def run_replay(engines_per_lane):
+    case = Case("replay", engines_per_lane, 808, 5000)
+    rng = case.rng
+    case.prologue(words=REPLAY_WORDS)
+
+    case.phase("cex_decide: a release right behind the placed commit of its round")
+    r = next_round(case)
+    winner = case.candidate(1, r, [dense_levels(rng)], src_set=0, page=1, opaque=0x100, timed="lone")
+    case.commit(r, winner, 0, lone=True)
+    case.release(r)
+    case.wait("commits", case.commands)
+    case.status()
+    case.candidate(2, r, [sparse_levels(rng)], src_set=0, page=1, opaque=0x101)
+    case.wait("idle", case.expected)
+    case.status()
+    r = next_round(case)
+    case.candidate(3, r, [dense_levels(rng)], src_set=0, page=1, opaque=0x102, timed="lone")
+    case.wait("idle", case.expected)
+    case.release(r)
+    case.wait("commits", case.commands)
+
+    case.phase("cex_stale_status: a commit placed in the entry that an older commit left")
+    first = next_round(case)
+    rounds = [(first + k) % 4 for k in range(4)]
+    winners = []
+    for k, r in enumerate(rounds):
+        case.candidate(4, r, [sparse_levels(rng, 2)], src_set=0, page=k, opaque=0x200 + 2 * k)
+        winners.append(case.candidate(5, r, [dense_levels(rng)], src_set=0, page=k, opaque=0x201 + 2 * k))
+    case.wait("idle", case.expected)
+    for k in range(3):
+        case.commit(rounds[k], winners[k], 0)
+    case.write(INIT_WORD, 0x5A0B0000)
+    case.block.init_word = 0x5A0B0000
+    start_init(case, 3)
+    case.commit(rounds[3], winners[3], 0)
+    case.wait("commits", case.commands)
+    case.poll(INIT_CMD, 3, 0x80000003)
+    r = next_round(case)
+    for page in range(4):
+        case.candidate(6 + page, r, [dense_levels(rng)], src_set=0, page=page, opaque=0x210 + page)
+    case.candidate(10, r, [dense_levels(rng)], src_set=3, page=2, opaque=0x214)
+    case.wait("idle", case.expected)
+    case.release(r)
+    case.wait("commits", case.commands)
+    case.status()
+
+    case.phase("cex_before: a prefetch ordered before an init of its set")
+    r = next_round(case)
+    case.write(INIT_WORD, 0x66040000)
+    case.block.init_word = 0x66040000
+    case.group(m.make_tag(1, 0, 6, 1, 1, r, 0x300), dense_levels(rng))
+    case.wait("groups", case.groups)
+    case.block.flag(m.SET_HAZARD)
+    case.write(INIT_CMD, 1)
+    case.block.init(1)
+    case.retired_total += 1
+    case.poll(INIT_CMD, 1, 0x80000003)
+    case.group(m.make_tag(0, 1, 6, 1, 1, r, 0x300), dense_levels(rng))
+    case.wait("idle", case.expected)
+    case.status()
+    case.release(r)
+    case.wait("commits", case.commands)
+    r = next_round(case)
+    case.candidate(7, r, [dense_levels(rng)], src_set=1, page=1, opaque=0x301, timed="lone")
+    case.wait("idle", case.expected)
+    case.release(r)
+    case.wait("commits", case.commands)
+
+    case.phase("cex_hold: a candidate sent right after the commit handshake")
+    r = next_round(case)
+    winner = case.candidate(8, r, [dense_levels(rng), dense_levels(rng)], src_set=1, page=1, opaque=0x400)
+    case.wait("idle", case.expected)
+    case.commit(r, winner, 0, lone=True)
+    case.wait("commits", case.commands)
+    case.candidate(9, (r + 1) % 4, [dense_levels(rng)], src_set=0, page=1, opaque=0x401,
+                   timed=held_by_commit(case, True))
+    case.wait("idle", case.expected)
+    case.release((r + 1) % 4)
+    case.wait("commits", case.commands)
+    case.status()
+
+    case.phase("cex_mixture: a copy commit and a commit of the older round into one set")
+    older = next_round(case)
+    a = case.candidate(10, older, [dense_levels(rng)], src_set=1, page=1, opaque=0x500)
+    younger = (older + 1) % 4
+    walk(case, younger, a.engine, 11, 0, 2, 0x510)
+    b = case.candidate(12, younger, [dense_levels(rng)], src_set=0, page=1, opaque=0x540)
+    assert b.engine == a.engine
+    case.wait("idle", case.expected)
+    case.commit(younger, b, 1)
+    case.commit(older, a, 1)
+    case.wait("commits", case.commands)
+    case.status()
+    r = next_round(case)
+    for page in range(4):
+        case.candidate(13 + page, r, [dense_levels(rng)], src_set=1, page=page, opaque=0x550 + page)
+    case.wait("idle", case.expected)
+    case.release(r)
+    case.wait("commits", case.commands)
+
+    case.phase("cex_held_prefetch: a held prefetch while the winner's write-back waits for a copy")
+    q = next_round(case)
+    w = case.candidate(13, q, [levels_with_bins(16)], src_set=0, page=0, opaque=0x600)
+    r = (q + 1) % 4
+    a = case.candidate(14, r, [full_levels(rng, 2, 40)], src_set=2, page=2, opaque=0x601)
+    later = (r + 1) % 4
+    walk(case, later, a.engine, 15, 2, 3, 0x610)
+    case.commit(q, w, 1)
+    case.commit(r, a, 2)
+    case.wait("commits", case.commands)
+    b = case.candidate(16, later, [dense_levels(rng)], src_set=2, page=2, opaque=0x640)
+    assert b.engine == a.engine
+    case.wait("idle", case.expected)
+    case.release(later)
+    case.wait("commits", case.commands)
+    case.status()
+    r = next_round(case)
+    for page in range(4):
+        case.candidate(17 + page, r, [dense_levels(rng)], src_set=1, page=page, opaque=0x650 + page)
+    case.candidate(21, r, [dense_levels(rng)], src_set=2, page=2, opaque=0x654)
+    case.wait("idle", case.expected)
+    case.release(r)
+    case.wait("commits", case.commands)
+    case.counters()
+    case.status()
+    return case
+
+
+def run_rules(engines_per_lane):
+    case = Case("rules", engines_per_lane, 909, 22000)
+    rng = case.rng
+    engines = 8 * engines_per_lane
+    words = REPLAY_WORDS
+    case.prologue(words=words)
+
+    case.phase("rule 1: a stale write-back of a round does not release its commit (cex_written)")
+    fresh(case, words)
+    a = case.candidate(0, 0, [full_levels(rng, 2, 2)], src_set=0, page=0, opaque=0x100)
+    case.wait("groups", case.groups)
+    case.release(0)
+    y = case.candidate(1, 1, [sparse_levels(rng, 3)], src_set=0, page=0, opaque=0x101)
+    case.candidate(2, 2, [sparse_levels(rng, 3)], src_set=0, page=1, opaque=0x102)
+    walk(case, 3, a.engine, 3, 0, 1, 0x110)
+    b = case.candidate(4, 0, [full_levels(rng, 3, 40)], src_set=0, page=0, opaque=0x140)
+    assert b.engine == a.engine
+    case.wait("groups", case.groups)
+    case.wait("cycles", 8)
+    case.commit(1, y, 0)
+    # Start an init about 20 cycles before the new candidate's last bin. Its 32 writes then hold back that
+    # candidate's write-back, and the round 0 commit, placed meanwhile, must not start before it.
+    case.wait("rates", a.expected + 1)
+    case.wait("cycles", 22)
+    start_init(case, 3)
+    case.commit(0, b, 0)
+    settle(case, 300)
+    case.poll(INIT_CMD, 3, 0x80000003)
+    case.status()
+    case.candidate(5, 1, [full_levels(rng, 3, 9)], src_set=0, page=0, opaque=0x141)
+    release_all(case, (2, 3, 1))
+    settle(case, 200)
+    case.status()
+
+    case.phase("rule 2: COMMIT_RESULT for a commit off the winner's src_set or page (cex_winner_tag)")
+    fresh(case, words)
+    x = case.candidate(0, 0, [dense_levels(rng)], src_set=1, page=1, opaque=0x200)
+    for src_set, page in ((0, 0), (1, 0), (0, 1)):
+        refuse_command(case, m.make_command(1, 0, 0, 0, src_set, page), x, m.COMMIT_RESULT)
+    settle(case, 150)
+    case.status()
+    case.phase("rule 2: COMMIT_RESULT for the fields of the winner's last group")
+    case.group(m.make_tag(1, 0, 1, 2, 3, 0, 0x210), dense_levels(rng))
+    case.group(m.make_tag(0, 1, 1, 3, 0, 0, 0x210), dense_levels(rng))
+    v = case.block.candidates[-1]
+    refuse_command(case, m.make_command(1, 0, 0, 1, 3, 0), v, m.COMMIT_RESULT)
+    settle(case, 200)
+    case.status()
+    case.phase("rule 2: COMMIT_RESULT for a winner whose last group is not dispatched")
+    case.group(m.make_tag(1, 0, 2, 2, 2, 0, 0x220), dense_levels(rng))
+    u = case.block.candidates[-1]
+    case.wait("groups", case.groups)
+    refuse_command(case, m.make_command(1, 0, u.engine, 1, 2, 2), None, m.COMMIT_RESULT)
+    settle(case, 40)
+    case.group(m.make_tag(0, 1, 2, 2, 2, 0, 0x220), dense_levels(rng))
+    settle(case, 200)
+    case.status()
+    case.phase("rule 2: the winner's own fields commit")
+    case.commit(0, v, 0)
+    settle(case, 200)
+    case.status()
+    for page in range(4):
+        case.candidate(3 + page, 1, [dense_levels(rng)], src_set=0, page=page, opaque=0x230 + page)
+    case.candidate(7, 1, [dense_levels(rng)], src_set=2, page=2, opaque=0x234)
+    case.candidate(8, 1, [dense_levels(rng)], src_set=1, page=1, opaque=0x235)
+    release_all(case, (1,))
+    settle(case, 300)
+    case.status()
+
+    case.phase("rule 2: COMMIT_RESULT for an open winner on every engine, in two rounds")
+    fresh(case, words)
+    for r in (0, 1):
+        opened = []
+        for stream in range(engines):
+            case.group(m.make_tag(1, 0, stream, 0, stream % 4, r, 0x280 + stream), sparse_levels(rng, 2))
+            opened.append(case.block.candidates[-1])
+        case.wait("groups", case.groups)
+        for candidate in opened:
+            refuse_command(case, m.make_command(1, r, candidate.engine, 3, 0, candidate.page), None,
+                           m.COMMIT_RESULT)
+        settle(case, 300)
+        for stream in range(engines):
+            case.group(m.make_tag(0, 1, stream, 0, stream % 4, r, 0x280 + stream), sparse_levels(rng, 2))
+        settle(case, 200)
+        release_all(case, (r,))
+        settle(case, 40)
+        case.status()
+    for page in range(4):
+        case.candidate(page, 2, [dense_levels(rng)], src_set=3, page=page, opaque=0x2C0 + page)
+    release_all(case, (2,))
+    settle(case, 250)
+    case.status()
+
+    case.phase("rule 3: ROUND_ORDER for a next-round first group while a released round is open (cex_zombie)")
+    fresh(case, words)
+    case.group(m.make_tag(1, 0, 1, 1, 1, 0, 0x300), dense_levels(rng))
+    case.candidate(2, 0, [sparse_levels(rng)], src_set=1, page=0, opaque=0x301)
+    case.wait("groups", case.groups)
+    case.release(0)
+    case.wait("commits", case.commands)
+    refuse_group(case, m.make_tag(1, 1, 3, 1, 1, 1, 0x302), sparse_levels(rng), m.ROUND_ORDER)
+    case.wait("groups", case.groups)
+    case.group(m.make_tag(0, 1, 1, 1, 1, 0, 0x300), dense_levels(rng))
+    settle(case, 200)
+    case.status()
+    case.phase("rule 3: a full round once the open candidate has closed")
+    for stream in range(engines):
+        case.candidate(stream, 1, [sparse_levels(rng, 2)], src_set=0, page=2, opaque=0x310 + stream)
+    release_all(case, (1,))
+    case.phase("rule 3: ROUND_ORDER for a next-round first group while an undecided round is open")
+    r = next_round(case)
+    case.group(m.make_tag(1, 0, 4, 0, 0, r, 0x340), dense_levels(rng))
+    case.wait("groups", case.groups)
+    refuse_group(case, m.make_tag(1, 1, 5, 0, 0, (r + 1) % 4, 0x341), sparse_levels(rng), m.ROUND_ORDER)
+    case.wait("groups", case.groups)
+    case.group(m.make_tag(0, 1, 4, 0, 0, r, 0x340), dense_levels(rng))
+    settle(case, 200)
+    case.status()
+    case.candidate(5, (r + 1) % 4, [dense_levels(rng)], src_set=1, page=1, opaque=0x342)
+    release_all(case, (r, (r + 1) % 4))
+    settle(case, 200)
+    case.status()
+
+    case.phase("rule 4: SET_HAZARD for an init of the set of an open candidate (cex_init_hazard)")
+    fresh(case, words)
+    case.group(m.make_tag(1, 0, 1, 1, 1, 0, 0x400), dense_levels(rng))
+    case.wait("groups", case.groups)
+    hazard_init(case, 1, 0x30070000)
+    case.group(m.make_tag(0, 1, 1, 1, 1, 0, 0x400), dense_levels(rng))
+    settle(case, 150)
+    case.status()
+    case.phase("rule 4: SET_HAZARD for an init of the set of a closed undecided candidate")
+    case.candidate(2, 0, [dense_levels(rng)], src_set=2, page=0, opaque=0x401)
+    settle(case, 100)
+    hazard_init(case, 2, 0x50050000)
+    case.status()
+    case.phase("rule 4: no SET_HAZARD for a released round's set or another set")
+    case.release(0)
+    settle(case, 20)
+    case.candidate(3, 1, [dense_levels(rng)], src_set=0, page=3, opaque=0x402)
+    settle(case, 100)
+    hazard_init(case, 2, 0x28090000)
+    hazard_init(case, 3, 0x18020000)
+    case.status()
+    for index, (set_, page) in enumerate(((1, 1), (2, 0), (3, 3), (0, 3))):
+        case.candidate(4 + index, 1, [dense_levels(rng)], src_set=set_, page=page, opaque=0x410 + index)
+    release_all(case, (1,))
+    settle(case, 250)
+    case.status()
+
+    case.phase("rule 5: four candidates in every engine while a copy holds the store ports (cex_descriptors)")
+    fresh(case, words)
+    case.check_engines = False
+    members = []
+    for r in range(4):
+        members.append([case.candidate(stream, r, [full_levels(rng, 2, 12) if r == 0 else sparse_levels(rng, 1)],
+                                       src_set=0, page=r, opaque=0x500 + 32 * r + stream)
+                        for stream in range(engines)])
+        if r == 0:
+            case.commit(0, members[0][0], 1)
+    settle(case, 600)
+    for r in (1, 2, 3):
+        case.commit(r, members[r][7 * r], 2 if r == 1 else 0)
+    settle(case, 300)
+    case.status()
+    for set_ in range(3):
+        for page in range(4):
+            case.candidate(4 * set_ + page, 0, [dense_levels(rng)], src_set=set_, page=page,
+                           opaque=0x580 + 4 * set_ + page)
+    release_all(case, (0,))
+    settle(case, 300)
+    case.status()
+
+    case.phase("rule 6: a marker reusing a table entry follows the entry's retire (cex_retire_race)")
+    fresh(case, words)
+    case.check_engines = True
+    first = case.candidate(0, 0, [dense_levels(rng)], src_set=0, page=0, opaque=0x600)
+    walk(case, 1, first.engine, 1, 0, 2, 0x610)
+    second = case.candidate(2, 1, [dense_levels(rng)], src_set=0, page=1, opaque=0x640)
+    assert second.engine == first.engine
+    third = case.candidate(3, 2, [dense_levels(rng)], src_set=0, page=2, opaque=0x641)
+    fourth = case.candidate(4, 3, [dense_levels(rng)], src_set=0, page=2, opaque=0x642)
+    settle(case, 200)
+    case.write(INIT_WORD, 0x44030000)
+    case.block.init_word = 0x44030000
+    case.write(INIT_CMD, 1)
+    case.block.init(1)
+    case.retired_total += 1
+    case.commit(0, first, 1)
+    case.commit(1, second, 1)
+    case.commit(2, third, 0)
+    case.wait("commits", case.commands)
+    # The last commit needs the init's entry, so it is placed about 20 cycles after this candidate, which
+    # the third commit holds and the last one must wait for.
+    case.candidate(5, 3, [dense_levels(rng)], src_set=0, page=2, opaque=0x643)
+    case.commit(3, fourth, 0)
+    settle(case, 500)
+    case.status()
+    for page in range(4):
+        case.candidate(6 + page, 0, [dense_levels(rng)], src_set=1, page=page, opaque=0x650 + page)
+    case.candidate(10, 0, [dense_levels(rng)], src_set=0, page=2, opaque=0x654)
+    release_all(case, (0,))
+    settle(case, 300)
+    case.counters()
+    case.status()
+    return case
+
+
+def run_order(engines_per_lane):
+    case = Case("order", engines_per_lane, 1010, 9000)
+    rng = case.rng
+    engines = 8 * engines_per_lane
+    case.prologue()
+
+    case.phase("every lane order queue entry holds a candidate that finishes after younger ones of its lane")
+    case.check_engines = False
+    long_groups = [levels_with_bins(48), levels_with_bins(48)]
+    for k in range(32):
+        r = k % 4
+        long_local = (k // 8) % engines_per_lane
+        for stream in range(engines):
+            groups = long_groups if stream % engines_per_lane == long_local else [levels_with_bins(16)]
+            case.candidate(stream, r, groups, src_set=k % 4, page=stream % 4, opaque=(k << 8) + stream)
+        release_all(case, (r,))
+    case.wait("idle", case.expected)
+    case.wait("commits", case.commands)
+
+    case.phase("lone candidates on every engine at eight cycle phases")
+    for burst in range(8):
+        r = next_round(case)
+        case.wait("cycles", burst)
+        for stream in range(engines):
+            case.candidate(stream, r, [levels_with_bins(rng.randint(16, 48))], src_set=burst % 4, page=stream % 4,
+                           opaque=0x4000 + 32 * burst + stream, timed="burst")
+        case.wait("idle", case.expected)
+        case.release(r)
+        case.wait("commits", case.commands)
+    case.counters()
+    case.status()
+    return case
+
+
 def build(engines_per_lane, folder, names):
     runs = {
         "workload": run_workload,
@@ -1278,6 +1733,9 @@ def build(engines_per_lane, folder, names):
         "axi": run_axi,
         "resets": run_resets,
         "handshake": run_handshake,
+        "replay": run_replay,
+        "rules": run_rules,
+        "order": run_order,
     }
     written = []
     for name, make in runs.items():

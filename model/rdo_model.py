@@ -259,6 +259,7 @@ class Block:
         self.streams = {}
         self.open_engine = {}
         self.results = {engine: set() for engine in self.stores}
+        self.by_engine_round = {}
         self.undecided = set()
         self.current = None
         self.round_count = [0] * ROUNDS
@@ -284,6 +285,9 @@ class Block:
                 return ROUND_ORDER
             starts = self.current is None or round_ != self.current
             if not starts and round_ not in self.undecided:
+                return ROUND_ORDER
+            # A new round while a candidate is open would leave that candidate unable to close
+            if starts and self.streams:
                 return ROUND_ORDER
             if starts and round_ in self.undecided:
                 return "wait"
@@ -359,6 +363,7 @@ class Block:
             if None in candidate.words:
                 raise ValueError(f"candidate {candidate.number} reads a context never written")
             self.candidates.append(candidate)
+            self.by_engine_round[(engine, round_)] = candidate
             self.streams[fields["stream"]] = candidate
             self.open_engine[engine] = candidate
         candidate = self.streams[fields["stream"]]
@@ -383,8 +388,13 @@ class Block:
             return COMMIT_ENGINE
         if fields["round"] not in self.undecided:
             return COMMIT_ROUND
-        if fields["kind"] and fields["round"] not in self.results[fields["engine"]]:
-            return COMMIT_RESULT
+        if fields["kind"]:
+            if fields["round"] not in self.results[fields["engine"]]:
+                return COMMIT_RESULT
+            # The winner must be finished and named with its first group's set and page
+            winner = self.by_engine_round[(fields["engine"], fields["round"])]
+            if not winner.finished or (winner.src_set, winner.page) != (fields["src_set"], fields["page"]):
+                return COMMIT_RESULT
         return None
 
     def hazard(self, command):
@@ -418,6 +428,7 @@ class Block:
         self.undecided.discard(round_)
         for engine in self.results:
             self.results[engine].discard(round_)
+            self.by_engine_round.pop((engine, round_), None)
 
     def apply_commit(self, fields):
         winner = self.stores[fields["engine"]]
@@ -436,6 +447,9 @@ class Block:
             store.write_page(target, page, words)
 
     def init(self, set_, word=None):
+        """Init marker of one set; an undecided round that started from that set raises SET_HAZARD."""
+        if any(set_ in self.round_src[r] for r in self.undecided):
+            self.flag(SET_HAZARD)
         word = self.init_word if word is None else word
         for store in self.stores.values():
             for row in range(ROWS_PER_SET):
@@ -464,8 +478,8 @@ class Timing:
     E3_TO_LRATE = 3
     LRATE_TO_RATE = 2
     # Commit port: first cycle of commit_valid to commit_ready, and to the marker at the lane pins
-    COMMIT_TO_READY = 3
-    COMMIT_TO_PIN = 3
+    COMMIT_TO_READY = 4
+    COMMIT_TO_PIN = 4
     # Marker at the lane pin to armed and clear, armed and clear to the retire at the lane pins
     MARKER_TO_ARMED = 3
     SOURCE_READ = 4
@@ -473,8 +487,10 @@ class Timing:
     ARMED_TO_RETIRE_ALL = 72 + SOURCE_READ
     # Retire at the lane pin to the grant of a held prefetch
     RETIRE_TO_GRANT = 2
-    # Retire at the lane pins to the dispatch decision that may use the freed round
-    RETIRE_TO_DECISION = 0
+    # Retire at the lane pins to status_armed low at the lane outputs, and to the dispatch decision that
+    # may use the freed round and table entry
+    RETIRE_TO_ARMED_LOW = 3
+    RETIRE_TO_DECISION = RETIRE_TO_ARMED_LOW + 4
     # INIT_CMD write transfer to the init marker at the lane pins, armed and clear to the retire
     INIT_TO_PIN = 4
     ARMED_TO_RETIRE_INIT = 36

@@ -117,8 +117,7 @@ module cuero_rdo
   logic [4:0]            op_engine;
   logic [1:0]            op_round;
   logic [CTX_BITS-1:0]   op_word;
-  logic                  retire_valid;
-  logic [1:0]            retire_slot;
+  logic [OPS-1:0]        slot_freed;
 
   // Register block crossings
   logic                  enable;
@@ -172,8 +171,7 @@ module cuero_rdo
     .op_engine        (op_engine),
     .op_round         (op_round),
     .op_word          (op_word),
-    .retire_valid     (retire_valid),
-    .retire_slot      (retire_slot),
+    .slot_freed       (slot_freed),
     .init_request     (init_request),
     .init_set         (init_set),
     .init_word        (init_word),
@@ -218,8 +216,7 @@ module cuero_rdo
     .op_engine     (op_engine),
     .op_round      (op_round),
     .op_word       (op_word),
-    .retire_valid  (retire_valid),
-    .retire_slot   (retire_slot),
+    .slot_freed    (slot_freed),
     .status_armed  (armed_all),
     .status_clear  (clear_all),
     .cs_valid      (cs_valid_any),

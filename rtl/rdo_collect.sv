@@ -43,8 +43,7 @@ module rdo_collect
   input  logic [4:0]                   op_engine,
   input  logic [1:0]                   op_round,
   input  logic [CTX_BITS-1:0]          op_word,
-  output logic                         retire_valid,
-  output logic [1:0]                   retire_slot,
+  output logic [OPS-1:0]               slot_freed,
 
   // Lane status and source data, combined across lanes
   input  logic [OPS-1:0]               status_armed,
@@ -79,25 +78,37 @@ module rdo_collect
   localparam logic [1:0] KIND_RETIRE = 2'd3;
 
   // Commit port
+  // The command register is cleared from commit_ready, so that the
+  // dispatcher's command_taken, which crosses the die, meets no logic but the
+  // reset in front of commit_ready.
   logic command_valid_q;
   logic commit_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid_q <= 1'b0;
-    end else if (command_taken) begin
+    end else if (commit_ready_q) begin
       command_valid_q <= 1'b0;
-    end else if (commit_valid && !command_valid_q && !commit_ready_q) begin
+    end else if (commit_valid && !command_valid_q) begin
       command_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !rst_pin_n) begin
+    if (!rst_n) begin
       commit_ready_q <= 1'b0;
     end else begin
       commit_ready_q <= command_taken;
     end
+  end
+
+  // The reset pin is registered on its own and ANDed after the register, so
+  // that commit_ready falls at the first edge that samples rst_n low while
+  // the pin's long wire meets no logic.
+  logic rst_pin_q;
+
+  always_ff @(posedge clk) begin
+    rst_pin_q <= rst_pin_n;
   end
 
   always_ff @(posedge clk) begin
@@ -107,7 +118,41 @@ module rdo_collect
   end
 
   assign command_valid = command_valid_q;
-  assign commit_ready = commit_ready_q;
+  assign commit_ready = commit_ready_q & rst_pin_q;
+
+  // Copies of the dispatcher's outputs
+  // These take the dispatcher's registers with no logic in front, not even a
+  // reset, because the wire from the west strip needs the whole cycle. They
+  // follow the dispatcher's reset one cycle later.
+  logic                  order_push_near;
+  logic [2:0]            order_lane_near;
+  logic [TAG_BITS-1:0]   order_tag_near;
+  logic                  op_push_near;
+  logic [1:0]            op_slot_near;
+  logic                  op_init_near;
+  logic [1:0]            op_target_near;
+  logic [1:0]            op_src_set_near;
+  logic [1:0]            op_page_near;
+  logic                  op_all_pages_near;
+  logic [4:0]            op_engine_near;
+  logic [1:0]            op_round_near;
+  logic [CTX_BITS-1:0]   op_word_near;
+
+  always_ff @(posedge clk) begin
+    order_push_near <= order_push;
+    order_lane_near <= order_lane;
+    order_tag_near <= order_tag;
+    op_push_near <= op_push;
+    op_slot_near <= op_slot;
+    op_init_near <= op_init;
+    op_target_near <= op_target;
+    op_src_set_near <= op_src_set;
+    op_page_near <= op_page;
+    op_all_pages_near <= op_all_pages;
+    op_engine_near <= op_engine;
+    op_round_near <= op_round;
+    op_word_near <= op_word;
+  end
 
   // Candidate order queue
   logic [ORDER_WORD-1:0]  order_mem [ORDER_DEPTH];
@@ -126,8 +171,8 @@ module rdo_collect
   always_comb begin
     head_load = ~head_valid | merge;
     head_from_mem = head_load & (order_count != '0);
-    head_bypass = head_load & (order_count == '0) & order_push;
-    order_store = order_push & ~head_bypass;
+    head_bypass = head_load & (order_count == '0) & order_push_near;
+    order_store = order_push_near & ~head_bypass;
   end
 
   always_ff @(posedge clk) begin
@@ -150,19 +195,22 @@ module rdo_collect
     end
   end
 
+  // Every push writes the entry at the write pointer, also one that goes
+  // straight to the head, so that no gate enable waits for the merge. That
+  // entry is free, because the queue is empty then.
   for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
     logic                  gated_clk;
     logic [ORDER_WORD-1:0] entry;
 
     rdo_clock_gate u_gate (
       .clk         (clk),
-      .enable      (order_store && order_write == ORDER_INDEX'(i)),
+      .enable      (order_push_near && order_write == ORDER_INDEX'(i)),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      entry <= {order_lane, order_tag};
+      entry <= {order_lane_near, order_tag_near};
     end
 
     assign order_mem[i] = entry;
@@ -172,8 +220,8 @@ module rdo_collect
     if (head_from_mem) begin
       {head_lane, head_tag} <= order_mem[order_read];
     end else if (head_bypass) begin
-      head_lane <= order_lane;
-      head_tag <= order_tag;
+      head_lane <= order_lane_near;
+      head_tag <= order_tag_near;
     end
   end
 
@@ -236,6 +284,8 @@ module rdo_collect
     end
   end
 
+  // Every rate writes the entry at the write pointer, also one that is
+  // merged at once, so that no gate enable waits for the merge
   for (genvar l = 0; l < LANES; l++) begin : g_lane_queue
     for (genvar j = 0; j < LANE_DEPTH; j++) begin : g_entry
       logic                 gated_clk;
@@ -243,7 +293,7 @@ module rdo_collect
 
       rdo_clock_gate u_gate (
         .clk         (clk),
-        .enable      (lane_store[l] && lane_write[l] == 2'(j)),
+        .enable      (input_valid[l] && lane_write[l] == 2'(j)),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
       );
@@ -333,26 +383,26 @@ module rdo_collect
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (op_push) begin
+      if (op_push_near) begin
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
       end
-      queue_count <= queue_count + 3'(op_push) - 3'(queue_pop);
+      queue_count <= queue_count + 3'(op_push_near) - 3'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_push) begin
-      queue_slot[queue_write] <= op_slot;
-      queue_init[queue_write] <= op_init;
-      queue_target[queue_write] <= op_target;
-      queue_src_set[queue_write] <= op_src_set;
-      queue_page[queue_write] <= op_page;
-      queue_all_pages[queue_write] <= op_all_pages;
-      queue_engine[queue_write] <= op_engine;
-      queue_round[queue_write] <= op_round;
+    if (op_push_near) begin
+      queue_slot[queue_write] <= op_slot_near;
+      queue_init[queue_write] <= op_init_near;
+      queue_target[queue_write] <= op_target_near;
+      queue_src_set[queue_write] <= op_src_set_near;
+      queue_page[queue_write] <= op_page_near;
+      queue_all_pages[queue_write] <= op_all_pages_near;
+      queue_engine[queue_write] <= op_engine_near;
+      queue_round[queue_write] <= op_round_near;
     end
   end
 
@@ -378,6 +428,7 @@ module rdo_collect
   logic [OPS-1:0]      armed_q;
   logic [OPS-1:0]      clear_q;
   logic [OPS-1:0]      stale;
+  logic [OPS-1:0]      slot_freed_q;
   logic                source_valid_q;
   logic [ROW_BITS-1:0] source_data_q;
 
@@ -433,7 +484,9 @@ module rdo_collect
       step <= '0;
       filled <= '0;
       stale <= '0;
+      slot_freed_q <= '0;
     end else begin
+      slot_freed_q <= stale & ~armed_q;
       for (int s = 0; s < OPS; s++) begin
         if (!armed_q[s]) begin
           stale[s] <= 1'b0;
@@ -511,18 +564,15 @@ module rdo_collect
   // Store command registers
   logic               cw_valid_q;
   logic [LANES-1:0]   cr_valid_q;
-  logic               retire_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cw_valid_q <= 1'b0;
       cr_valid_q <= '0;
-      retire_valid_q <= 1'b0;
       commits_count <= '0;
     end else begin
       cw_valid_q <= (state == STATE_COPY) | (state == STATE_WRITE) | (state == STATE_RETIRE);
       cr_valid_q <= (state == STATE_READ) ? (LANES'(1) << winner[4:2]) : '0;
-      retire_valid_q <= state == STATE_RETIRE;
       if (state == STATE_RETIRE) begin
         commits_count <= commits_count + 32'd1;
       end
@@ -540,7 +590,7 @@ module rdo_collect
         cw_kind <= KIND_WRITE;
         cw_set <= target;
         cw_row <= is_init ? step[4:0] : {page, step[2:0]};
-        cw_data <= is_init ? {4{op_word}} : page_buffer[step[2:0]];
+        cw_data <= is_init ? {4{op_word_near}} : page_buffer[step[2:0]];
       end
       STATE_RETIRE: begin
         cw_kind <= KIND_RETIRE;
@@ -553,13 +603,10 @@ module rdo_collect
       cr_engine <= winner[1:0];
       cr_addr <= {1'b1, round, page, step[2:0]};
     end
-    if (state == STATE_RETIRE) begin
-      retire_slot <= slot;
-    end
   end
 
   assign cw_valid = cw_valid_q;
   assign cr_valid = cr_valid_q;
-  assign retire_valid = retire_valid_q;
+  assign slot_freed = slot_freed_q;
 
 endmodule

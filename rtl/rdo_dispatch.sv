@@ -53,8 +53,7 @@ module rdo_dispatch
   output logic [4:0]                   op_engine,
   output logic [1:0]                   op_round,
   output logic [CTX_BITS-1:0]          op_word,
-  input  logic                         retire_valid,
-  input  logic [1:0]                   retire_slot,
+  input  logic [OPS-1:0]               slot_freed,
 
   // Init handshake
   input  logic                         init_request,
@@ -78,7 +77,6 @@ module rdo_dispatch
   localparam int ROUNDS = 4;
   localparam int COUNT_BITS = $clog2(IDS + 1);
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH + 1);
-  localparam int OP_BITS = $clog2(OPS + 1);
   localparam logic [COUNT_BITS-1:0] ENGINE_LIMIT = COUNT_BITS'(ENGINES_TOTAL);
   localparam logic [ORDER_BITS-1:0] ORDER_LIMIT = ORDER_BITS'(ORDER_DEPTH);
 
@@ -91,14 +89,14 @@ module rdo_dispatch
   localparam int COMMIT_RESULT = 6;
   localparam int SET_HAZARD = 7;
 
-  // Lowest set bit as a one-hot vector
-  function automatic logic [IDS-1:0] lowest_one(input logic [IDS-1:0] bits);
-    logic [IDS-1:0] below;
-    below = {bits[IDS-2:0], 1'b0};
+  // Bits above the lowest set bit
+  function automatic logic [IDS-1:0] above_lowest(input logic [IDS-1:0] bits);
+    logic [IDS-1:0] from_lowest;
+    from_lowest = bits;
     for (int span = 1; span < IDS; span = span * 2) begin
-      below = below | (below << span);
+      from_lowest = from_lowest | (from_lowest << span);
     end
-    lowest_one = bits & ~below;
+    above_lowest = from_lowest << 1;
   endfunction
 
   // Index of a one-hot vector
@@ -117,6 +115,22 @@ module rdo_dispatch
     assign engine_exists[e] = (e % 4) < ENGINES;
   end
 
+  // Copies of the collector's outputs
+  // These take the collector's registers with no logic in front, not even a
+  // reset, because the wire from the east strip needs the whole cycle. They
+  // follow the collector's reset one cycle later.
+  logic           command_valid_near;
+  logic [15:2]    command_near;
+  logic           order_free_near;
+  logic [OPS-1:0] slot_freed_near;
+
+  always_ff @(posedge clk) begin
+    command_valid_near <= command_valid;
+    command_near <= command[15:2];
+    order_free_near <= order_free;
+    slot_freed_near <= slot_freed;
+  end
+
   // Skid buffer; tags move toward the head, levels stay where they were written
   logic [1:0]            skid_valid;
   logic [TAG_BITS-1:0]   skid_tag [2];
@@ -131,8 +145,17 @@ module rdo_dispatch
   logic                  load_head_from_port;
   logic                  load_tail_from_port;
 
-  assign coef_ready = coef_ready_q;
-  assign coef_push = coef_valid & coef_ready_q;
+  // The reset pin is registered on its own and ANDed after the register, so
+  // that coef_ready falls at the first edge that samples rst_n low while the
+  // pin's long wire meets no logic.
+  logic rst_pin_q;
+
+  always_ff @(posedge clk) begin
+    rst_pin_q <= rst_pin_n;
+  end
+
+  assign coef_ready = coef_ready_q & rst_pin_q;
+  assign coef_push = coef_valid & coef_ready;
 
   always_comb begin
     skid_kept = skid_pop ? {1'b0, skid_valid[1]} : skid_valid;
@@ -154,7 +177,7 @@ module rdo_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !rst_pin_n) begin
+    if (!rst_n) begin
       coef_ready_q <= 1'b0;
     end else begin
       coef_ready_q <= enable & ~(skid_kept[0] & (skid_kept[1] | coef_push));
@@ -212,9 +235,12 @@ module rdo_dispatch
   logic [4:0]            stream_engine [STREAMS];
   logic [1:0]            stream_round [STREAMS];
   logic [IDS-1:0]        engine_open;
+  logic [1:0]            engine_round [IDS];
   logic [1:0]            engine_credits [IDS];
   logic [IDS-1:0]        engine_holds [ROUNDS];
+  logic [3:0]            first_fields [ROUNDS][IDS];
   logic [IDS-1:0]        credit_q;
+  logic [IDS-1:0]        has_credit;
   logic [ROUNDS-1:0]     round_live;
   logic [ROUNDS-1:0]     round_decided;
   logic [1:0]            round_current;
@@ -224,15 +250,16 @@ module rdo_dispatch
   logic [COUNT_BITS-1:0] open_streams;
   logic [ROUNDS-1:0]     round_full;
   logic                  streams_full;
-  logic [4:0]            rr_pointer;
+  logic [IDS-1:0]        rr_mask;
   logic [ORDER_BITS-1:0] order_credits;
+  logic                  order_room;
+  logic                  any_open;
 
   // Operation table
   logic [OPS-1:0]        op_valid;
   logic [OPS-1:0]        op_is_init;
   logic [1:0]            op_rounds [OPS];
   logic [1:0]            op_alloc;
-  logic [OP_BITS-1:0]    op_count;
 
   // Init state
   logic                  init_ack_q;
@@ -246,71 +273,66 @@ module rdo_dispatch
   assign init_busy = init_busy_q;
   assign init_take = init_request & ~init_ack_q & ~init_busy_q;
 
-  // Stream lookup of the next head, one cycle ahead of its decision; an
-  // entry written by the departing head is forwarded.
-  logic [4:0]     next_stream;
-  logic           head_load;
-  logic [IDS-1:0] target_onehot;
-  logic [4:0]     target_engine;
-  logic [IDS-1:0] stream_onehot;
-  logic           stream_open_head;
-  logic [4:0]     stream_engine_head;
-  logic [1:0]     stream_round_head;
+  // Stream lookup of the next head, one cycle ahead of its decision
+  // A head that continues the stream of the group dispatched in the same
+  // cycle takes that group's engine from the registers below, so that the
+  // engine choice never feeds the table read.
   logic           dispatch;
   logic           first_dispatch;
-  logic [1:0]     next_round;
-  logic [IDS-1:0] holds_head;
-  logic [3:0]     round_free;
+  logic [IDS-1:0] target_onehot;
+  logic [4:0]     target_engine;
+  logic [4:0]     tail_stream;
+  logic [4:0]     port_stream;
+  logic           follows_tail;
+  logic           follows_port;
+  logic           follows;
+  logic [4:0]     lookup_engine;
+  logic [4:0]     sent_engine;
+  logic [IDS-1:0] sent_onehot;
+  logic           stream_open_head;
+  logic [1:0]     stream_round_head;
+  logic [4:0]     stream_engine_head;
+  logic [IDS-1:0] stream_onehot;
+
+  assign tail_stream = skid_tag[1][29:25];
+  assign port_stream = coef_tag[29:25];
+  assign follows_tail = dispatch & (tail_stream == head_stream);
+  assign follows_port = dispatch & (port_stream == head_stream);
+
+  always_ff @(posedge clk) begin
+    if (load_head_from_tail) begin
+      stream_open_head <= follows_tail ? ~head_last : stream_open[tail_stream];
+      stream_round_head <= follows_tail ? head_round : stream_round[tail_stream];
+      lookup_engine <= stream_engine[tail_stream];
+      follows <= follows_tail;
+    end else if (load_head_from_port) begin
+      stream_open_head <= follows_port ? ~head_last : stream_open[port_stream];
+      stream_round_head <= follows_port ? head_round : stream_round[port_stream];
+      lookup_engine <= stream_engine[port_stream];
+      follows <= follows_port;
+    end
+    if (dispatch) begin
+      sent_engine <= target_engine;
+      sent_onehot <= target_onehot;
+    end
+  end
 
   always_comb begin
-    next_stream = load_head_from_tail ? skid_tag[1][29:25] : coef_tag[29:25];
-    next_round = load_head_from_tail ? skid_tag[1][20:19] : coef_tag[20:19];
-    head_load = load_head_from_tail | load_head_from_port;
-  end
-
-  // Results held in the round of the next head
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      holds_head <= '0;
-    end else if (head_load) begin
-      if (round_free[next_round]) begin
-        holds_head <= '0;
-      end else if (first_dispatch && head_round == next_round) begin
-        holds_head <= engine_holds[next_round] | target_onehot;
-      end else begin
-        holds_head <= engine_holds[next_round];
-      end
-    end else if (round_free[head_round]) begin
-      holds_head <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (dispatch && next_stream == head_stream) begin
-        stream_open_head <= ~head_last;
-        stream_engine_head <= target_engine;
-        stream_onehot <= target_onehot;
-        if (head_first) begin
-          stream_round_head <= head_round;
-        end
-      end else begin
-        stream_open_head <= stream_open[next_stream];
-        stream_engine_head <= stream_engine[next_stream];
-        stream_onehot <= IDS'(1) << stream_engine[next_stream];
-        stream_round_head <= stream_round[next_stream];
-      end
-    end
+    stream_engine_head = follows ? sent_engine : lookup_engine;
+    stream_onehot = follows ? sent_onehot : IDS'(1) << lookup_engine;
   end
 
   // Engine choice
   logic [IDS-1:0] credit_available;
-  logic [IDS-1:0] has_credit;
   logic [IDS-1:0] credit_kept;
   logic [IDS-1:0] credit_spent;
   logic [IDS-1:0] eligible;
   logic [IDS-1:0] eligible_upper;
+  logic [IDS-1:0] above_upper;
+  logic [IDS-1:0] above_all;
+  logic           use_upper;
   logic [IDS-1:0] pick_onehot;
+  logic [IDS-1:0] pick_above;
 
   always_comb begin
     for (int e = 0; e < IDS; e++) begin
@@ -318,9 +340,13 @@ module rdo_dispatch
       credit_spent[e] = (engine_credits[e] == 2'd2) | ((engine_credits[e] == 2'd1) & credit_q[e]);
     end
     credit_available = has_credit | credit_q;
-    eligible = engine_exists & ~engine_open & credit_available & ~holds_head;
-    eligible_upper = eligible & ~((IDS'(1) << rr_pointer) - IDS'(1));
-    pick_onehot = (eligible_upper != '0) ? lowest_one(eligible_upper) : lowest_one(eligible);
+    eligible = engine_exists & ~engine_open & credit_available & ~engine_holds[head_round];
+    eligible_upper = eligible & rr_mask;
+    above_upper = above_lowest(eligible_upper);
+    above_all = above_lowest(eligible);
+    use_upper = eligible_upper != '0;
+    pick_onehot = use_upper ? (eligible_upper & ~above_upper) : (eligible & ~above_all);
+    pick_above = use_upper ? above_upper : above_all;
     target_onehot = head_first ? pick_onehot : stream_onehot;
     target_engine = head_first ? encode(pick_onehot) : stream_engine_head;
   end
@@ -343,7 +369,7 @@ module rdo_dispatch
     is_next = round_started & (head_round == round_current + 2'd1);
     joinable = round_live[head_round] & ~round_decided[head_round];
     if (head_first) begin
-      round_error = round_started & ~(is_current & joinable) & ~is_next;
+      round_error = round_started & ~(is_current & joinable) & ~(is_next & ~any_open);
       fifth_wait = is_next & round_live[head_round];
       round_start = ~round_started | (is_next & ~round_live[head_round]);
       stream_error = stream_open_head;
@@ -363,55 +389,69 @@ module rdo_dispatch
   end
 
   // Commit command checks
+  // A command is taken as soon as it is seen, a commit once the next table
+  // entry is free. The checks only decide what the taken command does, so
+  // they stay off the dispatch decision.
   logic       command_live;
+  logic [2:0] command_hold;
   logic       command_commit;
   logic [1:0] command_round;
   logic [4:0] command_engine;
   logic [1:0] command_target;
   logic [1:0] command_src_set;
   logic [1:0] command_page;
-  logic       command_taken_q;
   logic       engine_missing;
   logic       round_closed;
   logic       no_result;
+  logic       first_differs;
+  logic       unfinished;
+  logic       result_error;
   logic       hazard;
+  logic       init_hazard;
   logic       op_free;
   logic       command_take;
   logic       commit_marker;
   logic       release_take;
   logic       init_marker;
   logic       marker;
-  logic [3:0] undecided_others;
+  logic       marker_slot;
+  logic [3:0] undecided;
   logic [3:0] hazard_rounds;
+  logic [3:0] init_hazard_rounds;
 
-  assign command_commit = command[15];
-  assign command_round = command[14:13];
-  assign command_engine = command[12:8];
-  assign command_target = command[7:6];
-  assign command_src_set = command[5:4];
-  assign command_page = command[3:2];
+  assign command_commit = command_near[15];
+  assign command_round = command_near[14:13];
+  assign command_engine = command_near[12:8];
+  assign command_target = command_near[7:6];
+  assign command_src_set = command_near[5:4];
+  assign command_page = command_near[3:2];
+
+  // The copy stays high for three cycles after a take, until the
+  // collector's commit_ready has cleared its command register.
+  always_comb begin
+    command_live = command_valid_near & (command_hold == '0);
+    op_free = ~op_valid[op_alloc];
+    command_take = command_live & (~command_commit | op_free);
+    init_marker = init_pending & op_free & ~command_take;
+    marker_slot = command_take | init_marker;
+  end
 
   always_comb begin
-    command_live = command_valid & ~command_taken_q;
     engine_missing = ~engine_exists[command_engine];
     round_closed = ~round_live[command_round] | round_decided[command_round];
     no_result = ~engine_holds[command_round][command_engine];
-    undecided_others = round_live & ~round_decided & ~(4'b0001 << command_round);
+    first_differs = first_fields[command_round][command_engine] != {command_src_set, command_page};
+    unfinished = engine_open[command_engine] & (engine_round[command_engine] == command_round);
+    result_error = no_result | first_differs | unfinished;
+    undecided = round_live & ~round_decided;
     for (int r = 0; r < ROUNDS; r++) begin
-      hazard_rounds[r] = undecided_others[r] & round_sources[r][command_target];
+      hazard_rounds[r] = undecided[r] & (command_round != 2'(r)) & round_sources[r][command_target];
+      init_hazard_rounds[r] = undecided[r] & round_sources[r][init_set_q];
     end
     hazard = (command_target != command_src_set) & (hazard_rounds != '0);
-    op_free = ~op_valid[op_alloc];
-    if (command_commit) begin
-      commit_marker = command_live & ~engine_missing & ~round_closed & ~no_result & op_free;
-      command_take = command_live & (engine_missing | round_closed | no_result | op_free);
-      release_take = 1'b0;
-    end else begin
-      commit_marker = 1'b0;
-      command_take = command_live;
-      release_take = command_live & ~round_closed;
-    end
-    init_marker = init_pending & op_free & ~commit_marker;
+    init_hazard = init_hazard_rounds != '0;
+    commit_marker = command_take & command_commit & ~engine_missing & ~round_closed & ~result_error;
+    release_take = command_take & ~command_commit & ~round_closed;
     marker = commit_marker | init_marker;
   end
 
@@ -419,8 +459,8 @@ module rdo_dispatch
   logic order_ok;
 
   always_comb begin
-    order_ok = ~head_last | (order_credits != '0);
-    dispatch = head_valid & ~breach & ~fifth_wait & engine_ready & order_ok & ~command_take & ~init_marker;
+    order_ok = ~head_last | order_room;
+    dispatch = head_valid & ~breach & ~fifth_wait & engine_ready & order_ok & ~marker_slot;
     first_dispatch = dispatch & head_first;
     skid_pop = dispatch | breach;
   end
@@ -448,11 +488,11 @@ module rdo_dispatch
         status_set[COMMIT_ENGINE] = 1'b1;
       end else if (round_closed) begin
         status_set[COMMIT_ROUND] = 1'b1;
-      end else if (command_commit & no_result) begin
+      end else if (command_commit & result_error) begin
         status_set[COMMIT_RESULT] = 1'b1;
       end
     end
-    if (commit_marker & hazard) begin
+    if ((commit_marker & hazard) | (init_marker & init_hazard)) begin
       status_set[SET_HAZARD] = 1'b1;
     end
   end
@@ -471,17 +511,24 @@ module rdo_dispatch
 
   assign status = status_q;
 
-  // Rounds freed this cycle
-  logic              retire_commit;
+  // Entries and rounds freed this cycle
+  // An entry is freed only once every lane has dropped it after its retire,
+  // so a marker that reuses it never meets the old entry in a lane.
+  logic [OPS-1:0] op_done;
+  logic [3:0]     round_free;
+  logic           init_done;
 
   always_comb begin
-    retire_commit = retire_valid & op_valid[retire_slot] & ~op_is_init[retire_slot];
+    op_done = slot_freed_near & op_valid;
+    init_done = (op_done & op_is_init) != '0;
     round_free = '0;
     if (release_take) begin
       round_free[command_round] = 1'b1;
     end
-    if (retire_commit) begin
-      round_free[op_rounds[retire_slot]] = 1'b1;
+    for (int s = 0; s < OPS; s++) begin
+      if (op_done[s] && !op_is_init[s]) begin
+        round_free[op_rounds[s]] = 1'b1;
+      end
     end
   end
 
@@ -496,18 +543,26 @@ module rdo_dispatch
       engine_open <= '0;
       stream_open <= '0;
       open_streams <= '0;
+      any_open <= 1'b0;
       streams_full <= 1'b0;
-      rr_pointer <= '0;
+      rr_mask <= '1;
       order_credits <= ORDER_LIMIT;
+      order_room <= 1'b1;
     end else begin
       credit_q <= engine_credit & engine_exists;
       has_credit <= (dispatch ? target_onehot : '0) & credit_spent | ~(dispatch ? target_onehot : '0) & credit_kept;
       for (int e = 0; e < IDS; e++) begin
         engine_credits[e] <= engine_credits[e] - {1'b0, dispatch & target_onehot[e]} + {1'b0, credit_q[e]};
       end
-      order_credits <= order_credits - ORDER_BITS'(dispatch & head_last) + ORDER_BITS'(order_free);
+      order_credits <= order_credits - ORDER_BITS'(dispatch & head_last) + ORDER_BITS'(order_free_near);
+
+      // Keep the tests of the counters as registers, so the decision reads no counter
+      order_room <= (order_credits > ORDER_BITS'(1)) | order_free_near |
+                    ((order_credits != '0) & ~(dispatch & head_last));
+      any_open <= (dispatch & head_first & ~head_last) | (open_streams > COUNT_BITS'(1)) |
+                  ((open_streams != '0) & ~(dispatch & ~head_first & head_last));
       if (first_dispatch) begin
-        rr_pointer <= target_engine + 5'd1;
+        rr_mask <= pick_above;
       end
       if (dispatch) begin
         if (head_first) begin
@@ -527,10 +582,22 @@ module rdo_dispatch
     end
   end
 
+  // Write the stream's engine and round, and the engine's round and first
+  // fields, for every first group at the head, dispatched or not, to keep
+  // them off the decision. An entry that is read later is never overwritten,
+  // because its stream is open, or its engine is open or holds that round
+  // and so is never picked. The stream test needs a valid head, because an
+  // empty skid buffer leaves the last head's tag and lookup in place.
   always_ff @(posedge clk) begin
-    if (first_dispatch) begin
+    if (head_valid && head_first && !stream_open_head) begin
       stream_engine[head_stream] <= target_engine;
       stream_round[head_stream] <= head_round;
+    end
+    for (int e = 0; e < IDS; e++) begin
+      if (head_first && pick_onehot[e]) begin
+        engine_round[e] <= head_round;
+        first_fields[head_round][e] <= {head_src_set, head_page};
+      end
     end
   end
 
@@ -584,21 +651,16 @@ module rdo_dispatch
     if (!rst_n) begin
       op_valid <= '0;
       op_alloc <= '0;
-      op_count <= '0;
       init_ack_q <= 1'b0;
       init_busy_q <= 1'b0;
       init_pending <= 1'b0;
-      command_taken_q <= 1'b0;
+      command_hold <= '0;
     end else begin
-      command_taken_q <= command_take;
-      if (retire_valid) begin
-        op_valid[retire_slot] <= 1'b0;
-      end
+      command_hold <= {command_hold[1:0], command_take};
+      op_valid <= (op_valid & ~op_done) | (marker ? OPS'(1) << op_alloc : '0);
       if (marker) begin
-        op_valid[op_alloc] <= 1'b1;
         op_alloc <= op_alloc + 2'd1;
       end
-      op_count <= op_count + OP_BITS'(marker) - OP_BITS'(retire_valid);
       if (init_take) begin
         init_ack_q <= 1'b1;
       end else if (!init_request) begin
@@ -606,7 +668,7 @@ module rdo_dispatch
       end
       if (init_take) begin
         init_busy_q <= 1'b1;
-      end else if (retire_valid && op_valid[retire_slot] && op_is_init[retire_slot]) begin
+      end else if (init_done) begin
         init_busy_q <= 1'b0;
       end
       if (init_take) begin
@@ -628,7 +690,7 @@ module rdo_dispatch
     end
   end
 
-  assign command_taken = command_taken_q;
+  assign command_taken = command_hold[0];
   assign op_word = init_word_q;
 
   // Broadcast register
@@ -658,14 +720,14 @@ module rdo_dispatch
 
   // The fields load every cycle, so that only grp_valid waits for the decision
   always_ff @(posedge clk) begin
-    grp_op <= marker;
-    grp_engine <= marker ? 2'd0 : target_engine[1:0];
-    grp_first <= ~marker & head_first;
-    grp_last <= ~marker & head_last;
-    grp_round <= marker ? 2'd0 : head_round;
-    grp_src_set <= marker ? 2'd0 : head_src_set;
-    grp_page <= marker ? 2'd0 : head_page;
-    grp_level <= marker ? {{(GROUP_BITS-15){1'b0}}, marker_fields} : skid_level[level_read];
+    grp_op <= marker_slot;
+    grp_engine <= marker_slot ? 2'd0 : target_engine[1:0];
+    grp_first <= ~marker_slot & head_first;
+    grp_last <= ~marker_slot & head_last;
+    grp_round <= marker_slot ? 2'd0 : head_round;
+    grp_src_set <= marker_slot ? 2'd0 : head_src_set;
+    grp_page <= marker_slot ? 2'd0 : head_page;
+    grp_level <= marker_slot ? {{(GROUP_BITS-15){1'b0}}, marker_fields} : skid_level[level_read];
   end
 
   assign grp_valid = grp_valid_q;
@@ -684,7 +746,7 @@ module rdo_dispatch
   always_ff @(posedge clk) begin
     order_lane <= target_engine[4:2];
     order_tag <= skid_tag[0];
-    if (marker) begin
+    if (marker_slot) begin
       op_slot <= op_alloc;
       op_init <= init_marker;
       op_target <= init_marker ? init_set_q : command_target;
@@ -705,7 +767,7 @@ module rdo_dispatch
     end else begin
       rounds_undecided <= round_live;
       rounds_current <= round_current;
-      rounds_ops <= 3'(op_count);
+      rounds_ops <= 3'(op_valid[0]) + 3'(op_valid[1]) + 3'(op_valid[2]) + 3'(op_valid[3]);
     end
   end
 

@@ -257,9 +257,45 @@ def test_decided_round_takes_no_first_group():
 def test_later_group_keeps_its_round():
     block = make_block()
     assert block.group(m.make_tag(1, 0, 4, 0, 0, 0), [0] * 16) == ("go", 0)
-    assert block.group(m.make_tag(1, 1, 5, 0, 0, 1), [0] * 16) == ("go", 1)
-    assert block.group(m.make_tag(0, 1, 4, 0, 0, 0), [0] * 16) == ("drop", m.ROUND_ORDER)
     assert block.group(m.make_tag(0, 1, 4, 0, 0, 1), [0] * 16) == ("drop", m.ROUND_ORDER)
+    assert block.group(m.make_tag(0, 1, 4, 0, 0, 0), [0] * 16) == ("go", 0)
+
+
+def test_next_round_waits_for_open_candidates():
+    block = make_block()
+    assert block.group(m.make_tag(1, 0, 4, 0, 0, 0), [0] * 16) == ("go", 0)
+    assert block.group(m.make_tag(1, 1, 5, 0, 0, 1), [0] * 16) == ("drop", m.ROUND_ORDER)
+    assert block.group(m.make_tag(1, 1, 6, 0, 0, 0), [0] * 16) == ("go", 1)
+    assert block.group(m.make_tag(0, 1, 4, 0, 0, 0), [0] * 16) == ("go", 0)
+    assert block.group(m.make_tag(1, 1, 5, 0, 0, 1), [0] * 16) == ("go", 2)
+    assert block.status == 1 << m.ROUND_ORDER
+
+
+def test_commit_names_a_finished_winner_with_its_first_fields():
+    block = make_block()
+    assert block.group(m.make_tag(1, 0, 0, 1, 2, 0), [0] * 16) == ("go", 0)
+    assert block.group(m.make_tag(1, 1, 1, 1, 3, 0), [0] * 16) == ("go", 1)
+    # engine 0 is still open, engine 1 is named with the wrong page, then with the wrong set
+    assert block.command(m.make_command(1, 0, 0, 1, 1, 2)) == ("drop", m.COMMIT_RESULT)
+    assert block.command(m.make_command(1, 0, 1, 1, 1, 2)) == ("drop", m.COMMIT_RESULT)
+    assert block.command(m.make_command(1, 0, 1, 1, 0, 3)) == ("drop", m.COMMIT_RESULT)
+    # the later groups carry another page and set, which the check ignores
+    assert block.group(m.make_tag(0, 1, 0, 3, 0, 0), [0] * 16) == ("go", 0)
+    assert block.command(m.make_command(1, 0, 0, 1, 1, 2)) == ("commit", False)
+    assert block.status == 1 << m.COMMIT_RESULT
+
+
+def test_init_of_an_undecided_source_set():
+    block = make_block()
+    block.group(m.make_tag(1, 1, 0, 2, 0, 0), [0] * 16)
+    block.init(1)
+    assert block.status == 0
+    block.init(2)
+    assert block.status == 1 << m.SET_HAZARD
+    block.status = 0
+    block.command(m.make_command(0, 0, 0, 0, 0, 0))
+    block.init(2)
+    assert block.status == 0
 
 
 def test_timing_of_a_lone_candidate():
@@ -268,10 +304,12 @@ def test_timing_of_a_lone_candidate():
     assert timing.lone_e3_offset(16) == 3 + 14 + 15 + 2
     # rate path of 5 cycles from the last bin in E3
     assert timing.lone_rate_delay(40) - timing.lone_e3_offset(40) == 5
-    assert timing.commit_delay() == 3
-    # commit_valid to the retire at the lane pins: marker 3, armed 3, one page 28 or all pages 76
-    assert timing.retire_at_pins(False) == 34
-    assert timing.retire_at_pins(True) == 82
+    assert timing.commit_delay() == 4
+    # commit_valid to the retire at the lane pins: marker 4, armed 3, one page 28 or all pages 76
+    assert timing.retire_at_pins(False) == 35
+    assert timing.retire_at_pins(True) == 83
+    # retire at the lane pins to the decision that sees the round free: armed low 3, then 4 more
+    assert timing.RETIRE_TO_DECISION == 7
     # INIT_CMD write to the retire at the lane pins is 43, then 13 to the held candidate's first bin
     assert timing.init_held_rate_delay(16) == 43 + 13 + 15 + 2 + 5
 
