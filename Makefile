@@ -11,6 +11,8 @@ all: ci
 # Include the implementation flow
 -include flow/flow.mk
 -include flow/lane/backend.mk
+-include flow/top/backend.mk
+-include checks/checks.mk
 
 # Run the landing checks
 ci:

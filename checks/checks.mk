@@ -1,0 +1,142 @@
+# Cuero-RDO sign-off checks
+
+CHECKS_WORK := build/checks
+CHECKS_LOGS := $(CHECKS_WORK)/logs
+CHECKS_RESULTS := $(CHECKS_WORK)/results
+CHECKS_THREADS ?= 2
+CHECKS_RUN := checks/run_check.sh
+CHECKS_OPENROAD = openroad -no_init -threads $(CHECKS_THREADS) -exit
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Final results of both levels, with the chain lists that the stitcher writes
+CHECKS_LANE_RESULTS ?= build/rdo_lane_be/results/asap7/rdo_lane/base
+CHECKS_LANE_NETLIST ?= $(CHECKS_LANE_RESULTS)/6_final.v
+CHECKS_LANE_SPEF ?= $(CHECKS_LANE_RESULTS)/6_final.spef
+CHECKS_LANE_ODB ?= $(CHECKS_LANE_RESULTS)/6_final.odb
+CHECKS_LANE_FLOORPLAN ?= $(CHECKS_LANE_RESULTS)/2_floorplan.odb
+CHECKS_LANE_CHAINS ?= $(CHECKS_LANE_RESULTS)/scan_chains.txt
+CHECKS_TOP_RESULTS ?= build/cuero_rdo/results/asap7/cuero_rdo/base
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
+CHECKS_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef
+CHECKS_TOP_ODB ?= build/cuero_rdo/final.odb
+CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
+
+# Icarus cannot read the RTL, so the four-state run takes the synthesized
+# netlists that the back ends start from.
+CHECKS_SYNTH_TOP ?= build/cuero_rdo/synth.v
+CHECKS_SYNTH_LANE ?= $(CHECKS_LANE_RESULTS)/1_2_yosys.v
+
+# Each check in its own time limit, with its log and verdict kept. Under
+# CHECKS_KEEP_GOING a failed check does not stop make, so that the summary
+# can list them all.
+CHECKS_KEEP_GOING ?= 0
+define checks_run
+	@mkdir -p $(CHECKS_LOGS) $(CHECKS_RESULTS)
+	@rm -f $(CHECKS_RESULTS)/$(1)
+	@$(CHECKS_RUN) $(1) $(2) $(CHECKS_LOGS)/$(1).log $(3); status=$$?; \
+	  grep -E "^CHECK $(1) (PASS|FAIL)" $(CHECKS_LOGS)/$(1).log | tail -1 | sed 's/^CHECK //' \
+	  > $(CHECKS_RESULTS)/$(1); [ $(CHECKS_KEEP_GOING) = 1 ] || exit $$status
+endef
+
+CHECKS_ALL := check-four-state check-scan-shift check-flat-timing check-vt-mix check-outline
+.PHONY: check-four-state check-scan-shift check-flat-timing check-vt-mix check-outline checks
+check-four-state:
+	$(call checks_run,four_state,7200,$(PYTHON) checks/four_state.py --top-netlist $(CHECKS_SYNTH_TOP) \
+	  --lane-netlist $(CHECKS_SYNTH_LANE))
+
+check-scan-shift:
+	$(call checks_run,scan_shift,21600,$(PYTHON) checks/scan_shift.py --threads $(CHECKS_THREADS) \
+	  --lane-netlist $(CHECKS_LANE_NETLIST) --lane-chains $(CHECKS_LANE_CHAINS) \
+	  --top-netlist $(CHECKS_TOP_NETLIST) --top-chains $(CHECKS_TOP_CHAINS))
+
+check-flat-timing:
+	$(call checks_run,flat_timing,18000,$(PYTHON) checks/flat_timing.py --threads $(CHECKS_THREADS) \
+	  --top $(CHECKS_TOP_NETLIST) --top-spef $(CHECKS_TOP_SPEF) \
+	  --lane-netlist $(CHECKS_LANE_NETLIST) --lane-spef $(CHECKS_LANE_SPEF))
+
+check-vt-mix:
+	$(call checks_run,vt_mix,900,env VT_LEVELS="rdo_lane $(CHECKS_LANE_ODB) cuero_rdo $(CHECKS_TOP_ODB)" \
+	  $(CHECKS_OPENROAD) checks/vt_mix.tcl)
+
+check-outline:
+	$(call checks_run,outline,900,env OUTLINE_LANE_ODB=$(CHECKS_LANE_FLOORPLAN) OUTLINE_TOP_ODB=$(CHECKS_TOP_ODB) \
+	  $(CHECKS_OPENROAD) checks/outline.tcl)
+
+.NOTPARALLEL: checks signoff
+checks: CHECKS_KEEP_GOING = 1
+checks: $(CHECKS_ALL)
+	@checks/summary.sh $(CHECKS_RESULTS) four_state scan_shift flat_timing vt_mix outline
+
+# Every script must fail on its bad input, for the reason given
+CHECKS_BAD := $(CHECKS_WORK)/bad_inputs
+define checks_bad
+	@mkdir -p $(CHECKS_BAD)
+	@if $(CHECKS_RUN) $(1) 900 $(CHECKS_BAD)/$(1).log $(3) > /dev/null; then \
+	  echo "$(1) passed its bad input"; exit 1; fi
+	@grep "^CHECK $(1) FAIL: .*$(2)" $(CHECKS_BAD)/$(1).log || { echo "$(1) failed for another reason"; exit 1; }
+endef
+
+.PHONY: check-bad-inputs
+check-bad-inputs:
+	$(PYTHON) tests/cases/check_layout_inputs.py $(CHECKS_BAD)/cases
+	$(call checks_bad,four_state,rate_valid,$(PYTHON) checks/four_state.py --work $(CHECKS_BAD)/four_state \
+	  --top-netlist tests/cases/check_four_state_top.v --lane-netlist tests/cases/check_four_state_lane.v)
+	$(call checks_bad,scan_shift,chain 1 shifts 3 for 4 flops,$(PYTHON) checks/scan_shift.py \
+	  --work $(CHECKS_BAD)/scan_shift --lane-netlist tests/cases/check_scan_lane_broken.v \
+	  --lane-chains tests/cases/check_scan_lane_chains.txt \
+	  --top-netlist tests/cases/check_scan_top.v --top-chains tests/cases/check_scan_top_chains.txt)
+	$(call checks_bad,flat_timing,setup -,$(PYTHON) checks/flat_timing.py --work $(CHECKS_BAD)/flat_timing \
+	  --top tests/cases/check_scan_top.v --top-spef $(CHECKS_BAD)/cases/check_flat_timing_top.spef \
+	  --lane-netlist tests/cases/check_scan_lane.v --lane-spef $(CHECKS_BAD)/cases/check_flat_timing_lane.spef \
+	  --mode func=tests/cases/check_flat_timing.sdc)
+	$(call checks_bad,vt_mix,check_vt_mix 40.0%,env VT_LEVELS="check_vt_mix tests/cases/check_vt_mix.v" \
+	  $(CHECKS_OPENROAD) checks/vt_mix.tcl)
+	$(call checks_bad,outline,14.000 um,env OUTLINE_LANE_ODB=$(CHECKS_LANE_FLOORPLAN) \
+	  OUTLINE_TOP_ODB=$(CHECKS_BAD)/cases/check_outline_top.def \
+	  OUTLINE_TECH_LEF=$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef OUTLINE_LANE_LEF=build/rdo_lane/views/rdo_lane.lef \
+	  $(CHECKS_OPENROAD) checks/outline.tcl)
+	@echo "check-bad-inputs: every check failed on its bad input"
+
+# Whole sign-off: every level rebuilt to GDS from nothing, both sign-off
+# runs, then the project's own checks. It takes hours and runs outside CI.
+SIGNOFF_FRESH ?= 1
+SIGNOFF_LANE_TARGETS ?= backend backend-views
+SIGNOFF_TOP_TARGETS ?= top-place top-backend
+SIGNOFF_AREAS := build/macros build/rdo_lane build/rdo_lane_be build/cuero_rdo build/signoff/rdo_lane \
+  build/signoff/cuero_rdo $(CHECKS_WORK)
+
+# $(1) is the step's name, $(2) its command. A step that fails is recorded,
+# and the later steps still run.
+define signoff_step
+	@mkdir -p $(CHECKS_LOGS) $(CHECKS_RESULTS)
+	@echo "signoff: $(1)"
+	@{ $(2); echo $$? > $(CHECKS_LOGS)/$(1).status; } 2>&1 | tee $(CHECKS_LOGS)/$(1).log
+	@if [ "$$(cat $(CHECKS_LOGS)/$(1).status)" = 0 ]; then echo "$(1) PASS"; \
+	  else echo "$(1) FAIL: status $$(cat $(CHECKS_LOGS)/$(1).status), see $(CHECKS_LOGS)/$(1).log"; fi \
+	  > $(CHECKS_RESULTS)/$(1)
+endef
+
+define signoff_verdict
+	@mkdir -p $(CHECKS_LOGS) $(CHECKS_RESULTS)
+	-$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) 2>&1 | tee $(CHECKS_LOGS)/signoff_$(1).log
+	@verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(CHECKS_LOGS)/signoff_$(1).log | tail -1); \
+	  if [ "$$verdict" = "SIGNOFF PASS" ]; then echo "signoff_$(1) PASS"; \
+	  else echo "signoff_$(1) FAIL: $${verdict:-no verdict}"; fi > $(CHECKS_RESULTS)/signoff_$(1)
+endef
+
+.PHONY: signoff signoff-fresh signoff-build signoff-runs
+signoff-fresh:
+	@if [ "$(SIGNOFF_FRESH)" = 1 ]; then echo "signoff: removing $(SIGNOFF_AREAS)"; rm -rf $(SIGNOFF_AREAS); fi
+
+signoff-build: signoff-fresh
+	$(call signoff_step,build_rdo_lane,$(MAKE) --no-print-directory $(SIGNOFF_LANE_TARGETS))
+	$(call signoff_step,build_cuero_rdo,$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGETS))
+
+signoff-runs: signoff-build
+	$(call signoff_verdict,rdo_lane)
+	$(call signoff_verdict,cuero_rdo)
+
+signoff: CHECKS_KEEP_GOING = 1
+signoff: signoff-runs $(CHECKS_ALL)
+	@checks/summary.sh $(CHECKS_RESULTS) build_rdo_lane build_cuero_rdo signoff_rdo_lane signoff_cuero_rdo \
+	  four_state scan_shift flat_timing vt_mix outline

@@ -1,0 +1,124 @@
+# Flat timing of the top with its lanes
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set session "$mode $corner"
+puts "flat_timing: session $session"
+
+# Read the cells of this corner, then both netlists
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_LANE_NETLIST)
+link_design cuero_rdo
+
+# Annotate each lane copy with the lane's parasitics, then the top's own nets
+set lanes {}
+foreach cell [get_cells *] {
+  if { [get_property $cell ref_name] == "rdo_lane" } {
+    lappend lanes $cell
+  }
+}
+puts "flat_timing: [llength $lanes] lane instances"
+if { [llength $lanes] != 8 } {
+  error "flat_timing: expected 8 lane instances, found [llength $lanes]"
+}
+foreach cell $lanes {
+  set path [get_full_name $cell]
+  if { $::env(FLAT_LANE_SPEF) == "none" } {
+    puts "flat_timing: note: no SPEF of the lane in $path"
+    continue
+  }
+  puts "flat_timing: reading $::env(FLAT_LANE_SPEF) into $path"
+  read_spef -path $path $::env(FLAT_LANE_SPEF)
+}
+if { $::env(FLAT_TOP_SPEF) == "none" } {
+  puts "flat_timing: note: no SPEF of the top, so its own nets carry pin loads only"
+} else {
+  puts "flat_timing: reading $::env(FLAT_TOP_SPEF) into the top"
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+
+# Constrain with propagated clocks through both levels' trees. Before the
+# top has a tree, its clocks can be held ideal and propagated from the
+# lanes' clock pins only, as a balanced top tree would see them.
+set top_tree [expr { $::env(FLAT_CLOCKS) == "propagated" }]
+set ::clock_tree_built $top_tree
+foreach sdc $::env(FLAT_SDC) {
+  puts "flat_timing: reading $sdc"
+  source $sdc
+}
+if { $top_tree } {
+  set_propagated_clock [all_clocks]
+} else {
+  set lane_clock_pins {}
+  foreach cell $lanes {
+    foreach pin [get_pins -of_objects [get_nets "[get_full_name $cell]/clk"]] {
+      if { ![get_property $pin is_hierarchical] && [get_property $pin direction] == "input" } {
+        lappend lane_clock_pins $pin
+      }
+    }
+  }
+  set_propagated_clock $lane_clock_pins
+
+  # The untreed top net would reach the lanes with the slew of one driver
+  # for every register, so each lane takes the edge of a built tree.
+  set_assigned_delay -net -from [get_ports clk] -to $lane_clock_pins 0
+  set_assigned_transition 20 $lane_clock_pins
+
+  # Clock the top's own registers at the lanes' mean register latency, as a
+  # top tree balanced to the lanes would
+  set lane_latencies {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if { [regexp {^g_lane} [get_full_name $pin]] } {
+        lappend lane_latencies {*}[dict values $corners]
+      }
+    }
+  }
+  if { [llength $lane_latencies] == 0 } {
+    error "flat_timing: no lane register latency found"
+  }
+  set lane_mean [expr { [tcl::mathop::+ {*}$lane_latencies] / [llength $lane_latencies] }]
+  set_clock_latency [sta::time_sta_ui $lane_mean] [all_clocks]
+  puts [format "flat_timing: note: top registers clocked at the lanes' mean register latency, %.1f ps" \
+    [expr { $lane_mean * 1e12 }]]
+  puts "flat_timing: note: top clocks ideal, propagated from the [llength $lane_clock_pins] loads of the lanes' clk"
+}
+
+# Count the drivers that no SPEF annotated
+report_parasitic_annotation
+
+# Report the worst and total negative slack, setup and hold
+proc picoseconds { seconds } {
+  return [format "%.1f" [expr { $seconds * 1e12 }]]
+}
+set setup_wns [picoseconds [sta::worst_slack_cmd max]]
+set setup_tns [picoseconds [sta::total_negative_slack_cmd max]]
+set hold_wns [picoseconds [sta::worst_slack_cmd min]]
+set hold_tns [picoseconds [sta::total_negative_slack_cmd min]]
+puts "flat_timing: result $mode $corner setup_wns_ps $setup_wns setup_tns_ps $setup_tns\
+ hold_wns_ps $hold_wns hold_tns_ps $hold_tns"
+
+# Report the paths through any lane data pin, worst first
+set lane_pins [get_pins -of_objects $lanes -filter "name != clk"]
+foreach delay { max min } {
+  set paths [find_timing_paths -through $lane_pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    error "flat_timing: no $delay path crosses a lane boundary"
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts "flat_timing: crossing $mode $corner $delay slack_ps [picoseconds [$path slack]] from $start to $end"
+}
+report_checks -through $lane_pins -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields { fanout slew cap } -digits 1
+report_checks -through $lane_pins -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields { fanout slew cap } -digits 1
+
+# Report the worst paths overall
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+puts "flat_timing: session $session done"
