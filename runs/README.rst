@@ -100,3 +100,13 @@ is the placer's estimate of overflowed tiles.
      - not run
      - 5,168
      - `top placement <top_placement.rst>`_
+   * - top A4
+     - ``cuero_rdo``
+     - detailed placement, registered unit boundaries
+     - +10.7
+     - 0
+     - +15.9
+     - not read
+     - not run
+     - 5,571
+     - `top timing in the RTL <top_rtl_timing.rst>`_
