@@ -163,25 +163,102 @@ foreach bterm [$block getBTerms] {
 }
 check { [llength $misplaced] == 0 } "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 4]"
 
-# Scan: every flop a scan flop with its enable on scan_en
+# Scan: every flop a scan flop, on scan_en and on a chain
+# A net is traced back through buffers and lockup latches to the pin or
+# port that drives it.
+set sources [dict create]
+proc source_of { net } {
+  global sources
+  if { $net == "NULL" } {
+    return {}
+  }
+  if { [dict exists $sources $net] } {
+    return [dict get $sources $net]
+  }
+  set found {}
+  if { [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] == "INPUT" } {
+    set found [list port [[lindex [$net getBTerms] 0] getName]]
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|HB)} $master] } {
+      set found [source_of [[$inst findITerm A] getNet]]
+    } elseif { [string match DLL* $master] } {
+      set found [source_of [[$inst findITerm D] getNet]]
+    } else {
+      set found [list pin $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  dict set sources $net $found
+  return $found
+}
+
 set plain 0
-set scan 0
-set loose_enable 0
-set scan_net [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+set gates_off 0
+set enables_off 0
+set open_inputs 0
+set enable_source [list port [setting SCAN_ENABLE_PORT]]
+set test_source [list port [setting SCAN_TEST_PORT]]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match DFF* $master] } {
     incr plain
   } elseif { [string match SDF* $master] } {
-    incr scan
-    set enable [[$inst findITerm SE] getNet]
-    if { $enable == "NULL" } {
-      incr loose_enable
+    lappend scan_flops $inst
+    if { [source_of [[$inst findITerm SE] getNet]] != $enable_source } {
+      incr enables_off
+    }
+    if { [lindex [source_of [[$inst findITerm SI] getNet]] 0] == "" } {
+      incr open_inputs
+    }
+  } elseif { [string match ICG* $master] } {
+    if { [source_of [[$inst findITerm SE] getNet]] != $test_source } {
+      incr gates_off
     }
   }
 }
-check { $plain == 0 && $scan > 0 } "$scan scan flops, $plain plain flops"
-check { $loose_enable == 0 } "$loose_enable scan flops with an open SE"
+check { $plain == 0 && [llength $scan_flops] > 0 } "[llength $scan_flops] scan flops, $plain plain flops"
+check { $enables_off == 0 } "$enables_off scan flops with SE off [setting SCAN_ENABLE_PORT]"
+check { $gates_off == 0 } "$gates_off clock gates with SE off [setting SCAN_TEST_PORT]"
+check { $open_inputs == 0 } "$open_inputs scan flops with an open SI"
+
+# Walk each chain back from its output port to its input port
+set on_chain [dict create]
+set lengths {}
+foreach domain [setting SCAN_DOMAINS] {
+  foreach number [split [lindex [split $domain :] 1] ,] {
+    set in_port [format [setting SCAN_IN_FORMAT] $number]
+    set out_port [format [setting SCAN_OUT_FORMAT] $number]
+    set source [source_of [[$block findBTerm $out_port] getNet]]
+    set length 0
+    set reached ""
+    while { [lindex $source 0] == "pin" && [string match SDF* [[[lindex $source 1] getMaster] getName]]
+            && [lindex $source 2] == "QN" } {
+      set flop [lindex $source 1]
+      if { [dict exists $on_chain $flop] } {
+        break
+      }
+      dict set on_chain $flop $number
+      incr length
+      set source [source_of [[$flop findITerm SI] getNet]]
+    }
+    if { [lindex $source 0] == "port" } {
+      set reached [lindex $source 1]
+    }
+    check { $length > 0 && $reached == $in_port } \
+      "chain $number: $length flops from [expr { $reached == "" ? "no input port" : $reached }] to $out_port"
+    lappend lengths $length
+  }
+}
+set lengths [lsort -integer $lengths]
+check { [lindex $lengths end] - [lindex $lengths 0] <= 1 } "chain lengths [lindex $lengths 0] to [lindex $lengths end]"
+set off_chain [expr { [llength $scan_flops] - [dict size $on_chain] }]
+check { $off_chain == 0 } "$off_chain scan flops off every chain"
 
 if { $failures > 0 } {
   puts "check_floorplan: $failures failures"

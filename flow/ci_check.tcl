@@ -36,21 +36,12 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [sta::redirect_string_end]
 
-# A scan input left open for the chain stitcher is no endpoint yet.
 set endpoints {}
-set open_scan_inputs 0
 foreach line [split $report "\n"] {
-  if { ![regexp {^  (\S+)$} $line -> name] } {
-    continue
+  if { [regexp {^  (\S+)$} $line -> name] } {
+    lappend endpoints $name
   }
-  set pin [sta::find_pin $name]
-  if { $pin != "NULL" && [$pin net] == "NULL" && [string match */SI $name] } {
-    incr open_scan_inputs
-    continue
-  }
-  lappend endpoints $name
 }
-puts "ci_check: $open_scan_inputs open scan inputs left for the stitcher"
 if { [llength $endpoints] > 0 } {
   fail "[llength $endpoints] unconstrained endpoints, first [lrange $endpoints 0 9]"
 } else {

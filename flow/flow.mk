@@ -22,10 +22,11 @@ LANE_BUILD := build/rdo_lane
 LANE_RESULTS := $(LANE_BUILD)/results/asap7/rdo_lane/base
 LANE_STAMPS := $(LANE_BUILD)/stamps
 LANE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rdo_lane.json"))["files"]))')
-LANE_FLOW_FILES := flow/lane/rdo_lane.sdc $(MACRO_LIST)
+LANE_FLOW_FILES := flow/lane/rdo_lane.sdc flow/lane/rdo_lane_flow.sdc $(MACRO_LIST)
 LANE_SYNTH_KEYS := DESIGN|VERILOG|SDC|ADDITIONAL|CORNER|SLOW|FAST|ASAP7|SYNTH|ADDER|ABC
-LANE_FLOORPLAN_KEYS := LANE_|DIE_|CORE_|FOOTPRINT|POST_FLOORPLAN|MACRO_ROWS|TAPCELL|PDN|IO_PLACER|M[AI][XN]_ROUTING
-LANE_PLACE_KEYS := PLACE_DENSITY|GPL_|HOLD_SLACK|SETUP_SLACK|POST_GLOBAL_PLACE|POST_RESIZE|POST_DETAIL_PLACE
+LANE_FLOORPLAN_KEYS := LANE_(WIDTH|HEIGHT|MARGIN|ENGINE|LOW|BAND|SIDE)|DIE_|CORE_|FOOTPRINT|POST_FLOORPLAN|MACRO_ROWS|TAPCELL|PDN|IO_PLACER|M[AI][XN]_ROUTING
+LANE_PLACE_KEYS := PLACE_DENSITY|GPL_|HOLD_SLACK|SETUP_SLACK|SLEW_MARGIN|CAP_MARGIN|POST_GLOBAL_PLACE|POST_RESIZE|POST_DETAIL_PLACE|SCAN_
+LANE_PLACE_FILES := flow/scan_stitch.tcl flow/connect_supplies.tcl
 lane_config = "$$(grep -E '^export ($(1))' flow/lane/config.mk)"
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
@@ -84,7 +85,7 @@ lane-floorplan: lane-outline
 .PHONY: lane-place
 lane-place: lane-floorplan
 	@$(STAGE) lane-place --stamp $(LANE_STAMPS)/place.stamp \
-	  --inputs $(LANE_STAMPS)/floorplan.stamp $(LANE_FLOW_FILES) \
+	  --inputs $(LANE_STAMPS)/floorplan.stamp $(LANE_FLOW_FILES) $(LANE_PLACE_FILES) \
 	  --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_PLACE_KEYS)) \
 	  --outputs $(LANE_BUILD)/placed.odb $(LANE_BUILD)/placed_timing.txt -- \
 	  '$(LANE_ORFS) do-3_1_place_gp_skip_io && \
@@ -100,7 +101,7 @@ lane-place: lane-floorplan
 .PHONY: lane-ci
 lane-ci: lane-floorplan
 	@$(STAGE) lane-global-place --stamp $(LANE_STAMPS)/global_place.stamp \
-	  --inputs $(LANE_STAMPS)/floorplan.stamp $(LANE_FLOW_FILES) \
+	  --inputs $(LANE_STAMPS)/floorplan.stamp $(LANE_FLOW_FILES) $(LANE_PLACE_FILES) \
 	  --settings $(LANE_SETTINGS) $(call lane_config,$(LANE_PLACE_KEYS)) \
 	  --outputs $(LANE_RESULTS)/3_3_place_gp.odb -- \
 	  '$(LANE_ORFS) do-3_1_place_gp_skip_io && \
@@ -110,9 +111,9 @@ lane-ci: lane-floorplan
 	  $(OPENROAD) flow/ci_check.tcl
 
 # Checks on the lane's netlist and layout, and on bad inputs that they must
-# fail: a turned SRAM, a routing layer above M6 and a constraint that matches
-# nothing. $(1) is the placed database that the checks read, and $(2) sets
-# CHECK_LEGAL where its cells are legalized.
+# fail: a turned SRAM, a routing layer above M6, a scan flop with an open SI
+# and a constraint that matches nothing. $(1) is the placed database that the
+# checks read, and $(2) sets CHECK_LEGAL where its cells are legalized.
 LANE_BAD := $(LANE_BUILD)/bad_inputs
 define lane_checks
 	$(PYTHON) flow/macros/check_withdrawn.py $(LANE_RESULTS)/1_2_yosys.v
@@ -132,6 +133,11 @@ define lane_checks
 	  CHECK_SETTINGS=$(LANE_BAD)/config.mk $(OPENROAD) flow/check_floorplan.tcl > $(LANE_BAD)/wrong_layer.log; \
 	  then echo "check_floorplan passed a routing layer above M6"; exit 1; fi
 	grep FAIL $(LANE_BAD)/wrong_layer.log
+	BAD_KIND=scan BAD_INPUT_ODB=$(1) BAD_OUTPUT_ODB=$(LANE_BAD)/open_scan.odb $(OPENROAD) flow/bad_floorplan.tcl
+	@if CHECK_FLOORPLAN_ODB=$(LANE_BUILD)/floorplan.odb CHECK_ODB=$(LANE_BAD)/open_scan.odb $(2) \
+	  CHECK_SETTINGS=flow/lane/config.mk $(OPENROAD) flow/check_floorplan.tcl > $(LANE_BAD)/open_scan.log; \
+	  then echo "check_floorplan passed a scan flop with an open SI"; exit 1; fi
+	grep FAIL $(LANE_BAD)/open_scan.log
 	@if CHECK_ODB=$(1) CHECK_SDC=tests/cases/unmatched_constraint.sdc CHECK_LIBS="$(SLOW_LIBS)" \
 	  $(OPENROAD) flow/ci_check.tcl > $(LANE_BAD)/unmatched_constraint.log; \
 	  then echo "ci_check passed a constraint that matches nothing"; exit 1; fi
@@ -202,24 +208,27 @@ lane-views: lane-place
 TOP_BUILD := build/cuero_rdo
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/cuero_rdo/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_LANE_VIEWS ?= $(LANE_VIEWS)
+TOP_SETTINGS = "dont_use=$(LANE_DONT_USE)" "orfs=$(FLOW_HOME)" "views=$(TOP_LANE_VIEWS)"
 TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/cuero_rdo.json"))["files"]))')
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-  WORK_HOME=$(CURDIR)/$(TOP_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LANE_DONT_USE)"
+  WORK_HOME=$(CURDIR)/$(TOP_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LANE_DONT_USE)" \
+  LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS))
 TOP_SYNTH_KEYS := DESIGN|VERILOG|SDC|SYNTH|ADDER|ABC|CORNER|SLOW|FAST|ASAP7|ADDITIONAL|LANE_VIEWS
-TOP_FLOORPLAN_KEYS := TOP_|DIE_|CORE_|FOOTPRINT|POST_FLOORPLAN|MACRO_ROWS|TAPCELL|PDN|M[AI][XN]_ROUTING
-TOP_GLOBAL_PLACE_KEYS := PLACE_DENSITY|GPL_|POST_GLOBAL_PLACE
+TOP_FLOORPLAN_KEYS := TOP_(MARGIN|[A-Z]+_STRIP|SPINE|CHANNEL|REGION|LANE_HALO|SRAM)|DIE_|CORE_|FOOTPRINT|POST_FLOORPLAN|MACRO_ROWS|TAPCELL|PDN|M[AI][XN]_ROUTING
+TOP_GLOBAL_PLACE_KEYS := PLACE_DENSITY|GPL_|POST_GLOBAL_PLACE|SCAN_|TOP_SCAN
 TOP_PLACE_KEYS := HOLD_SLACK|SETUP_SLACK|POST_RESIZE|DETAIL_PLACEMENT|POST_DETAIL_PLACE|TOP_REPAIR
 top_config = "$$(grep -E '^export ($(1))' flow/top/config.mk)"
-TOP_TIMING = TIMING_SDC=flow/top/cuero_rdo.sdc TIMING_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/rdo_lane_slow.lib" \
-  TIMING_FAST_LIBS="$(FAST_LIBS) $(LANE_VIEWS)/rdo_lane_fast.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
+TOP_TIMING = TIMING_SDC=flow/top/cuero_rdo.sdc TIMING_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
+  TIMING_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
   $(OPENROAD) flow/timing_report.tcl
 
 # Top synthesis, with the lanes as black boxes
 .PHONY: top-synth
 top-synth: macro-list
 	@$(STAGE) top-synth --stamp $(TOP_STAMPS)/synth.stamp \
-	  --inputs $(TOP_RTL) flow/top/cuero_rdo.sdc flow/top/synth_keep.tcl flow/top/strip_block_parameters.py \
-	    $(MACRO_LIST) --settings $(LANE_SETTINGS) $(call top_config,$(TOP_SYNTH_KEYS)) \
+	  --inputs $(TOP_RTL) flow/top/cuero_rdo.sdc flow/top/cuero_rdo_flow.sdc flow/top/synth_keep.tcl flow/top/strip_block_parameters.py \
+	    $(MACRO_LIST) --settings $(TOP_SETTINGS) $(call top_config,$(TOP_SYNTH_KEYS)) \
 	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- \
 	  '$(TOP_ORFS) do-yosys-canonicalize do-yosys && \
 	   $(PYTHON) flow/top/strip_block_parameters.py $(TOP_RESULTS)/1_2_yosys.v rdo_lane'
@@ -228,10 +237,11 @@ top-synth: macro-list
 
 # Top floorplan from the lane abstract, with the unit regions
 .PHONY: top-floorplan
-top-floorplan: top-synth lane-views
+top-floorplan: top-synth
 	@$(STAGE) top-floorplan --stamp $(TOP_STAMPS)/floorplan.stamp \
-	  --inputs $(TOP_STAMPS)/synth.stamp $(LANE_STAMPS)/views.stamp flow/top/floorplan.tcl flow/top/regions.tcl \
-	    flow/top/pdn.tcl flow/scan_swap.tcl --settings $(LANE_SETTINGS) $(call top_config,$(TOP_FLOORPLAN_KEYS)) \
+	  --inputs $(TOP_STAMPS)/synth.stamp $(TOP_LANE_VIEWS)/rdo_lane.lef $(TOP_LANE_VIEWS)/rdo_lane_slow.lib \
+	    $(TOP_LANE_VIEWS)/rdo_lane_fast.lib flow/top/floorplan.tcl flow/top/regions.tcl \
+	    flow/top/pdn.tcl flow/scan_swap.tcl --settings $(TOP_SETTINGS) $(call top_config,$(TOP_FLOORPLAN_KEYS)) \
 	  --outputs $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan_cells.txt -- \
 	  '$(TOP_ORFS) do-1_synth do-2_1_floorplan && \
 	   cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb && \
@@ -245,8 +255,8 @@ top-floorplan: top-synth lane-views
 .PHONY: top-global-place
 top-global-place: top-floorplan
 	@$(STAGE) top-global-place --stamp $(TOP_STAMPS)/global_place.stamp \
-	  --inputs $(TOP_STAMPS)/floorplan.stamp flow/top/blockages.tcl \
-	  --settings $(LANE_SETTINGS) $(call top_config,$(TOP_GLOBAL_PLACE_KEYS)) \
+	  --inputs $(TOP_STAMPS)/floorplan.stamp flow/top/blockages.tcl flow/top/global_place.tcl \
+	    flow/scan_stitch.tcl --settings $(TOP_SETTINGS) $(call top_config,$(TOP_GLOBAL_PLACE_KEYS)) \
 	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb -- \
 	  '$(TOP_ORFS) do-3_1_place_gp_skip_io && \
 	   cp $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_2_place_iop.odb && \
@@ -259,7 +269,7 @@ top-global-place: top-floorplan
 top-place: top-global-place
 	@$(STAGE) top-place --stamp $(TOP_STAMPS)/place.stamp \
 	  --inputs $(TOP_STAMPS)/global_place.stamp flow/top/repair.tcl flow/timing_report.tcl \
-	  --settings $(LANE_SETTINGS) $(call top_config,$(TOP_PLACE_KEYS)) \
+	  --settings $(TOP_SETTINGS) $(call top_config,$(TOP_PLACE_KEYS)) \
 	  --outputs $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed_timing.txt -- \
 	  '$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	   cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb && \
@@ -272,7 +282,7 @@ top-place: top-global-place
 .PHONY: top-ci
 top-ci: top-global-place
 	CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/top/cuero_rdo.sdc \
-	  CHECK_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/rdo_lane_slow.lib" $(OPENROAD) flow/ci_check.tcl
+	  CHECK_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" $(OPENROAD) flow/ci_check.tcl
 
 .PHONY: top-images
 top-images:

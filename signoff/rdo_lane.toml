@@ -3,9 +3,9 @@ include = "signoff/rdo_lane.limits.toml"
 design = "designs/rdo_lane.json"
 
 [files]
-synth = "build/rdo_lane/results/asap7/rdo_lane/base/1_2_yosys.v"
-odb = "build/rdo_lane/results/asap7/rdo_lane/base/6_final.odb"
-gds = "build/rdo_lane/results/asap7/rdo_lane/base/6_final.gds"
+synth = "build/rdo_lane_be/results/asap7/rdo_lane/base/1_2_yosys.v"
+odb = "build/rdo_lane_be/results/asap7/rdo_lane/base/6_final.odb"
+gds = "build/rdo_lane_be/results/asap7/rdo_lane/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -50,3 +50,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# A chain that starts behind a clock gate with a tree has a lockup latch
+# after its input buffer: that first flop is clocked well after the port's
+# data, and the latch holds the data until the falling edge.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the start of the scan chains whose first flop is behind a clock gate with a tree"

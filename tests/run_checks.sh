@@ -28,8 +28,8 @@ step() {
 # Check the reference model
 step model-tests python3 -m pytest -q tests
 
-# Run lock, design, bench and mutants of the top
-step top-function signoff run signoff/cuero_rdo.toml --only lock,design,bench,mutants --out "$out/top-function"
+# Run lock, design, bench, mutants and coverage of the top
+step top-function signoff run signoff/cuero_rdo.toml --only lock,design,bench,mutants,coverage --out "$out/top-function"
 
 # Take the lane through global placement, held to its constraints and floorplan
 step lane-place make lane-ci FLOW_THREADS=8

@@ -20,55 +20,87 @@ if { $::env(LANE_SRAM_TAP) } {
   }
 }
 
-# Spread and strengthen the cache word gates
-# Every word of a cache bank has its flops spread over the whole bank, bit by
-# bit, so the placer stacks the bank's 32 gates in one spot and the tree
-# builder stacks their leaf buffers at the same few centroids, which overflows
-# global routing there. Each word gate is moved instead to one of its own
-# flops, on an 8 x 4 grid over the bank, is sized up and drives its word
-# without a tree. The other gates keep their trees.
+# Split the cache word gates
+# Every word of a cache bank has its 32 flops spread over the whole bank,
+# bit by bit, so one gate drives them far beyond the 60 ps clock slew at the
+# typical corner (216 ps with one ICGx4). A tree below each word gate would
+# put every word's leaf buffers at the same few spots of the bank, which
+# overflows global routing there. Each word gate is therefore cloned, one
+# gate for each group of nearby flops, sized up and placed on the flop
+# nearest its group's centre, and drives its group without a tree. The other
+# gates keep their trees.
+proc word_groups { sinks count } {
+  if { $count <= 1 || [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
+  set points [lmap sink $sinks { concat [[$sink getInst] getLocation] [list $sink] }]
+  set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [word_groups [lrange $sorted 0 [expr { $half - 1 }]] [expr { $count / 2 }]] \
+    [word_groups [lrange $sorted $half end] [expr { $count / 2 }]]]
+}
+
+proc place_on_group { gate group } {
+  set points [lmap sink $group { [$sink getInst] getLocation }]
+  set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+  set best [lindex $points 0]
+  foreach point $points {
+    if { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)
+         < abs([lindex $best 0] - $x) + abs([lindex $best 1] - $y) } {
+      set best $point
+    }
+  }
+  $gate setLocation {*}$best
+  $gate setPlacementStatus PLACED
+}
+
 set block [ord::get_db_block]
 set word_gate [[ord::get_db] findMaster $::env(LANE_WORD_GATE)]
+set group_count $::env(LANE_WORD_GATE_GROUPS)
 set tree_nets [list [[[$block findBTerm clk] getNet] getName]]
-set spread 0
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  list [[$inst getMaster] getName] $inst }] {ICG*}]
+set split 0
+set clones 0
+foreach entry $gates {
+  set inst [lindex $entry 1]
   set name [$inst getName]
   set gated [[$inst findITerm GCLK] getNet]
-  if { ![regexp {u_cache\.g_bank.*g_word\D+(\d+)\D} $name -> word] } {
+  if { ![regexp {u_cache\.g_bank.*g_word} $name] } {
     lappend tree_nets [$gated getName]
     continue
   }
 
-  # Find the word's flops and the grid point of this word
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend sinks [[$iterm getInst] getLocation]
-    }
-  }
-  set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
-  set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
-  set grid_x [expr { [lindex $xs 0] + ($word % 8 + 0.5) / 8.0 * ([lindex $xs end] - [lindex $xs 0]) }]
-  set grid_y [expr { [lindex $ys 0] + ($word / 8 + 0.5) / 4.0 * ([lindex $ys end] - [lindex $ys 0]) }]
-
-  # Put the gate on the flop nearest that point
-  set best ""
-  set best_distance 1e12
-  foreach sink $sinks {
-    set distance [expr { abs([lindex $sink 0] - $grid_x) + abs([lindex $sink 1] - $grid_y) }]
-    if { $distance < $best_distance } {
-      set best_distance $distance
-      set best $sink
-    }
-  }
+  # Keep the first group on the gate and give each other group a clone
+  set sinks [lsearch -all -inline -not [lmap iterm [$gated getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : "" } }] {}]
+  set groups [word_groups $sinks $group_count]
   $inst swapMaster $word_gate
-  $inst setLocation {*}$best
-  $inst setPlacementStatus PLACED
-  incr spread
+  place_on_group $inst [lindex $groups 0]
+  set part 1
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block $word_gate ${name}_part$part]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_part$part]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    place_on_group $clone $group
+    incr part
+    incr clones
+  }
+  incr split
 }
-puts "cts: $spread word gates spread, trees on [llength $tree_nets] nets"
+global_connect
+puts "cts: $split word gates split into [expr { $split + $clones }], trees on [llength $tree_nets] nets"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets [join $tree_nets " "]]

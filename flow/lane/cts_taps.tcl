@@ -153,16 +153,6 @@ if { $::env(LANE_SRAM_TAP) } {
 # Re-read the port budgets and repair
 source [file join [file dirname [info script]] post_cts.tcl]
 
-# Buffer the scan enable and test mode nets
-# Both are held by case analysis in every mode, so no repair so far has seen
-# their 11,800 and 300 loads.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-repair_design
-set_case_analysis 0 $test_ports
-detailed_placement
-global_connect
-
 # Report the tree and the repair
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

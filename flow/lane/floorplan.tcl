@@ -79,6 +79,20 @@ puts "floorplan: [llength $west_pins] west, [llength $east_pins] east, [llength 
 place_pin -pin_name clk -layer M5 -location [list [expr { $die_width / 2 }] $die_height] \
   -pin_size {0.024 0.48} -force_to_die_boundary
 
+# Put each chain's scan_in at the west end and its scan_out at the east end
+# of its own share of the north edge. The chains are cut into vertical
+# slices in that order, so each starts and ends at the spine.
+set chains [lsearch -all -inline -regexp $north_pins {^scan_in\[}]
+set share [expr { ($core_right - $core_left) / [llength $chains] }]
+for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
+  foreach {name x} [list scan_in\[$chain\] [expr { $core_left + $chain * $share + 2.0 }] \
+                      scan_out\[$chain\] [expr { $core_left + ($chain + 1) * $share - 2.0 }]] {
+    place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.48} \
+      -force_to_die_boundary
+    set north_pins [lsearch -all -inline -not -exact $north_pins $name]
+  }
+}
+
 # Place the groups near the south end of the side edges and along the spine
 set south_reach $::env(LANE_SIDE_PIN_REACH)
 set_io_pin_constraint -pin_names $west_pins -region left:$core_bottom-$south_reach

@@ -10,7 +10,8 @@ export DESIGN_NAME = cuero_rdo
 export DESIGN_NICKNAME = cuero_rdo
 export PLATFORM = asap7
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/cuero_rdo.json))
-export SDC_FILE = $(TOP_DIR)/cuero_rdo.sdc
+# The flow's constraints leave the test controls free (cuero_rdo_flow.sdc)
+export SDC_FILE = $(TOP_DIR)/cuero_rdo_flow.sdc
 export SYNTH_BLACKBOXES = rdo_lane
 export LANE_VIEWS ?= $(PROJECT_ROOT)/build/rdo_lane/views
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(LANE_VIEWS)/rdo_lane.lef
@@ -34,7 +35,7 @@ export SYNTH_ARGS ?= -noabc
 
 # Floorplan around the lane abstract
 # The west strip and the channels are whole multiples of 0.432 um (sites
-# and M4 tracks), so every lane starts on that grid and no channel is under
+# and M4 tracks), so every lane starts on that grid and no channel is over
 # 12 um. The side strips are twice the planned width, because the
 # dispatcher's one-cycle decision and the collector's queues missed timing
 # by over 2 ns when spread along a 13 um strip.
@@ -43,8 +44,12 @@ export TOP_WEST_STRIP ?= 30.24
 export TOP_EAST_STRIP ?= 40
 export TOP_NORTH_STRIP ?= 14
 export TOP_SOUTH_STRIP ?= 12
-export TOP_SPINE ?= 12
-export TOP_CHANNEL ?= 12.096
+# The spine carries every horizontal route between the strips and the
+# lanes' spine pins, since over a lane only M7 (vertical) is free. At 12 um
+# global routing stopped with 2,248 nets crossing one cut of the spine
+# (GRT-0228); 54 um holds about 2,500 tracks on M2, M4 and M6.
+export TOP_SPINE ?= 54
+export TOP_CHANNEL ?= 11.664
 LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_VIEWS)/rdo_lane.lef 2>/dev/null)
 ifeq ($(LANE_SIZE),)
 LANE_SIZE := 154.656 184.14
@@ -65,14 +70,54 @@ export TOP_SRAM_STRAP_OFFSETS := 9.168 $(shell echo "$(word 1,$(LANE_SIZE)) - 9.
 
 # Placement and routing
 export PLACE_DENSITY ?= 0.55
+# Timing-driven global placement stopped in its repair on an input port's
+# buffer (RSZ-2008, wire step options empty), so the regions alone keep
+# each unit together.
+export GPL_TIMING_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export HOLD_SLACK_MARGIN = 15
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/blockages.tcl
+# Hold repair keeps 10 ps for the step from estimated to extracted wires
+export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
+export TOP_SCAN_STITCH ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Chains 4 and 5 are the top's own, one per clock. Bands of 10 um cross the
+# die between the dispatcher and the collector 11 times, against 43 times
+# at the lane's 2.16 um, for the least chain wire.
+export SCAN_DOMAINS = clk:4 aclk:5
+export SCAN_STRIP_UM = 10
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 # Buffers that repair drops over a lane can only be legalized in the
 # channels or strips, up to half a lane width (about 80 um) away.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 400}
+export TOP_MAX_DISPLACEMENT = 3000 400
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT)}
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
 export TOP_REPAIR_MARGIN ?= 20
 export TOP_REPAIR_PASSES ?= 0
+
+# Clock tree: a trunk from the clock pin to the spine with a tap per lane
+# column and a root per strip, the tree builder's trees below the roots,
+# then delay chains that balance the roots against the lanes' registers
+# (clock_balance.tcl). TOP_LANE_INSERTION takes the middle of the lane
+# view's clock tree arcs unless set in ps, and TOP_LANE_BALANCE = 0 leaves
+# the lanes out of the balance.
+export PRE_CTS_TCL = $(TOP_DIR)/cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+export TOP_TRUNK_BUFFER ?= BUFx12_ASAP7_75t_L
+export TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+export TOP_DELAY_STAGE_PS ?= 20
+export TOP_LANE_INSERTION ?= mid
+export TOP_LANE_BALANCE ?= 1
+
+# Routing and fill, with no decap cell under routed wires
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/displacement.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# Final report and GDS with the lanes' layout merged in
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
+export TOP_LANE_GDS ?= $(PROJECT_ROOT)/build/cuero_rdo/lane_gds/rdo_lane.gds
+export ADDITIONAL_GDS = $(TOP_LANE_GDS)

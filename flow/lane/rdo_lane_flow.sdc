@@ -1,0 +1,41 @@
+# rdo_lane flow constraints
+
+# The flow reads these in place of the functional mode's file. They differ
+# only in the test controls at the end, so keep the two in step.
+
+# Core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical Liberty view, so its delays carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, from the mean clock arrival at the lane's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set lane_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 875 $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max 875 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Test controls
+# scan_en and test_mode stay free here, so that the scan paths into SI get
+# hold repair and both nets are buffered. Sign-off holds them by case
+# analysis in each mode. They change only between shift and capture, so
+# they get the 10 ns shift period (eight cycles) for setup.
+set test_controls [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 8 -from $test_controls
+set_multicycle_path -hold 7 -from $test_controls

@@ -1,0 +1,107 @@
+# cuero_rdo back end
+
+# Back-end settings
+# TOP_BE_CPUS pins the run to a set of cores (taskset list), with
+# FLOW_THREADS threads.
+TOP_BE_CPUS ?=
+TOP_BE_PIN = $(if $(TOP_BE_CPUS),taskset -c $(TOP_BE_CPUS))
+TOP_LANE_GDS ?= build/cuero_rdo/lane_gds/rdo_lane.gds
+TOP_BE_ORFS = $(TOP_BE_PIN) $(TOP_ORFS) TOP_LANE_GDS=$(abspath $(TOP_LANE_GDS))
+TOP_BE_CELLS = REPORT_ODB=$(TOP_RESULTS)/$(1).odb $(OPENROAD) flow/cell_report.tcl | tee $(TOP_BUILD)/$(2)_cells.txt
+
+# Clock tree: the tree builder's tree, the lane trunk, the balance delays and
+# timing repair in the post-tree hook
+.PHONY: top-cts
+top-cts:
+	$(TOP_BE_ORFS) do-4_1_cts do-4_cts
+	$(call TOP_BE_CELLS,4_cts,cts)
+
+# Global route with repair and antenna repair
+.PHONY: top-grt
+top-grt:
+	$(TOP_BE_ORFS) do-5_1_grt
+	$(call TOP_BE_CELLS,5_1_grt,grt)
+
+# Detailed route on M2 to M7, then fill cells
+.PHONY: top-route
+top-route:
+	$(TOP_BE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report with a SPEF per corner, GDS with the lanes merged
+.PHONY: top-final
+top-final:
+	$(TOP_BE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_BE_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(call TOP_BE_CELLS,6_final,final)
+
+.PHONY: top-backend
+top-backend:
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-grt
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-final
+
+# Hand-off views of the top: GDS, LEF abstract, Liberty per corner, each in a
+# session of its own, netlist, SPEF and constraints. The views' SDC has no
+# driving cell, since the level above counts its own drivers.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_RUN = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+  VIEW_SDC=$(TOP_VIEWS)/cuero_rdo_views.sdc $(TOP_BE_PIN) $(OPENROAD) flow/top/write_views.tcl
+TOP_VIEW_LANE = $(TOP_LANE_VIEWS)/rdo_lane_$(1).lib
+
+.PHONY: top-views
+top-views:
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' flow/top/cuero_rdo.sdc > $(TOP_VIEWS)/cuero_rdo_views.sdc
+	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS) $(call TOP_VIEW_LANE,slow)" VIEW_LEF=$(TOP_VIEWS)/cuero_rdo.lef \
+	  VIEW_LIB=$(TOP_VIEWS)/cuero_rdo_slow.lib $(TOP_VIEW_RUN)
+	VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS) $(call TOP_VIEW_LANE,typical)" VIEW_LEF= \
+	  VIEW_LIB=$(TOP_VIEWS)/cuero_rdo_typical.lib $(TOP_VIEW_RUN)
+	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(call TOP_VIEW_LANE,fast)" VIEW_LEF= \
+	  VIEW_LIB=$(TOP_VIEWS)/cuero_rdo_fast.lib $(TOP_VIEW_RUN)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/cuero_rdo.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/cuero_rdo.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/cuero_rdo.spef
+	cp flow/top/cuero_rdo.sdc $(TOP_VIEWS)/cuero_rdo.sdc
+	ls -l $(TOP_VIEWS)
+
+# The lane's netlist, SPEF and constraints beside the views that
+# backend-views writes
+TOP_LANE_HANDOFF ?= $(BACKEND_VIEWS)
+TOP_LANE_RESULTS ?= $(BACKEND_RESULTS)
+
+.PHONY: lane-handoff
+lane-handoff:
+	mkdir -p $(TOP_LANE_HANDOFF)
+	cp $(TOP_LANE_RESULTS)/6_final.v $(TOP_LANE_HANDOFF)/rdo_lane.v
+	cp $(TOP_LANE_RESULTS)/6_final.spef $(TOP_LANE_HANDOFF)/rdo_lane.spef
+	cp flow/lane/rdo_lane.sdc $(TOP_LANE_HANDOFF)/rdo_lane.sdc
+	ls -l $(TOP_LANE_HANDOFF)
+
+# Whole sign-off on the final top, through a copy of the configuration whose
+# lane entries point at the views and GDS that the top was built with, and
+# which lists the scan chains that the layout adds
+TOP_SIGNOFF_CONFIG := $(TOP_BUILD)/cuero_rdo.toml
+TOP_SIGNOFF_CORES ?= $(FLOW_THREADS)
+
+.PHONY: top-signoff
+top-signoff:
+	sed -e 's|build/rdo_lane/views/rdo_lane.gds|$(TOP_LANE_GDS)|' \
+	  -e 's|build/rdo_lane/views/|$(TOP_LANE_VIEWS)/|' signoff/cuero_rdo.toml > $(TOP_SIGNOFF_CONFIG)
+	grep -q '^\[\[inserted\]\]' $(TOP_SIGNOFF_CONFIG) || printf '%s\n' '' '[[inserted]]' \
+	  'hold = { scan_en = 0, test_mode = 0 }' 'ports = ["scan_in*", "scan_out*"]' 'stage = "layout"' \
+	  'reason = "chains 4 and 5 are stitched after global placement, and the lanes stitch chains 0 to 3"' \
+	  >> $(TOP_SIGNOFF_CONFIG)
+	$(SIGNOFF) validate $(TOP_SIGNOFF_CONFIG)
+	$(TOP_BE_PIN) $(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_CORES) --out $(TOP_BUILD)/signoff
+
+# Picture of the routed top, reduced to 32 colours to stay small
+.PHONY: top-picture
+top-picture:
+	mkdir -p $(TOP_BUILD)/images
+	PICTURE_ODB=$(TOP_BUILD)/final.odb PICTURE_PNG=$(TOP_BUILD)/images/routed.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen $(TOP_BE_PIN) openroad -no_init -threads 1 flow/top/picture.tcl
+	convert $(TOP_BUILD)/images/routed.png -colors 32 PNG8:$(TOP_BUILD)/images/routed.png
+	ls -l $(TOP_BUILD)/images/routed.png
