@@ -1337,7 +1337,12 @@ def start_init(case, set_):
 
 def release_all(case, rounds):
     """Release rounds once every queued group has been dispatched, so no release overtakes a first group."""
+    if case.block.streams:
+        raise RuntimeError(f"{case.name}: release with a candidate still open")
     case.wait("groups", case.groups)
+    # Wait for the last rate too. A first group can wait in the skid buffer for an engine's credit for longer
+    # than any fixed delay, and a release taken meanwhile frees the round and drops the group.
+    case.wait("rates", case.expected)
     case.wait("cycles", 4)
     for r in rounds:
         case.release(r)
@@ -1699,13 +1704,21 @@ def run_order(engines_per_lane):
     case.phase("every lane order queue entry holds a candidate that finishes after younger ones of its lane")
     case.check_engines = False
     long_groups = [levels_with_bins(48), levels_with_bins(48)]
+    sent = 0
     for k in range(32):
         r = k % 4
         long_local = (k // 8) % engines_per_lane
         for stream in range(engines):
             groups = long_groups if stream % engines_per_lane == long_local else [levels_with_bins(16)]
             case.candidate(stream, r, groups, src_set=k % 4, page=stream % 4, opaque=(k << 8) + stream)
-        release_all(case, (r,))
+
+        # Release the round before once its last rate is out, so its groups have all left the skid buffer
+        if k > 0:
+            case.wait("rates", sent)
+            case.release((k - 1) % 4)
+        sent = case.expected
+    case.wait("rates", sent)
+    case.release(r)
     case.wait("idle", case.expected)
     case.wait("commits", case.commands)
 
@@ -1713,8 +1726,11 @@ def run_order(engines_per_lane):
     for burst in range(8):
         r = next_round(case)
         case.wait("cycles", burst)
+        # Give every candidate of a burst the same bin count. The rates then follow one a cycle, each exactly
+        # at its lone latency, so a start delayed by one cycle on any engine shows at the rate port.
+        bins = rng.randint(16, 48)
         for stream in range(engines):
-            case.candidate(stream, r, [levels_with_bins(rng.randint(16, 48))], src_set=burst % 4, page=stream % 4,
+            case.candidate(stream, r, [levels_with_bins(bins)], src_set=burst % 4, page=stream % 4,
                            opaque=0x4000 + 32 * burst + stream, timed="burst")
         case.wait("idle", case.expected)
         case.release(r)
