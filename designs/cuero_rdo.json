@@ -12,6 +12,7 @@
     "rtl/rdo_dispatch.sv",
     "rtl/rdo_collect.sv",
     "rtl/rdo_axi_regs.sv",
+    "rtl/rdo_source_merge.sv",
     "rtl/cuero_rdo.sv"
   ],
   "inc": [],

@@ -36,6 +36,10 @@ Units
    * - ``rdo_axi_regs``
      - top, north strip
      - AXI4-Lite slave, configuration and status registers, init handshake
+   * - ``rdo_source_merge``
+     - top, spine
+     - OR of one lane column's source data into the merge of the columns
+       west of it
    * - ``rdo_lane``
      - partition
      - pin registers, level classifier, four engines, lane order queue, set
@@ -508,14 +512,20 @@ which it leaves. Every row assumes a block that is idle apart from the event
 named and the condition given.
 
 The top registers the group broadcast and the ``cw`` and ``cr`` commands
-once between the dispatcher or collector and the lane pins. The dispatcher
+once between the dispatcher or collector and the lane pins. The broadcast
+register has one copy for each row of lanes, placed in the strip beside the
+row's group pins, so that the broadcast runs along the strips and the spine
+carries only the commit traffic. The dispatcher
 and the collector sit at opposite edges of the die, so every signal between
 them leaves a register on one side and enters a register on the other with
 at most that register's reset between. The lanes'
 ``credit`` and ``lrate_*`` outputs go straight into the first register of the
 dispatcher or collector, while ``status_armed`` and ``status_clear`` are
 ANDed, and ``cs_valid`` and ``cs_data`` ORed, across the lanes in front of a
-collector register.
+collector register. ``cs_data`` is ORed column by column in ``rdo_source_merge``,
+one for each column of lanes, placed in the spine between the column's two
+lanes: each merge adds its two lanes' data to the merge of the columns west of
+it, so that one 128-bit bus runs along the spine to the collector.
 
 Top
 ~~~

@@ -208,7 +208,8 @@ lane-views: lane-place
 TOP_BUILD := build/cuero_rdo
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/cuero_rdo/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
-TOP_LANE_VIEWS ?= $(LANE_VIEWS)
+# The top is built on the routed lane's views (backend-views)
+TOP_LANE_VIEWS ?= $(BACKEND_VIEWS)
 TOP_SETTINGS = "dont_use=$(LANE_DONT_USE)" "orfs=$(FLOW_HOME)" "views=$(TOP_LANE_VIEWS)"
 TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/cuero_rdo.json"))["files"]))')
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \

@@ -54,6 +54,8 @@ module cuero_rdo
 
   localparam int GROUP_BITS = LEVELS * LEVEL_BITS;
   localparam int IDS = LANES * 4;
+  localparam int ROWS = 2;
+  localparam int COLUMNS = LANES / ROWS;
 
   // Core reset register
   logic rst_q;
@@ -136,7 +138,6 @@ module cuero_rdo
 
   rdo_dispatch u_dispatch (
     .clk              (clk),
-    .rst_n            (rst_q),
     .rst_pin_n        (rst_n),
     .test_mode        (test_mode),
     .coef_valid       (coef_valid),
@@ -186,7 +187,6 @@ module cuero_rdo
 
   rdo_collect u_collect (
     .clk           (clk),
-    .rst_n         (rst_q),
     .rst_pin_n     (rst_n),
     .test_mode     (test_mode),
     .commit_valid  (commit_valid),
@@ -270,43 +270,47 @@ module cuero_rdo
     .commits_count    (commits_count)
   );
 
-  // Broadcast stage
-  logic [LANES-1:0]      grp_valid;
-  logic                  grp_op;
-  logic [1:0]            grp_engine;
-  logic                  grp_first;
-  logic                  grp_last;
-  logic [1:0]            grp_round;
-  logic [1:0]            grp_src_set;
-  logic [1:0]            grp_page;
-  logic [GROUP_BITS-1:0] grp_level;
+  // Broadcast stage, one copy for each row of lanes
+  // Each copy is placed in the strip beside its row's group pins, so the
+  // broadcast runs along the strips and leaves the spine to the commit bus.
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic [COLUMNS-1:0]    valid;
+    logic                  op;
+    logic [1:0]            engine;
+    logic                  first;
+    logic                  last;
+    logic [1:0]            round;
+    logic [1:0]            src_set;
+    logic [1:0]            page;
+    logic [GROUP_BITS-1:0] level;
 
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      grp_valid <= '0;
-    end else begin
-      grp_valid <= dispatch_valid;
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        valid <= '0;
+      end else begin
+        valid <= dispatch_valid[r*COLUMNS +: COLUMNS];
+      end
     end
-  end
 
-  logic grp_clk;
+    logic grp_clk;
 
-  rdo_clock_gate u_grp_gate (
-    .clk         (clk),
-    .enable      (dispatch_valid != '0),
-    .test_enable (test_mode),
-    .gated_clk   (grp_clk)
-  );
+    rdo_clock_gate u_grp_gate (
+      .clk         (clk),
+      .enable      (dispatch_valid != '0),
+      .test_enable (test_mode),
+      .gated_clk   (grp_clk)
+    );
 
-  always_ff @(posedge grp_clk) begin
-    grp_op <= dispatch_op;
-    grp_engine <= dispatch_engine;
-    grp_first <= dispatch_first;
-    grp_last <= dispatch_last;
-    grp_round <= dispatch_round;
-    grp_src_set <= dispatch_src_set;
-    grp_page <= dispatch_page;
-    grp_level <= dispatch_level;
+    always_ff @(posedge grp_clk) begin
+      op <= dispatch_op;
+      engine <= dispatch_engine;
+      first <= dispatch_first;
+      last <= dispatch_last;
+      round <= dispatch_round;
+      src_set <= dispatch_src_set;
+      page <= dispatch_page;
+      level <= dispatch_level;
+    end
   end
 
   // Store command stage
@@ -366,15 +370,15 @@ module cuero_rdo
     rdo_lane u_lane (
       .clk          (clk),
       .rst_n        (rst_q),
-      .grp_valid    (grp_valid[l]),
-      .grp_op       (grp_op),
-      .grp_engine   (grp_engine),
-      .grp_first    (grp_first),
-      .grp_last     (grp_last),
-      .grp_round    (grp_round),
-      .grp_src_set  (grp_src_set),
-      .grp_page     (grp_page),
-      .grp_level    (grp_level),
+      .grp_valid    (g_row[l / COLUMNS].valid[l % COLUMNS]),
+      .grp_op       (g_row[l / COLUMNS].op),
+      .grp_engine   (g_row[l / COLUMNS].engine),
+      .grp_first    (g_row[l / COLUMNS].first),
+      .grp_last     (g_row[l / COLUMNS].last),
+      .grp_round    (g_row[l / COLUMNS].round),
+      .grp_src_set  (g_row[l / COLUMNS].src_set),
+      .grp_page     (g_row[l / COLUMNS].page),
+      .grp_level    (g_row[l / COLUMNS].level),
       .credit       (credit),
       .lrate_valid  (lane_rate_valid[l]),
       .lrate_engine (lane_rate_engine[2*l +: 2]),
@@ -409,14 +413,34 @@ module cuero_rdo
     end
   end
 
-  // Source data and status across lanes
+  // Source data merged column by column
+  // Each column's merge is a module of its own, placed in the spine between
+  // the column's two lanes, and adds their data to the merge of the columns
+  // west of it. The spine then carries one 128-bit bus toward the collector
+  // and not one for each lane.
+  logic [ROW_BITS-1:0] column_cs_data [COLUMNS+1];
+
+  assign column_cs_data[0] = '0;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    rdo_source_merge #(
+      .WIDTH (ROW_BITS)
+    ) u_merge (
+      .south  (lane_cs_data[c]),
+      .north  (lane_cs_data[c+COLUMNS]),
+      .west   (column_cs_data[c]),
+      .merged (column_cs_data[c+1])
+    );
+  end
+
+  assign cs_data_any = column_cs_data[COLUMNS];
+
+  // Status across lanes
   always_comb begin
     cs_valid_any = |lane_cs_valid;
-    cs_data_any = '0;
     armed_all = '1;
     clear_all = '1;
     for (int l = 0; l < LANES; l++) begin
-      cs_data_any = cs_data_any | lane_cs_data[l];
       armed_all = armed_all & lane_armed[l];
       clear_all = clear_all & lane_clear[l];
     end

@@ -3,7 +3,6 @@ module rdo_collect
   import rdo_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         rst_n,
   input  logic                         rst_pin_n,
   input  logic                         test_mode,
 
@@ -77,6 +76,17 @@ module rdo_collect
   localparam logic [1:0] KIND_COPY_WRITE = 2'd2;
   localparam logic [1:0] KIND_RETIRE = 2'd3;
 
+  // Register the reset pin inside the unit
+  // This register resets the whole collector, so the reset does not cross
+  // the die from the top's own register of the pin, which sits with the
+  // lanes. commit_ready is ANDed with it after its own register, so that it
+  // falls at the first edge that samples rst_n low.
+  logic rst_pin_q;
+
+  always_ff @(posedge clk) begin
+    rst_pin_q <= rst_pin_n;
+  end
+
   // Commit port
   // The command register is cleared from commit_ready, so that the
   // dispatcher's command_taken, which crosses the die, meets no logic but the
@@ -85,7 +95,7 @@ module rdo_collect
   logic commit_ready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       command_valid_q <= 1'b0;
     end else if (commit_ready_q) begin
       command_valid_q <= 1'b0;
@@ -95,20 +105,11 @@ module rdo_collect
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       commit_ready_q <= 1'b0;
     end else begin
       commit_ready_q <= command_taken;
     end
-  end
-
-  // The reset pin is registered on its own and ANDed after the register, so
-  // that commit_ready falls at the first edge that samples rst_n low while
-  // the pin's long wire meets no logic.
-  logic rst_pin_q;
-
-  always_ff @(posedge clk) begin
-    rst_pin_q <= rst_pin_n;
   end
 
   always_ff @(posedge clk) begin
@@ -176,7 +177,7 @@ module rdo_collect
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
@@ -240,7 +241,7 @@ module rdo_collect
   logic [LANES-1:0]     lrate_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       input_valid <= '0;
     end else begin
       input_valid <= lrate_valid;
@@ -263,7 +264,7 @@ module rdo_collect
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       for (int l = 0; l < LANES; l++) begin
         lane_write[l] <= '0;
         lane_read[l] <= '0;
@@ -325,7 +326,7 @@ module rdo_collect
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       rate_valid_q <= 1'b0;
       spare_valid <= 1'b0;
       rate_take_q <= 1'b0;
@@ -356,7 +357,7 @@ module rdo_collect
   assign order_free = order_free_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       rates_count <= '0;
     end else if (rate_take_q) begin
       rates_count <= rates_count + 32'd1;
@@ -378,7 +379,7 @@ module rdo_collect
   logic                queue_pop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
@@ -433,7 +434,7 @@ module rdo_collect
   logic [ROW_BITS-1:0] source_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       armed_q <= '0;
       clear_q <= '0;
       source_valid_q <= 1'b0;
@@ -479,7 +480,7 @@ module rdo_collect
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       state <= STATE_IDLE;
       step <= '0;
       filled <= '0;
@@ -566,7 +567,7 @@ module rdo_collect
   logic [LANES-1:0]   cr_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       cw_valid_q <= 1'b0;
       cr_valid_q <= '0;
       commits_count <= '0;

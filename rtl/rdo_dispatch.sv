@@ -3,7 +3,6 @@ module rdo_dispatch
   import rdo_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         rst_n,
   input  logic                         rst_pin_n,
   input  logic                         test_mode,
 
@@ -145,9 +144,11 @@ module rdo_dispatch
   logic                  load_head_from_port;
   logic                  load_tail_from_port;
 
-  // The reset pin is registered on its own and ANDed after the register, so
-  // that coef_ready falls at the first edge that samples rst_n low while the
-  // pin's long wire meets no logic.
+  // Register the reset pin inside the unit
+  // This register resets the whole dispatcher, so the reset does not cross
+  // the die from the top's own register of the pin, which sits with the
+  // lanes. coef_ready is ANDed with it after its own register, so that it
+  // falls at the first edge that samples rst_n low.
   logic rst_pin_q;
 
   always_ff @(posedge clk) begin
@@ -165,7 +166,7 @@ module rdo_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       skid_valid <= '0;
       level_write <= 1'b0;
       level_read <= 1'b0;
@@ -177,7 +178,7 @@ module rdo_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       coef_ready_q <= 1'b0;
     end else begin
       coef_ready_q <= enable & ~(skid_kept[0] & (skid_kept[1] | coef_push));
@@ -500,7 +501,7 @@ module rdo_dispatch
   // Clear a flag only in the first clk cycle of the strobe, so that a flag
   // raised in its second cycle stays set.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       status_clear_q <= '0;
       status_q <= '0;
     end else begin
@@ -534,7 +535,7 @@ module rdo_dispatch
 
   // Engine and stream tables
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       credit_q <= '0;
       has_credit <= engine_exists;
       for (int e = 0; e < IDS; e++) begin
@@ -603,7 +604,7 @@ module rdo_dispatch
 
   // Round state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       round_live <= '0;
       round_decided <= '0;
       round_current <= '0;
@@ -648,7 +649,7 @@ module rdo_dispatch
 
   // Operation table and init handshake
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       op_valid <= '0;
       op_alloc <= '0;
       init_ack_q <= 1'b0;
@@ -707,7 +708,7 @@ module rdo_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       grp_valid_q <= '0;
     end else if (marker) begin
       grp_valid_q <= '1;
@@ -734,7 +735,7 @@ module rdo_dispatch
 
   // Order queue and operation pushes
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       order_push <= 1'b0;
       op_push <= 1'b0;
     end else begin
@@ -760,7 +761,7 @@ module rdo_dispatch
 
   // Register view
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_q) begin
       rounds_undecided <= '0;
       rounds_current <= '0;
       rounds_ops <= '0;

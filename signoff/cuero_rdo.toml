@@ -12,9 +12,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "rdo_lane"
-lef = "build/rdo_lane/views/rdo_lane.lef"
-gds = "build/rdo_lane/views/rdo_lane.gds"
-lib = { slow = "build/rdo_lane/views/rdo_lane_slow.lib", typical = "build/rdo_lane/views/rdo_lane_typical.lib", fast = "build/rdo_lane/views/rdo_lane_fast.lib" }
+lef = "build/rdo_lane_be/views/rdo_lane.lef"
+gds = "build/rdo_lane_be/views/rdo_lane.gds"
+lib = { slow = "build/rdo_lane_be/views/rdo_lane_slow.lib", typical = "build/rdo_lane_be/views/rdo_lane_typical.lib", fast = "build/rdo_lane_be/views/rdo_lane_fast.lib" }
 model = ["rtl/rdo_lane.sv"]
 
 [[mode]]
@@ -28,3 +28,19 @@ sdc = ["flow/top/cuero_rdo_shift.sdc"]
 [power]
 mode = "func"
 macro_mw.fakeram_256x64 = 3.0
+
+# Scan flops replace the plain ones after synthesis, and the top's chains 4
+# (clk) and 5 (aclk) are stitched after placement; the lanes carry chains 0
+# to 3.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the top's chains are stitched after placement"
+
+# A chain that starts behind a clock gate with a tree has a lockup latch
+# after its input buffer, which holds the data until the falling edge.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the start of the scan chains whose first flop is behind a clock gate with a tree"

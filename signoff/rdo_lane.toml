@@ -1,5 +1,5 @@
 # Cuero-RDO lane partition: implementation
-include = "signoff/rdo_lane.limits.toml"
+include = ["signoff/rdo_lane.limits.toml", "signoff/rdo_lane.sources.toml"]
 design = "designs/rdo_lane.json"
 
 [files]

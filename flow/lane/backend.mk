@@ -153,3 +153,11 @@ backend-images:
 	    openroad -no_init -threads 1 -exit flow/lane/picture.tcl || exit 1; \
 	  convert $(BACKEND_BUILD)/images/$$stage.ppm $(BACKEND_BUILD)/images/$$stage.png || exit 1; \
 	done
+
+# Supply feed points of the lane's IR run, where the top's M7 straps cross
+# the lane's M6 pins. signoff/rdo_lane.sources.toml is committed, so rerun
+# this after a change of either grid.
+.PHONY: lane-ir-sources
+lane-ir-sources:
+	SOURCES_TOP_ODB=$(TOP_BUILD)/floorplan.odb SOURCES_OUT=signoff/rdo_lane.sources.toml \
+	  $(OPENROAD) flow/lane/ir_sources.tcl

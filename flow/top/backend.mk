@@ -5,7 +5,7 @@
 # FLOW_THREADS threads.
 TOP_BE_CPUS ?=
 TOP_BE_PIN = $(if $(TOP_BE_CPUS),taskset -c $(TOP_BE_CPUS))
-TOP_LANE_GDS ?= build/cuero_rdo/lane_gds/rdo_lane.gds
+TOP_LANE_GDS ?= $(TOP_LANE_VIEWS)/rdo_lane.gds
 TOP_BE_ORFS = $(TOP_BE_PIN) $(TOP_ORFS) TOP_LANE_GDS=$(abspath $(TOP_LANE_GDS))
 TOP_BE_CELLS = REPORT_ODB=$(TOP_RESULTS)/$(1).odb $(OPENROAD) flow/cell_report.tcl | tee $(TOP_BUILD)/$(2)_cells.txt
 
@@ -80,22 +80,13 @@ lane-handoff:
 	cp flow/lane/rdo_lane.sdc $(TOP_LANE_HANDOFF)/rdo_lane.sdc
 	ls -l $(TOP_LANE_HANDOFF)
 
-# Whole sign-off on the final top, through a copy of the configuration whose
-# lane entries point at the views and GDS that the top was built with, and
-# which lists the scan chains that the layout adds
-TOP_SIGNOFF_CONFIG := $(TOP_BUILD)/cuero_rdo.toml
+# Whole sign-off on the final top. signoff/cuero_rdo.toml names the lane's
+# views under build/rdo_lane_be/views, which backend-views writes.
 TOP_SIGNOFF_CORES ?= $(FLOW_THREADS)
 
 .PHONY: top-signoff
 top-signoff:
-	sed -e 's|build/rdo_lane/views/rdo_lane.gds|$(TOP_LANE_GDS)|' \
-	  -e 's|build/rdo_lane/views/|$(TOP_LANE_VIEWS)/|' signoff/cuero_rdo.toml > $(TOP_SIGNOFF_CONFIG)
-	grep -q '^\[\[inserted\]\]' $(TOP_SIGNOFF_CONFIG) || printf '%s\n' '' '[[inserted]]' \
-	  'hold = { scan_en = 0, test_mode = 0 }' 'ports = ["scan_in*", "scan_out*"]' 'stage = "layout"' \
-	  'reason = "chains 4 and 5 are stitched after global placement, and the lanes stitch chains 0 to 3"' \
-	  >> $(TOP_SIGNOFF_CONFIG)
-	$(SIGNOFF) validate $(TOP_SIGNOFF_CONFIG)
-	$(TOP_BE_PIN) $(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_CORES) --out $(TOP_BUILD)/signoff
+	$(TOP_BE_PIN) $(SIGNOFF) run signoff/cuero_rdo.toml -j $(TOP_SIGNOFF_CORES) --out $(TOP_BUILD)/signoff
 
 # Picture of the routed top, reduced to 32 colours to stay small
 .PHONY: top-picture

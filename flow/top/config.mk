@@ -13,7 +13,7 @@ export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'i
 # The flow's constraints leave the test controls free (cuero_rdo_flow.sdc)
 export SDC_FILE = $(TOP_DIR)/cuero_rdo_flow.sdc
 export SYNTH_BLACKBOXES = rdo_lane
-export LANE_VIEWS ?= $(PROJECT_ROOT)/build/rdo_lane/views
+export LANE_VIEWS ?= $(PROJECT_ROOT)/build/rdo_lane_be/views
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(LANE_VIEWS)/rdo_lane.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
@@ -44,11 +44,10 @@ export TOP_WEST_STRIP ?= 30.24
 export TOP_EAST_STRIP ?= 40
 export TOP_NORTH_STRIP ?= 14
 export TOP_SOUTH_STRIP ?= 12
-# The spine carries every horizontal route between the strips and the
-# lanes' spine pins, since over a lane only M7 (vertical) is free. At 12 um
-# global routing stopped with 2,248 nets crossing one cut of the spine
-# (GRT-0228); 54 um holds about 2,500 tracks on M2, M4 and M6.
-export TOP_SPINE ?= 54
+# The spine carries the commit bus west from the collector's end and the
+# source data east through the column merges, about 300 nets across any cut
+# of it; the group broadcast runs in the north and south strips.
+export TOP_SPINE ?= 12
 export TOP_CHANNEL ?= 11.664
 LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_VIEWS)/rdo_lane.lef 2>/dev/null)
 ifeq ($(LANE_SIZE),)
@@ -119,5 +118,5 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
 # Final report and GDS with the lanes' layout merged in
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
-export TOP_LANE_GDS ?= $(PROJECT_ROOT)/build/cuero_rdo/lane_gds/rdo_lane.gds
+export TOP_LANE_GDS ?= $(LANE_VIEWS)/rdo_lane.gds
 export ADDITIONAL_GDS = $(TOP_LANE_GDS)

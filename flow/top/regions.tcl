@@ -18,7 +18,8 @@ set lanes_right $core_left
 set spine_bottom $core_bottom
 set spine_top $core_top
 set lanes_top $core_bottom
-set west_edges {}
+set lanes_bottom $core_top
+set column_middles {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != "rdo_lane" } {
     continue
@@ -31,12 +32,13 @@ foreach inst [$block getInsts] {
   set lanes_left [expr { min($lanes_left, $left) }]
   set lanes_right [expr { max($lanes_right, $right) }]
   set lanes_top [expr { max($lanes_top, $top) }]
+  set lanes_bottom [expr { min($lanes_bottom, $bottom) }]
   if { [$inst getOrient] == "R0" } {
+    lappend column_middles [expr { ($left + $right) / 2 }]
     set spine_bottom [expr { max($spine_bottom, $top) }]
   } else {
     set spine_top [expr { min($spine_top, $bottom) }]
   }
-  lappend west_edges $left
 }
 set spine_middle [expr { ($spine_bottom + $spine_top) / 2 }]
 set spine_low [expr { $spine_bottom + $halo_y }]
@@ -96,6 +98,7 @@ proc unit_region { name pattern centre_x centre_y left bottom right top } {
   puts [format "regions: %s, %d cells of %.1f um2 in %.2f %.2f %.2f %.2f (%.0f%%)" $name \
     [llength $cells] $area $left $bottom $right $top \
     [expr { 100.0 * $area / (($right - $left) * ($top - $bottom)) }]]
+  return [list $left $bottom $right $top]
 }
 
 # Dispatcher in the west strip beside the spine, collector in the whole east
@@ -105,15 +108,25 @@ unit_region dispatch {^u_dispatch/} 0 $spine_middle \
 unit_region collect {^u_collect/} 0 $spine_middle \
   [expr { $lanes_right + $halo_x }] $core_bottom $core_right $core_top
 set die_middle [expr { [ord::dbu_to_microns [[$block getDieArea] xMax]] / 2 }]
-unit_region axi {^u_axi_regs/} [expr { $die_middle - 53 }] 0 \
-  $core_left [expr { $lanes_top + $halo_y }] $core_right $core_top
+set axi_box [unit_region axi {^u_axi_regs/} [expr { $die_middle - 53 }] 0 \
+  $core_left [expr { $lanes_top + $halo_y }] $core_right $core_top]
 
-# The broadcast stage sits in the spine midway along the lanes' west edges,
-# where its wires to the nearest and farthest lanes are equal. The store
-# command stage sits at the middle of the spine, under every lane's spine pins.
-set west_edges [lsort -real $west_edges]
-unit_region broadcast {^(grp_|u_grp_gate)} \
-  [expr { ([lindex $west_edges 0] + [lindex $west_edges end]) / 2 }] $spine_middle \
+# Each row's broadcast copy sits at the west end of the strip beside its
+# lanes' group pins, next to the dispatcher: the broadcast then runs east
+# along the strip, with a drop down each channel, and crosses neither the
+# spine nor a lane. The store command stage sits at the east end of the
+# spine beside the collector that feeds it, so the commit bus runs west
+# along the spine once and meets the source data coming east.
+unit_region broadcast_south {^g_row\\\[0\\\]\.} $lanes_left 0 \
+  $lanes_left $core_bottom $lanes_right [expr { $lanes_bottom - $halo_y }]
+unit_region broadcast_north {^g_row\\\[1\\\]\.} $lanes_left 0 \
+  $lanes_left [expr { $lanes_top + $halo_y }] [expr { [lindex $axi_box 0] - $halo_x }] $core_top
+unit_region command {^(cw_|cr_|u_cw_gate)} $lanes_right $spine_middle \
   $lanes_left $spine_low $lanes_right $spine_high
-unit_region command {^(cw_|cr_|u_cw_gate)} [expr { ($lanes_left + $lanes_right) / 2 }] $spine_middle \
-  $lanes_left $spine_low $lanes_right $spine_high
+
+# Each column's source data merge sits in the spine between its two lanes
+set column_middles [lsort -real $column_middles]
+for { set column 0 } { $column < [llength $column_middles] } { incr column } {
+  unit_region merge_$column "^g_column\\\\\\\[$column\\\\\\\]\\.u_merge/" [lindex $column_middles $column] \
+    $spine_middle $lanes_left $spine_low $lanes_right $spine_high
+}
