@@ -145,3 +145,33 @@ Second review
      - Mode decision must not commit with a different source onto a set that
        another undecided round started from. The breach sets ``SET_HAZARD``.
      - ``second``; message model
+   * - SR-5
+     - The group broadcast register in the spine and one source bus from
+       each lane to the collector put about 1,300 nets across one cut of the
+       12 um spine, whose horizontal layers hold about 560 tracks, and global
+       routing stopped.
+     - high
+     - One broadcast copy per lane row at the west end of its strip, one
+       source-data merge per lane column in the spine, and the store command
+       stage at the collector's end of the spine. At most about 450 nets
+       cross a cut after placement.
+     - top placement trials in the spine congestion record; global and
+       detailed routing of the top
+
+Mutants that survive
+--------------------
+
+Three of the 30 mutants drawn for the top survive the testbench, and each was
+traced to a change that the ports cannot show:
+
+- ``STREAM_FULL`` never set (``rdo_dispatch``): every engine holds an open
+  stream only when all of them hold candidates of the current round, so the
+  round is full, and a further first group sets ``ROUND_FULL`` or
+  ``ROUND_ORDER`` first.
+- ``unfinished[1]`` held at 1 where a marker sets ``entry_before[1]``
+  (``rdo_engine``): the bit counts only through ``unfinished & entry_before``,
+  and an entry that is finished or empty becomes unfinished again only by a
+  new group, which clears ``entry_before``.
+- ``request_valid`` held at 1 (``rdo_engine``): the SRAM stays enabled on idle
+  cycles with its write enable low, and no reader uses the idle read data.
+  It costs power only.

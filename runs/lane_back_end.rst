@@ -63,12 +63,42 @@ and a late register, so it includes the deliberate 60 ps lead. Not run:
 timing views of the routed lane, the whole ``signoff`` run (power, IR drop,
 DRC, LVS), scan stitching, and a check of the word gates' clock slew.
 
-The back-end targets pass their clock-tree and routing settings on make's
-command line. To make them the lane's own, move ``PRE_CTS_TCL``,
-``POST_CTS_TCL`` (``cts_taps.tcl``, which runs ``post_cts.tcl``),
-``CTS_BUF_LIST``, ``LANE_WORD_GATE``, ``LANE_SRAM_TAP``,
-``CTS_SRAM_EARLY_PS``, ``FILL_CELLS`` (fillers only, no decaps) and
-``POST_FINAL_REPORT_TCL`` into ``flow/lane/config.mk``, point
-``[files]`` of ``signoff/rdo_lane.toml`` and the top's ``rdo_lane``
-``[[macro]]`` at the back end's results and views, and write the views with
-``backend-views``.
+Scan, split word gates and the whole sign-off
+---------------------------------------------
+
+``lane_be_5`` rebuilt the lane from synthesis with the settings folded into
+``flow/lane/config.mk`` (``make backend-views``, 8 threads, commit
+``0cc896d``): four scan chains stitched by location after global placement
+(2,954, 2,954, 2,953 and 2,953 flops), each cache word gate split into four
+ICGx5 without trees, slew and load repaired 20% inside the Liberty limits,
+and hold repaired to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slow ps
+     - Hold fast ps
+     - Figures
+   * - after the tree and repair
+     - +68.2
+     - +10.0
+     - 6,268 hold buffers, 4,778 endpoints repaired
+   * - final report
+     - +70.9
+     - +6.5
+     - 0 router violations, 0 antenna violations, 70,297 cells, 56.2%
+   * - ``signoff run signoff/rdo_lane.toml``
+     - +74.3
+     - +6.5
+     - every check passes; IR drop 0.54% fed at the top's 510 strap
+       landings per net, power 54.2 mW (42.4 mW of it the SRAMs at 3 mW
+       each), clock slew 35.8 ps, 0 DRC violations
+
+Most hold buffers sit on scan paths: with equal clocks a shift path from QN
+to the next SI has 14 to 16 ps at FF, and the tree's skew (114 ps in
+sign-off) puts many of them below the 10 ps margin. The typical-corner clock
+slew that failed the first whole run (216 ps at the cache word gates, one
+ICGx4 for 32 flops) is 35.8 ps with four ICGx5 a word. The 51 pins over
+320 ps of slew are gone with the 20% margin. Every figure rests on the SRAM's
+typical-only view and is an estimate.
