@@ -100,8 +100,8 @@ check-bad-inputs:
 # Whole sign-off: every level rebuilt to GDS from nothing, both sign-off
 # runs, then the project's own checks. It takes hours and runs outside CI.
 SIGNOFF_FRESH ?= 1
-SIGNOFF_LANE_TARGETS ?= backend backend-views
-SIGNOFF_TOP_TARGETS ?= top-place top-backend
+SIGNOFF_LANE_TARGETS ?= backend backend-views lane-handoff
+SIGNOFF_TOP_TARGETS ?= top-place top-backend top-views
 SIGNOFF_AREAS := build/macros build/rdo_lane build/rdo_lane_be build/cuero_rdo build/signoff/rdo_lane \
   build/signoff/cuero_rdo $(CHECKS_WORK)
 

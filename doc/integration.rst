@@ -24,25 +24,36 @@ strip, the collector in an east strip and the AXI block in a north strip.
      - Source
    * - lane die
      - 154.656 x 184.14 um, core inset 1.08 um
-     - 53.0% at floorplan, lane run 6
+     - 53.0% at floorplan, lane_be_5
    * - top die
-     - 729.472 x 410.6 um, core inset 2.16 um
-     - top run 8
+     - 728.176 x 410.6 um, core inset 2.16 um
+     - top_be_2
    * - channels between lanes
-     - 12.096 um (28 placement sites)
-     - the specification's limit of 12 um, rounded up to the site grid
+     - 11.664 um (27 placement sites)
+     - the specification's limit of at most 12 um, rounded down to the site grid
    * - spine
      - 12 um
      - the specification's limit
    * - west and east strips
      - 30.24 um and 40 um
      - top run 8
+   * - south and north strips
+     - 12 um and 14 um
+     - the group broadcast copies at their west ends, the AXI block in the
+       north strip
 
 The lane's core is derived from the synthesized area: scan-sized cells plus
 SRAMs over 53% of the core (less 0.29% for taps), with the height fixed by
 four SRAM bands of 43.2 um and a 10.4 um strip under the spine edge. The RTL
-is larger than the plan's estimate (63,600 cells a lane at synthesis), so the
-lane and the die are wider than planned. These outlines are not frozen yet.
+is larger than the plan's estimate (64,195 cells a lane at synthesis), so the
+lane and the die are wider than planned.
+
+The spine carries only the commit traffic: the store command stage sits at
+its east end beside the collector and drives the commit bus west to every
+lane's spine pins, and the source data come east through one merge per lane
+column. The group broadcast has one register copy per lane row at the west
+end of the south and north strips, beside the dispatcher, and runs east
+along its strip and up or down each channel to the lanes' west pins.
 
 Inside a lane the four SRAMs of the low store halves stand in a column flush
 with the west edge, mirrored so that their pins face east, and the four high

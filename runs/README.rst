@@ -110,3 +110,23 @@ is the placer's estimate of overflowed tiles.
      - not run
      - 5,571
      - `top timing in the RTL <top_rtl_timing.rst>`_
+   * - lane_be_5
+     - ``rdo_lane``
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +74.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 9,900
+     - `lane back end <lane_back_end.rst>`_
+   * - top base, rows, west, east, merge (4 threads)
+     - ``cuero_rdo``
+     - detailed placement, 12 um spine
+     - +24.2, +21.3, +6.3, -35.8, -98.8
+     - see record
+     - +14.5
+     - 461,844 and 302,657 in a probe
+     - not run
+     - 6,522 (base), others not read
+     - `top spine congestion <top_spine.rst>`_

@@ -54,7 +54,7 @@ proc balance_root { net } {
     if { $driver == "" } {
       break
     }
-    if { [regexp {^(?:clone_\d+_)?clk_(root|gates)_(west|centre|east)$} [$driver getName] -> kind side] } {
+    if { [regexp {^(?:clone_\d+_)?clk_(root|gates)_(west|east)$} [$driver getName] -> kind side] } {
       set root ${kind}_$side
       break
     }
@@ -194,7 +194,7 @@ foreach corner {slow fast} {
 # depth.
 set ::chain_groups [dict create]
 foreach inst [$block getInsts] {
-  if { [regexp {^(?:clone_\d+_)?clk_(root|gates)_(west|centre|east)$} [$inst getName] -> kind side] } {
+  if { [regexp {^(?:clone_\d+_)?clk_(root|gates)_(west|east)$} [$inst getName] -> kind side] } {
     set group ${kind}_$side
     set pin [$inst findITerm A]
     set pins [expr { [dict exists $::chain_groups $group] ? [lindex [dict get $::chain_groups $group] 1] : {} }]
@@ -234,15 +234,20 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
     }
     lappend clk_groups $group
   }
+  # The target is the latest root or lane tap. A gated tree that ends later
+  # is left as it is, since a chain can only delay, and timing repair takes
+  # its paths.
   set target 0
   foreach group $clk_groups {
-    set target [expr { max($target, [dict get $means $group both] - [dict get $stages $group] * $stage_delay) }]
+    if { [regexp {^(root_|clk_lane_tap_)} $group] } {
+      set target [expr { max($target, [dict get $means $group both] - [dict get $stages $group] * $stage_delay) }]
+    }
   }
   set next [dict create]
   set sum 0
   foreach group $clk_groups {
     set base [expr { [dict get $means $group both] - [dict get $stages $group] * $stage_delay }]
-    dict set next $group [expr { round(($target - $base) / $stage_delay) }]
+    dict set next $group [expr { max(0, round(($target - $base) / $stage_delay)) }]
     set sum [expr { $sum + $base + [dict get $next $group] * $stage_delay }]
   }
   set clk_mean [expr { $sum / [llength $clk_groups] }]

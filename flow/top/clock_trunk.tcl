@@ -69,20 +69,17 @@ foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
   }
 }
 
-# Give the top's registers and clock gates roots in each strip
-# The west strip's sinks hang on the west branch, the east strip's on the
-# east branch and those between the lane columns on the spine centre, each
-# through a root buffer at their centroid, under which the tree builder
-# builds the tree. Clock gates get a root of their own, because the tree
-# builder does not balance a gated branch against the free registers: the
-# balance delays then start the gated branches earlier.
+# Give the top's registers and clock gates roots on each side
+# The sinks west of the die's middle hang on the west branch and the others
+# on the east branch, each through a root buffer at their centroid, under
+# which the tree builder builds the tree. The west side holds the dispatcher
+# and the broadcast copies beside it, the east side the collector and the
+# store command stage at the spine's end. Clock gates get a root of their
+# own, because the tree builder does not balance a gated branch against the
+# free registers: the balance delays then start the gated branches earlier.
+set ::top_die_middle [expr { ([lindex $column_xs 0] + [lindex $column_xs end]) / 2 }]
 proc trunk_side { x } {
-  if { $x < $::top_lanes_left } {
-    return west
-  } elseif { $x > $::top_lanes_right } {
-    return east
-  }
-  return centre
+  return [expr { $x < $::top_die_middle ? "west" : "east" }]
 }
 set strip_sinks [dict create]
 foreach iterm $sinks {
