@@ -3,6 +3,21 @@
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
+# Drop the unit regions
+# They keep each unit together through placement. Tree and repair buffers
+# join no region, and the legalizer keeps every cell out of a region that it
+# does not belong to, so each buffer that repair drops among a unit's cells
+# would be moved out of the unit: 13,111 hold buffers took the legalizer over
+# 50 minutes in the collector's and dispatcher's regions.
+set regions [[ord::get_db_block] getRegions]
+foreach region $regions {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "cts: dropped [llength $regions] unit regions"
+
 # Detach the lane clock pins
 # The tree builder would put the lanes on a macro tree of their own. They
 # hang on the trunk's column taps instead (clock_trunk.tcl), and the trees

@@ -9,40 +9,46 @@ The block is built for ASAP7 at 800 MHz as one top, `cuero_rdo`, and eight
 hardened lane partitions, `rdo_lane`, each with four bin engines and eight
 `fakeram_256x64` SRAMs (64 in all). The withdrawn 256x128 shape is replaced by
 two 256x64 macros on one address, so every store keeps its capacity, its
-128-bit read and its one-cycle read.
+128-bit read and its one-cycle read, and the cycle counts equal the reference
+model's.
 
-![rdo_lane after placement](runs/images/rdo_lane_placed.png)
+![rdo_lane routed](runs/images/rdo_lane_routed.png)
 
-**Status: not signed off.** RTL, testbench, reference model and Murphi models
-are complete at full size, and both levels are placed on their floorplans.
-The lane meets setup at SS after placement; the top misses it by 1.34 ns on
-the commit command path into the dispatcher, which needs a register in the
-RTL. No level has been routed in the landed flow or run through the whole
-`signoff` command, so every layout check is open. The open items are listed in
-`signoff/pending` and in `runs/`.
+**Status: not signed off.** The lane, `rdo_lane`, is routed to GDS and
+passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`). The top,
+`cuero_rdo`, is placed on the routed lane's views at the specification's
+12 um spine and 11.664 um channels and has its clock tree (setup -56.1 ps at
+SS on the reset input path, hold met at FF, run `top_be_2`); its global route
+was still converging when this was written, so the top has no routed
+database, GDS or sign-off run yet. The open items and their figures are in
+`signoff/pending`, and the runs in `runs/`.
 
-The lane holds about 63,600 cells at synthesis against the plan's 26,000, so
-the lane (154.7 x 184.1 um) and the die (729.5 x 410.6 um) are larger than
-planned. The outlines are not frozen.
+The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
+plan's 26,000, so the lane (154.656 x 184.14 um) and the die
+(728.176 x 410.6 um) are larger than planned. The RTL is not frozen yet, because the top
+has not been routed at these outlines.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +114.5 ps after placement, ideal clocks (estimate) | lane 6, commit ce01265 |
-| core clock at SS 0.63 V 100 C, top | as above | -1,339.3 ps after placement (estimate): not met | top 8, commit ce01265 |
-| hold at FF, lane | met, 8 ps uncertainty | -15.0 ps before the clock tree (SRAM write data) | lane 6, commit ce01265 |
-| sustained throughput, dense workload | at least 80% of 32 bins per cycle | 98.1% | bench `workload`, commit 1e8c304 |
-| rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit 1e8c304 |
-| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.3% | lane 6, top 8 |
-| lane starting utilization | 53% | 53.0% at floorplan | lane 6 |
-| top channels and spine | at most 12 um | 12.096 um channels (site grid), 12 um spine | top 8 |
-| withdrawn SRAM shape | in no netlist | none in the lane or top synthesized netlist | `flow/macros/check_withdrawn.py` in `make check` |
-| static IR drop | 3% per rail, 1.0% lane, 2.0% top | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run in full; `--only lock,design,bench` and `--early` at both levels pass; mutants 25 of 30 (open) | `make check` |
+| core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
+| core clock at SS 0.63 V 100 C, top | as above | -56.1 ps after the clock tree (estimate): not met, reset input path | top_be_2, commit 5daf589 |
+| hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
+| hold at FF, top | met, 8 ps uncertainty | +9.8 ps after the clock tree (estimate) | top_be_2, commit 5daf589 |
+| sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
+| rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
+| SLVT share | at most 28% of cells at each level | lane 7.2% (routed), top 13.7% (after the clock tree) | lane_be_5, top_be_2 |
+| lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
+| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | top_be_2, `checks/outline.tcl` |
+| withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
+| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top not run | lane_be_5 |
+| sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS (`runs/signoff.csv`) | lane_be_5, commit fc5c98c |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | not run: no routed top | |
 
 Figures that rest on the SRAM's timing view are estimates, because its
-Liberty is typical-only (sign-off derates it by 10%).
+Liberty is typical-only (sign-off derates it by 10%). The run names refer to
+the run table in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -53,14 +59,17 @@ Liberty is typical-only (sign-off derates it by 10%).
 | `tests/` | self-checking testbench, generated cases, model tests, landing checks |
 | `model/` | Python reference model, case generator, Murphi models |
 | `flow/` | constraints by mode and the OpenROAD-flow-scripts hooks of both levels |
+| `checks/` | the project's own sign-off scripts: four-state, scan shift, flat timing, Vt mix, outline |
 | `signoff/`, `designs/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records, layout pictures |
+| `runs/` | run table, run records, sign-off figures, layout pictures |
 
 ## Use
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator and Python 3.11.
-`make model` also needs Debian's `rumur`.
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` from it signs a level off. It also needs
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+Verilator, Icarus Verilog and Python 3.11. `make model` also needs Debian's
+`rumur`.
 
 | Command | Work |
 |---|---|
@@ -68,10 +77,20 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts
 | `make bench` | lock, design and testbench through `signoff` |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make model` | model-check the set-operation protocol and the store port (not in CI) |
-| `make lane-place`, `make lane-checks` | the lane through placement, and its floorplan checks |
-| `make top-floorplan` | the top around eight lane abstracts |
+| `make backend backend-views lane-handoff` | the lane from RTL to GDS, and its hand-off views |
+| `make backend-signoff` | the whole `signoff` run on the routed lane |
+| `make top-place top-backend top-views` | the top from RTL to GDS on the lane's views, and its hand-off views |
+| `make top-signoff` | the whole `signoff` run on the routed top |
+| `make checks` | the project's own sign-off scripts on both final levels |
+| `make check-bad-inputs` | each own script on an input that it must fail |
+| `make signoff` | every level rebuilt from nothing to GDS, both `signoff` runs and the own scripts (hours, outside CI) |
 
 `make check` runs the model tests, `signoff run signoff/cuero_rdo.toml --only
-lock,design,bench,mutants`, the lane through global placement with its
-constraint, macro and supply checks, the floorplan and scan target check, and
-`signoff run --early` at both levels. It ends with a line `N passed, N failed`.
+lock,design,bench,mutants,coverage`, the lane through global placement with
+its constraint, macro and supply checks, the floorplan and scan target check,
+and `signoff run --early` at both levels. It ends with a line
+`N passed, N failed`.
+
+The hand-off views land in `build/rdo_lane_be/views` (GDS, LEF, Liberty for
+the slow, typical and fast corners, each written in an OpenROAD session of its
+own, netlist, SPEF and SDC) and `build/cuero_rdo/views`.
