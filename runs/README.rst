@@ -130,3 +130,13 @@ is the placer's estimate of overflowed tiles.
      - not run
      - 6,522 (base), others not read
      - `top spine congestion <top_spine.rst>`_
+   * - top_be_2
+     - ``cuero_rdo``
+     - clock tree; global route not converged
+     - -56.1
+     - not read
+     - +9.8
+     - overflow after 30 iterations (count not printed)
+     - not run
+     - 6,667
+     - `top back end <top_back_end.rst>`_

@@ -7,6 +7,11 @@ threads at commit ``5daf589`` and the region change below. Every figure rests
 on the SRAM's typical-only view and on the lane's timing views, and is an
 estimate.
 
+.. image:: images/cuero_rdo_cts.png
+
+The picture shows the top after its clock tree: the two rows of lanes, the
+12 um spine between them, the channels and the M7 straps over the lanes.
+
 Clock tree
 ----------
 
@@ -63,3 +68,22 @@ to the dispatcher's register of it, about 560 um away::
 Its last wire is left with 626.6 ps of slew, which repair did not split, and
 the dispatcher's registers are clocked 100 ps before the mean arrival that
 the port budget counts from.
+
+Global route
+------------
+
+The global route ran without the flow's repair after it
+(``SKIP_INCREMENTAL_REPAIR = 1``), to save the time of a repair and a
+legalization. It kept overflow through all 30 congestion iterations, the
+later ones taking 5 to 9 minutes each, then dropped the wide-spacing rule of
+``clknet_0_cw_clk`` (GRT-0273) and started a second round of 30, which was
+still running when this record was written. The router prints no overflow
+count between iterations, so where the overflow stays was not read. A probe
+of the same kind on the ``west`` placement of the spine trials
+(``top_spine.rst``) left its overflow over the lanes beside the spine's
+eastern half, where routes that find no room in the spine cross a lane, on
+which the top has only M7.
+
+Not run: detailed routing, fill, GDS, the views and the whole sign-off of
+the top, and flat timing. The reset input path keeps its -56.1 ps and its
+626.6 ps slew, which the skipped repair would have split.

@@ -18,8 +18,10 @@ model's.
 passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`). The top,
 `cuero_rdo`, is placed on the routed lane's views at the specification's
 12 um spine and 11.664 um channels and has its clock tree (setup -56.1 ps at
-SS on the reset input path, hold met at FF, run `top_be_2`); its global route
-was still converging when this was written, so the top has no routed
+SS on the reset input path, hold met at FF, run `top_be_2`); its global route had
+not removed the overflow after 30 congestion iterations (about two hours),
+dropped the wide-spacing rule of one clock net and started a second round,
+which was still running when this was written. So the top has no routed
 database, GDS or sign-off run yet. The open items and their figures are in
 `signoff/pending`, and the runs in `runs/`.
 
