@@ -86,7 +86,8 @@ First review
      - medium
      - The lane's IR run is fed only where the top's M7 straps land, with an
        M7 strap over each SRAM column.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir`` of the lane, fed at the 510 strap landings of each
+       net (0.54%, lane_be_5); the top's is not run yet
    * - DR-10
      - The lane's cell area was underestimated, so 53% starting utilization
        would be missed.
@@ -155,8 +156,8 @@ Second review
        source-data merge per lane column in the spine, and the store command
        stage at the collector's end of the spine. At most about 450 nets
        cross a cut after placement.
-     - top placement trials in the spine congestion record; global and
-       detailed routing of the top
+     - top placement trials in the spine congestion record; the top's
+       global route has not converged yet (top back end record)
 
 Mutants that survive
 --------------------
