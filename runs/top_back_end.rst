@@ -7,6 +7,10 @@ threads at commit ``5daf589`` and the region change below. Every figure rests
 on the SRAM's typical-only view and on the lane's timing views, and is an
 estimate.
 
+After placement (commit ``fc5c98c``, ideal clocks) the top met setup at SS
+by +0.7 ps and hold at FF by +14.5 ps, with 33,976 cells and 15.8% of them
+SLVT.
+
 .. image:: images/cuero_rdo_cts.png
 
 The picture shows the top after its clock tree: the two rows of lanes, the
