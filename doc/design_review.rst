@@ -176,3 +176,19 @@ traced to a change that the ports cannot show:
 - ``request_valid`` held at 1 (``rdo_engine``): the SRAM stays enabled on idle
   cycles with its write enable low, and no reader uses the idle read data.
   It costs power only.
+
+Known weaknesses
+----------------
+
+- The flow's own constraints (``rdo_lane_flow.sdc``, ``cuero_rdo_flow.sdc``)
+  give paths from ``scan_en`` and ``test_mode`` a multicycle of 8 for setup,
+  with the reason written beside it, but no proof or testbench assertion
+  holds the two ports steady for eight cycles. Sign-off does not use them:
+  it holds both ports by case analysis in each mode.
+- The top's reset input path into the dispatcher's register of ``rst_n``
+  misses setup by 56.1 ps after the top's clock tree (top back end record).
+- The dispatcher's placed setup margin moves by about 100 ps with the
+  placement (top spine congestion record).
+- Hold repair puts 6,268 buffers into each lane, most of them on scan shift
+  paths, because the tree's skew exceeds the 14 to 16 ps from one flop's QN
+  to the next flop's SI.
