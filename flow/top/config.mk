@@ -77,6 +77,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Hold repair keeps 10 ps for the step from estimated to extracted wires
 export HOLD_SLACK_MARGIN = 10
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export TOP_SCAN_STITCH ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # Chains 4 and 5 are the top's own, one per clock. Bands of 10 um cross the
@@ -84,7 +86,7 @@ export TOP_SCAN_STITCH ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # at the lane's 2.16 um, for the least chain wire.
 export SCAN_DOMAINS = clk:4 aclk:5
 export SCAN_STRIP_UM = 10
-export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+export POST_RESIZE_TCL = $(TOP_DIR)/resize.tcl
 # Buffers that repair drops over a lane can only be legalized in the
 # channels or strips, up to half a lane width (about 80 um) away.
 export TOP_MAX_DISPLACEMENT = 3000 400
