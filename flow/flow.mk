@@ -218,7 +218,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 TOP_SYNTH_KEYS := DESIGN|VERILOG|SDC|SYNTH|ADDER|ABC|CORNER|SLOW|FAST|ASAP7|ADDITIONAL|LANE_VIEWS
 TOP_FLOORPLAN_KEYS := TOP_(MARGIN|[A-Z]+_STRIP|SPINE|CHANNEL|REGION|LANE_HALO|SRAM)|DIE_|CORE_|FOOTPRINT|POST_FLOORPLAN|MACRO_ROWS|TAPCELL|PDN|M[AI][XN]_ROUTING
 TOP_GLOBAL_PLACE_KEYS := PLACE_DENSITY|GPL_|(PRE|POST)_GLOBAL_PLACE|DONT_BUFFER|SCAN_|TOP_SCAN
-TOP_PLACE_KEYS := HOLD_SLACK|SETUP_SLACK|POST_RESIZE|DETAIL_PLACEMENT|POST_DETAIL_PLACE|TOP_REPAIR
+TOP_PLACE_KEYS := HOLD_SLACK|SETUP_SLACK|SLEW_MARGIN|CAP_MARGIN|(PRE|POST)_RESIZE|TOP_DROP|DETAIL_PLACEMENT|POST_DETAIL_PLACE|TOP_REPAIR
 top_config = "$$(grep -E '^export ($(1))' flow/top/config.mk)"
 TOP_TIMING = TIMING_SDC=flow/top/cuero_rdo.sdc TIMING_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
   TIMING_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -256,7 +256,7 @@ top-floorplan: top-synth
 .PHONY: top-global-place
 top-global-place: top-floorplan
 	@$(STAGE) top-global-place --stamp $(TOP_STAMPS)/global_place.stamp \
-	  --inputs $(TOP_STAMPS)/floorplan.stamp flow/top/blockages.tcl flow/top/global_place.tcl flow/top/port_buffers.tcl \
+	  --inputs $(TOP_STAMPS)/floorplan.stamp flow/top/blockages.tcl flow/top/global_place.tcl flow/top/pre_global_place.tcl \
 	    flow/scan_stitch.tcl --settings $(TOP_SETTINGS) $(call top_config,$(TOP_GLOBAL_PLACE_KEYS)) \
 	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb -- \
 	  '$(TOP_ORFS) do-3_1_place_gp_skip_io && \
@@ -269,7 +269,7 @@ top-global-place: top-floorplan
 .PHONY: top-place
 top-place: top-global-place
 	@$(STAGE) top-place --stamp $(TOP_STAMPS)/place.stamp \
-	  --inputs $(TOP_STAMPS)/global_place.stamp flow/top/repair.tcl flow/top/resize.tcl flow/connect_supplies.tcl flow/timing_report.tcl \
+	  --inputs $(TOP_STAMPS)/global_place.stamp flow/top/repair.tcl flow/top/lane_drops.tcl flow/top/resize.tcl flow/connect_supplies.tcl flow/timing_report.tcl \
 	  --settings $(TOP_SETTINGS) $(call top_config,$(TOP_PLACE_KEYS)) \
 	  --outputs $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed_timing.txt -- \
 	  '$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \

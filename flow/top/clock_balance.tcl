@@ -214,16 +214,18 @@ foreach inst [$block getInsts] {
 set axi_net [[$block findBTerm aclk] getNet]
 dict set ::chain_groups aclk [list $axi_net [$axi_net getITerms]]
 
-# Delay every group up to the latest, aclk to the mean of the clk groups,
-# on the mean of the slow and fast latencies, so that the chains' error is
-# shared between the two corners. Each pass counts the stages from the
-# delay that a stage gave so far.
-set stage_delay [expr { $::env(TOP_DELAY_STAGE_PS) * 1e-12 }]
+# Delay every group up to the latest root or lane tap, and aclk to the mean
+# of the clk groups, on the mean of the slow and fast latencies, so that the
+# chains' error is shared between the two corners. A stage's delay is
+# learned for each group from its own last change: a chain that drives the
+# clones of a root buffer across the spine gives 50 ps a stage where a lane
+# tap gives 20, and one shared figure made the east root swing by 280 ps.
+set default_delay [expr { $::env(TOP_DELAY_STAGE_PS) * 1e-12 }]
 set stages [dict map {group entry} $::chain_groups { expr 0 }]
-set next $stages
+set stage_delays [dict map {group entry} $::chain_groups { set default_delay }]
 set means [balance_measure]
 balance_report "tree" $means
-for { set pass 1 } { $pass <= 2 } { incr pass } {
+for { set pass 1 } { $pass <= $::env(TOP_BALANCE_PASSES) } { incr pass } {
   set clk_groups {}
   foreach group [dict keys $means] {
     if { $group == "aclk" || ![dict exists $::chain_groups $group] } {
@@ -234,25 +236,31 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
     }
     lappend clk_groups $group
   }
-  # The target is the latest root or lane tap. A gated tree that ends later
-  # is left as it is, since a chain can only delay, and timing repair takes
-  # its paths.
+
+  # Take the latest root or lane tap without its chain as the target. A
+  # gated tree that ends later is left as it is, since a chain can only
+  # delay, and timing repair takes its paths.
   set target 0
   foreach group $clk_groups {
     if { [regexp {^(root_|clk_lane_tap_)} $group] } {
-      set target [expr { max($target, [dict get $means $group both] - [dict get $stages $group] * $stage_delay) }]
+      set base [expr { [dict get $means $group both] - [dict get $stages $group] * [dict get $stage_delays $group] }]
+      set target [expr { max($target, $base) }]
     }
   }
+
+  # Step each chain by the error over its own stage delay
   set next [dict create]
   set sum 0
   foreach group $clk_groups {
-    set base [expr { [dict get $means $group both] - [dict get $stages $group] * $stage_delay }]
-    dict set next $group [expr { max(0, round(($target - $base) / $stage_delay)) }]
-    set sum [expr { $sum + $base + [dict get $next $group] * $stage_delay }]
+    set error [expr { $target - [dict get $means $group both] }]
+    set count [expr { max(0, [dict get $stages $group] + round($error / [dict get $stage_delays $group])) }]
+    dict set next $group $count
+    set sum [expr { $sum + [dict get $means $group both] \
+      + ($count - [dict get $stages $group]) * [dict get $stage_delays $group] }]
   }
   set clk_mean [expr { $sum / [llength $clk_groups] }]
-  set base [expr { [dict get $means aclk both] - [dict get $stages aclk] * $stage_delay }]
-  dict set next aclk [expr { max(0, round(($clk_mean - $base) / $stage_delay)) }]
+  set error [expr { $clk_mean - [dict get $means aclk both] }]
+  dict set next aclk [expr { max(0, [dict get $stages aclk] + round($error / [dict get $stage_delays aclk])) }]
   set changed 0
   dict for {group count} $next {
     if { $count != [dict get $stages $group] } {
@@ -272,20 +280,22 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
   balance_report "pass $pass" $means
   puts "clock_balance: pass $pass stages [balance_stages $next]"
 
-  # Learn the stage delay from the groups whose chains changed by three
-  # stages or more, within half and twice the last value
-  set rates {}
+  # Learn each changed group's stage delay, within half and four times the
+  # default
   dict for {group count} $next {
     set change [expr { $count - [dict get $stages $group] }]
-    if { abs($change) >= 3 } {
-      lappend rates [expr { ([dict get $means $group both] - [dict get $before $group both]) / $change }]
+    if { $change != 0 } {
+      set rate [expr { ([dict get $means $group both] - [dict get $before $group both]) / $change }]
+      dict set stage_delays $group [expr { min(4 * $default_delay, max(0.5 * $default_delay, $rate)) }]
     }
-  }
-  if { [llength $rates] } {
-    set rate [expr { [tcl::mathop::+ {*}$rates] / [llength $rates] }]
-    set stage_delay [expr { min(2 * $stage_delay, max(0.5 * $stage_delay, $rate)) }]
   }
   set stages $next
 }
-puts [format "clock_balance: stages %s, %.1f ps a stage" [balance_stages $stages] [expr { $stage_delay * 1e12 }]]
+set line ""
+foreach group [dict keys $stages] {
+  if { [regexp {^(root_|clk_lane_tap_|aclk$)} $group] } {
+    append line [format " %s %.1f" $group [expr { [dict get $stage_delays $group] * 1e12 }]]
+  }
+}
+puts "clock_balance: stages [balance_stages $stages], ps a stage$line"
 global_connect

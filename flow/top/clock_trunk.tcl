@@ -112,12 +112,35 @@ puts [format "clock_trunk: trunk from (%.1f, %.1f) to the spine at (%.1f, %.1f),
   [expr { double($spine_y) / $dbu }] [lmap x $column_xs { format %.1f [expr { double($x) / $dbu }] }]]
 
 # List the nets that get the tree builder's trees: the roots, aclk and
-# every gated clock
+# the larger gated clocks. A gate with few registers is sized up and drives
+# them without a tree. The collector's 64 order entries have a gate of 35
+# registers each, and the trees below them put 230 buffers and 64 root nets
+# with wide spacing in one spot at the spine's end, where global route
+# overflowed by 190 tracks.
 lappend ::top_tree_nets [[[$block findBTerm aclk] getNet] getName]
+set untreed 0
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend ::top_tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  set master [[$inst getMaster] getName]
+  if { ![string match ICG* $master] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+    }
+  }
+  if { $sinks <= $::env(TOP_UNTREED_GATE_SINKS) } {
+    set larger [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} $master $::env(TOP_UNTREED_GATE)]]
+    if { $larger == "NULL" } {
+      utl::error FLW 952 "clock_trunk: no $::env(TOP_UNTREED_GATE) for $master"
+    }
+    $inst swapMaster $larger
+    incr untreed
+  } else {
+    lappend ::top_tree_nets [$gated getName]
   }
 }
-puts "clock_trunk: trees on [llength $::top_tree_nets] nets"
+puts "clock_trunk: trees on [llength $::top_tree_nets] nets, $untreed small gates without a tree"
 global_connect

@@ -60,6 +60,7 @@ export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo "$(TOP_WIDTH) - $(T
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/regions.tcl
 export TOP_REGION_DENSITY ?= 0.45
+export TOP_SPINE_REGION_DENSITY ?= 0.3
 export TOP_LANE_HALO ?= 2.16
 export MACRO_ROWS_HALO_X = $(TOP_LANE_HALO)
 export MACRO_ROWS_HALO_Y = $(TOP_LANE_HALO)
@@ -77,8 +78,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Hold repair keeps 10 ps for the step from estimated to extracted wires
 export HOLD_SLACK_MARGIN = 10
+# Repair keeps a fifth of the slew and capacitance limits in hand, as in
+# the lane
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export TOP_SCAN_STITCH ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # Chains 4 and 5 are the top's own, one per clock. Bands of 10 um cross the
@@ -86,9 +91,13 @@ export TOP_SCAN_STITCH ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # at the lane's 2.16 um, for the least chain wire.
 export SCAN_DOMAINS = clk:4 aclk:5
 export SCAN_STRIP_UM = 10
+# Lane pins on a channel edge get a buffer at the channel's end
+# (lane_drops.tcl)
+export PRE_RESIZE_TCL = $(TOP_DIR)/lane_drops.tcl
+export TOP_DROP_BUFFER ?= BUFx4_ASAP7_75t_R
 export POST_RESIZE_TCL = $(TOP_DIR)/resize.tcl
-# Buffers that repair drops over a lane can only be legalized in the
-# channels or strips, up to half a lane width (about 80 um) away.
+# Buffers that repair drops over a lane row can only be legalized in the
+# spine or a strip, up to half a lane height (about 92 um, 341 rows) away.
 export TOP_MAX_DISPLACEMENT = 3000 400
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT)}
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
@@ -109,6 +118,9 @@ export TOP_SDC = $(SDC_FILE)
 export TOP_TRUNK_BUFFER ?= BUFx12_ASAP7_75t_L
 export TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export TOP_DELAY_STAGE_PS ?= 20
+export TOP_BALANCE_PASSES ?= 4
+export TOP_UNTREED_GATE_SINKS ?= 40
+export TOP_UNTREED_GATE ?= ICGx5
 export TOP_LANE_INSERTION ?= mid
 export TOP_LANE_BALANCE ?= 1
 

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew limit
+# The lanes' views give their pins no slew limit, so a long wire into a lane
+# went unrepaired with 1.1 ns of slew. The library's own limit is set on
+# every pin.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival aclk]

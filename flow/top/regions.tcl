@@ -61,14 +61,17 @@ proc unit_cells { pattern } {
 }
 
 # Make an inclusive region for a unit, centred on a point and clipped to a box
-proc unit_region { name pattern centre_x centre_y left bottom right top } {
+proc unit_region { name pattern centre_x centre_y left bottom right top {density ""} } {
+  if { $density == "" } {
+    set density $::env(TOP_REGION_DENSITY)
+  }
   lassign [unit_cells $pattern] cells area
   if { ![llength $cells] } {
     utl::error FLW 930 "regions: no instance matches $pattern for $name"
   }
   set width [expr { $right - $left }]
   set height [expr { $top - $bottom }]
-  set needed [expr { $area / $::env(TOP_REGION_DENSITY) }]
+  set needed [expr { $area / $density }]
   if { $width >= $height } {
     set span [expr { min($width, max($needed / $height, 20.0)) }]
     set left [expr { max($left, min($right - $span, $centre_x - $span / 2)) }]
@@ -122,11 +125,13 @@ unit_region broadcast_south {^g_row\\\[0\\\]\.} $lanes_left 0 \
 unit_region broadcast_north {^g_row\\\[1\\\]\.} $lanes_left 0 \
   $lanes_left [expr { $lanes_top + $halo_y }] [expr { [lindex $axi_box 0] - $halo_x }] $core_top
 unit_region command {^(cw_|cr_|u_cw_gate)} $lanes_right $spine_middle \
-  $lanes_left $spine_low $lanes_right $spine_high
+  $lanes_left $spine_low $lanes_right $spine_high $::env(TOP_SPINE_REGION_DENSITY)
 
-# Each column's source data merge sits in the spine between its two lanes
+# Each column's source data merge sits in the spine between its two lanes.
+# The spine's regions are spread thinner than the strips', because the
+# commit bus runs through them and global route overflowed at each merge.
 set column_middles [lsort -real $column_middles]
 for { set column 0 } { $column < [llength $column_middles] } { incr column } {
   unit_region merge_$column "^g_column\\\\\\\[$column\\\\\\\]\\.u_merge/" [lindex $column_middles $column] \
-    $spine_middle $lanes_left $spine_low $lanes_right $spine_high
+    $spine_middle $lanes_left $spine_low $lanes_right $spine_high $::env(TOP_SPINE_REGION_DENSITY)
 }
