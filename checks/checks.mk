@@ -120,8 +120,8 @@ define signoff_verdict
 	@mkdir -p $(CHECKS_LOGS) $(CHECKS_RESULTS)
 	-$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) 2>&1 | tee $(CHECKS_LOGS)/signoff_$(1).log
 	@verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(CHECKS_LOGS)/signoff_$(1).log | tail -1); \
-	  if [ "$$verdict" = "SIGNOFF PASS" ]; then echo "signoff_$(1) PASS"; \
-	  else echo "signoff_$(1) FAIL: $${verdict:-no verdict}"; fi > $(CHECKS_RESULTS)/signoff_$(1)
+	  case "$$verdict" in "SIGNOFF PASS $(1):"*) echo "signoff_$(1) PASS";; \
+	  *) echo "signoff_$(1) FAIL: $${verdict:-no verdict}";; esac > $(CHECKS_RESULTS)/signoff_$(1)
 endef
 
 .PHONY: signoff signoff-fresh signoff-build signoff-runs

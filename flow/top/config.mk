@@ -125,7 +125,14 @@ export TOP_LANE_INSERTION ?= mid
 export TOP_LANE_BALANCE ?= 1
 
 # Routing and fill, with no decap cell under routed wires
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/displacement.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+# About 20 gcells beside the second column's merge keep an overflow of one
+# or two tracks after the 30 iterations (top_be_6). The detailed router
+# takes them, so global route goes on with them, and the stage's log gives
+# the count.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export TOP_M2_ADJUSTMENT ?= 0.20
+export TOP_UPPER_LAYER_ADJUSTMENT ?= 0.05
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
