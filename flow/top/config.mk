@@ -131,6 +131,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # takes them, so global route goes on with them, and the stage's log gives
 # the count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The incremental global route after the stage's repair had not ended after
+# 30 minutes on those gcells (top_be_6), so that repair is left out, and
+# the routed database is repaired by the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export TOP_M2_ADJUSTMENT ?= 0.20
 export TOP_UPPER_LAYER_ADJUSTMENT ?= 0.05
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
