@@ -128,8 +128,8 @@ export TOP_LANE_BALANCE ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # About 20 gcells beside the second column's merge keep an overflow of one
 # or two tracks after the 30 iterations (top_be_6). The detailed router
-# takes them, so global route goes on with them, and the stage's log gives
-# the count.
+# takes them, so global route goes on with them (pre_global_route.tcl), and
+# the stage's log gives the count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The incremental global route after the stage's repair had not ended after
 # 30 minutes on those gcells (top_be_6), so that repair is left out, and
