@@ -27,6 +27,24 @@ top-grt:
 top-route:
 	$(TOP_BE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair of the routed database on extracted wires (eco.tcl): the routed
+# database is kept as 5_route_routed.odb and the repaired one takes its
+# place for the final stages
+TOP_ECO_THREADS ?= $(FLOW_THREADS)
+.PHONY: top-eco
+top-eco:
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_SDC=flow/top/cuero_rdo_flow.sdc ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
+	  ECO_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" ECO_DONT_USE="$(LANE_DONT_USE)" \
+	  ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) \
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_PASSES=10 ECO_HOLD_MARGIN=5 \
+	  TOP_MAX_DISPLACEMENT="3000 400" TOP_M2_ADJUSTMENT=0.20 TOP_UPPER_LAYER_ADJUSTMENT=0.05 \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
+	  $(TOP_BE_PIN) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log
+	grep -E '^eco:' $(TOP_BUILD)/eco.log
+
 # Metal fill, final report with a SPEF per corner, GDS with the lanes merged
 .PHONY: top-final
 top-final:
@@ -41,6 +59,7 @@ top-backend:
 	$(MAKE) --no-print-directory top-cts
 	$(MAKE) --no-print-directory top-grt
 	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-final
 
 # Hand-off views of the top: GDS, LEF abstract, Liberty per corner, each in a

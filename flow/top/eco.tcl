@@ -1,0 +1,89 @@
+# cuero_rdo repair of the routed top
+
+# Libraries, database and constraints
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(ECO_DONT_USE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_report { label } {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set slack 1.0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [expr { min($slack, [$path slack]) }]
+      }
+      puts "eco: $label worst $delay slack at $corner [sta::format_time $slack 1] ps"
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report "before"
+
+# Note every cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the extracted wires
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2 $::env(TOP_M2_ADJUSTMENT)
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 $::env(TOP_UPPER_LAYER_ADJUSTMENT)
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+global_connect
+
+# Unroute every net on a new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] \
+    && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route them again, then refill the rows
+global_route -end_incremental -allow_congestion
+set_thread_count $::env(ECO_THREADS)
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# Report on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report "after"
+write_db $::env(ECO_OUT)
