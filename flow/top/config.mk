@@ -135,6 +135,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # 30 minutes on those gcells (top_be_6), so that repair is left out, and
 # the routed database is repaired by the ECO stage instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules or diode cell, and the antenna step after
+# global route dropped the routes that the parasitics estimate then needs
+# (EST-0005, top_be_8).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export TOP_M2_ADJUSTMENT ?= 0.20
 export TOP_UPPER_LAYER_ADJUSTMENT ?= 0.05
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
