@@ -111,36 +111,87 @@ puts [format "clock_trunk: trunk from (%.1f, %.1f) to the spine at (%.1f, %.1f),
   [expr { double($port_x) / $dbu }] [expr { double($port_y) / $dbu }] [expr { double($centre_x) / $dbu }] \
   [expr { double($spine_y) / $dbu }] [lmap x $column_xs { format %.1f [expr { double($x) / $dbu }] }]]
 
+# Split a gate's registers into nearby groups by halving along the longer side
+proc gate_groups { sinks count } {
+  if { $count <= 1 || [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
+  set points [lmap sink $sinks { concat [[$sink getInst] getLocation] [list $sink] }]
+  set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1 }]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [gate_groups [lrange $sorted 0 [expr { $half - 1 }]] [expr { $count / 2 }]] \
+    [gate_groups [lrange $sorted $half end] [expr { $count / 2 }]]]
+}
+
+proc place_on_group { gate group } {
+  set points [lmap sink $group { [$sink getInst] getLocation }]
+  set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 # List the nets that get the tree builder's trees: the roots, aclk and
-# the larger gated clocks. A gate with few registers is sized up and drives
-# them without a tree. The collector's 64 order entries have a gate of 35
-# registers each, and the trees below them put 230 buffers and 64 root nets
-# with wide spacing in one spot at the spine's end, where global route
-# overflowed by 190 tracks.
+# the larger gated clocks. A gate with few registers drives them without a
+# tree. The collector's 64 order entries have a gate of 35 registers each,
+# and the trees below them put 230 buffers and 64 root nets with wide
+# spacing in one spot at the spine's end, where global route overflowed by
+# 190 tracks. One ICGx5 for all 35 left 221 ps of slew at the registers'
+# clock pins at SS (top_be_9), so each such gate is cloned, one gate for
+# each group of at most nine nearby registers.
 lappend ::top_tree_nets [[[$block findBTerm aclk] getNet] getName]
 set untreed 0
+set clones 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { ![string match ICG* $master] } {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
-  set sinks 0
+  set sinks {}
   foreach iterm [$gated getITerms] {
     if { [$iterm isInputSignal] } {
-      incr sinks
+      lappend sinks $iterm
     }
   }
-  if { $sinks <= $::env(TOP_UNTREED_GATE_SINKS) } {
-    set larger [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} $master $::env(TOP_UNTREED_GATE)]]
-    if { $larger == "NULL" } {
-      utl::error FLW 952 "clock_trunk: no $::env(TOP_UNTREED_GATE) for $master"
-    }
-    $inst swapMaster $larger
-    incr untreed
-  } else {
+  if { [llength $sinks] > $::env(TOP_UNTREED_GATE_SINKS) } {
     lappend ::top_tree_nets [$gated getName]
+    continue
   }
+  set gate_master [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} $master $::env(TOP_UNTREED_GATE)]]
+  if { $gate_master == "NULL" } {
+    utl::error FLW 952 "clock_trunk: no $::env(TOP_UNTREED_GATE) for $master"
+  }
+  set count 1
+  while { $count * $::env(TOP_GATE_GROUP_SINKS) < [llength $sinks] } {
+    set count [expr { $count * 2 }]
+  }
+  set groups [gate_groups $sinks $count]
+  $inst swapMaster $gate_master
+  place_on_group $inst [lindex $groups 0]
+  set part 1
+  foreach group [lrange $groups 1 end] {
+    set name [$inst getName]
+    set clone [odb::dbInst_create $block $gate_master ${name}_part$part]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_part$part]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    place_on_group $clone $group
+    incr part
+    incr clones
+  }
+  incr untreed
 }
-puts "clock_trunk: trees on [llength $::top_tree_nets] nets, $untreed small gates without a tree"
+puts "clock_trunk: trees on [llength $::top_tree_nets] nets, $untreed small gates without a tree\
+ and $clones clones of them"
 global_connect
