@@ -158,6 +158,26 @@ Second review
        cross a cut after placement.
      - top placement trials in the spine congestion record; the top's
        global route has not converged yet (top back end record)
+   * - SR-6
+     - The top has only M7 over a lane, and only vertically. A net that
+       joins the same group pin of four lanes at one height, or two cells
+       in different channels, gets a Steiner trunk straight across the
+       lanes, and global route kept 12,259 tracks of overflow there.
+     - high
+     - A drop buffer at the channel's end for each channel-edge lane pin
+       whose net leaves its channel, and no rows in the channels, so that
+       every top cell sits in the spine or a strip.
+     - top global routing record, runs ``top_be_4`` to ``top_be_9``
+   * - SR-7
+     - Each column's merge meets the lanes' 128-bit context-set outputs and
+       commit-bus inputs (pins within 28 um of the lane's spine edge) and the
+       buses that run along the spine. At a quarter of every layer
+       reserved, the worst cut beside a merge lacked 87 horizontal tracks.
+     - medium
+     - M4 to M7 reserve a twentieth and M2 a fifth in global route; 20
+       gcells keep an overflow of one or two tracks for the detailed router.
+       A wider spine would miss the 12 um channel target.
+     - top global routing record, ``top_be_6`` onward
 
 Mutants that survive
 --------------------

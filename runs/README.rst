@@ -140,3 +140,43 @@ is the placer's estimate of overflowed tiles.
      - not run
      - 6,667
      - `top back end <top_back_end.rst>`_
+   * - top_be_3
+     - ``cuero_rdo``
+     - clock tree; global route stopped at the 5th iteration
+     - -5.6 after the tree (-116.2 placed)
+     - -552.7 placed
+     - +2.2
+     - 12,585 tracks over lanes, 93 elsewhere (5th iteration)
+     - not run
+     - 7,059 after the tree
+     - `top global routing <top_routing.rst>`_
+   * - top_be_4
+     - ``cuero_rdo``
+     - clock tree; global route stopped at the 5th iteration
+     - -13.2 after the tree (-70.3 placed)
+     - -117.4 placed
+     - +9.7
+     - 2,317 tracks over lanes, 11,814 elsewhere (5th iteration)
+     - not run
+     - not read
+     - `top global routing <top_routing.rst>`_
+   * - top_be_5
+     - ``cuero_rdo``
+     - clock tree; global route stopped at the 15th iteration
+     - -37.9 after the tree (-97.8 placed)
+     - -73.3 after the tree
+     - +9.7
+     - 1,681 tracks over lanes, 1,697 elsewhere (15th iteration)
+     - not run
+     - not read
+     - `top global routing <top_routing.rst>`_
+   * - top_be_6 to top_be_8
+     - ``cuero_rdo``
+     - global route, stopped by the flow (GRT-0116, a stuck incremental route, EST-0005)
+     - as top_be_5
+     - as top_be_5
+     - as top_be_5
+     - 328 tracks in 20 gcells (30th iteration)
+     - not run
+     - not read
+     - `top global routing <top_routing.rst>`_

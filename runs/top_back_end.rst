@@ -81,7 +81,9 @@ The global route ran without the flow's repair after it
 legalization. It kept overflow through all 30 congestion iterations, the
 later ones taking 5 to 9 minutes each, then dropped the wide-spacing rule of
 ``clknet_0_cw_clk`` (GRT-0273) and started a second round of 30, which was
-still running when this record was written. The router prints no overflow
+still running when this record was written. It was stopped later, and the
+cause of the overflow is traced in the top global routing record
+(``top_routing.rst``). The router prints no overflow
 count between iterations, so where the overflow stays was not read. A probe
 of the same kind on the ``west`` placement of the spine trials
 (``top_spine.rst``) left its overflow over the lanes beside the spine's

@@ -15,13 +15,13 @@ model's.
 ![rdo_lane routed](runs/images/rdo_lane_routed.png)
 
 **Status: not signed off.** The lane, `rdo_lane`, is routed to GDS and
-passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`). The top,
-`cuero_rdo`, is placed on the routed lane's views at the specification's
-12 um spine and 11.664 um channels and has its clock tree (setup -56.1 ps at
-SS on the reset input path, hold met at FF, run `top_be_2`); its global route had
-not removed the overflow after 30 congestion iterations (about two hours),
-dropped the wide-spacing rule of one clock net and started a second round,
-which was still running when this was written. So the top has no routed
+passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`), and a
+rebuild from a clean checkout by `make signoff` gave the same pass and the
+same figures (run `release_1`). The top, `cuero_rdo`, is placed on the
+routed lane's views at the specification's 12 um spine and 11.664 um
+channels, has its clock tree, and is globally routed with 20 gcells of
+residual overflow beside one column's merge (run `top_be_9`). Its detailed
+routing was still running when this was written, so the top has no routed
 database, GDS or sign-off run yet. The open items and their figures are in
 `signoff/pending`, and the runs in `runs/`.
 
@@ -35,14 +35,14 @@ has not been routed at these outlines.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | -56.1 ps after the clock tree (estimate): not met, reset input path | top_be_2, commit 5daf589 |
+| core clock at SS 0.63 V 100 C, top | as above | -275.2 ps at global route, -37.9 ps after the clock tree (estimates): not met, reset input path | top_be_9, commit bd0bf18 |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| hold at FF, top | met, 8 ps uncertainty | +9.8 ps after the clock tree (estimate) | top_be_2, commit 5daf589 |
+| hold at FF, top | met, 8 ps uncertainty | +9.7 ps after the clock tree (estimate) | top_be_9, commit bd0bf18 |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
 | SLVT share | at most 28% of cells at each level | lane 7.2% (routed), top 13.7% (after the clock tree) | lane_be_5, top_be_2 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
-| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | top_be_2, `checks/outline.tcl` |
+| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | top_be_9 floorplan, `checks/outline.tcl` on top_be_2 |
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
 | static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top not run | lane_be_5 |
 | sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS (`runs/signoff.csv`) | lane_be_5, commit fc5c98c |
