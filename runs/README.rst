@@ -180,3 +180,23 @@ is the placer's estimate of overflowed tiles.
      - not run
      - not read
      - `top global routing <top_routing.rst>`_
+   * - top_be_9
+     - ``cuero_rdo``
+     - global route; detailed route running at landing
+     - -275.2 at global route
+     - -995.0 at global route
+     - +9.7 after the tree
+     - 328 tracks in 20 gcells
+     - 1,084 router violations after 6 iterations
+     - not read
+     - `top global routing <top_routing.rst>`_
+   * - release_1
+     - both
+     - lane GDS and SIGNOFF PASS from a clean checkout; top stopped
+     - +74.3 (lane)
+     - 0 (lane)
+     - +6.5 (lane)
+     - 0 (lane)
+     - 0 (lane)
+     - 9,900 (lane)
+     - `release runs <release.rst>`_

@@ -157,6 +157,31 @@ On the global routes its worst setup path is the reset input into
 database is left to the ECO stage (``flow/top/eco.tcl``), which has not yet
 run.
 
+Its detailed routing (8 threads, up to 16 GB) left these violations after
+each iteration, and was still running when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 23,649
+     - 6,276
+     - 5,372
+     - 2,118
+     - 1,314
+     - 1,084
+
+After the third iteration (5,372), most were metal spacing on M3 (810),
+end-of-line keep-out on M4, M2 and M3 (741, 591 and 288) and shorts on M2
+(363).
+
 The same estimate showed the order queue's gates, ICGx5 with 35 registers
 each and no tree, giving 221 ps of slew at the registers' clock pins at SS,
 against sign-off's 60 ps at typical. Each such gate is now cloned, one
