@@ -145,6 +145,13 @@ flow's global route stopped on GRT-0116. Global route now goes on with
 Global route and clock-pin slew
 -------------------------------
 
+.. image:: images/cuero_rdo_grt.png
+
+The picture shows ``top_be_9`` after global routing (``flow/top/picture.tcl``
+on ``5_1_grt.odb``): the channels between the lanes hold no rows, and every
+top cell sits in the spine, the strips around the lane rows or the west and
+east strips.
+
 With the residual overflow allowed, two more of the flow's steps stopped the
 stage: the incremental global route around the power recovery, which ends
 on the same overflow (GRT-0116), and the antenna repair, which finds no rule
