@@ -187,7 +187,7 @@ is the placer's estimate of overflowed tiles.
      - -995.0 at global route
      - +9.7 after the tree
      - 328 tracks in 20 gcells
-     - 1,084 router violations after 6 iterations
+     - 804 router violations after 9 iterations
      - not read
      - `top global routing <top_routing.rst>`_
    * - release_1

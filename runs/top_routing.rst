@@ -162,10 +162,16 @@ global route, whose incremental route had not ended after 30 minutes
 On the global routes its worst setup path is the reset input into
 ``u_collect/rst_pin_q`` at -275.2 ps (TNS -995.0 ps), and the routed
 database is left to the ECO stage (``flow/top/eco.tcl``), which has not yet
-run.
+run on the top. Tried on the routed lane's database for its mechanics only,
+it extracted the wires, repaired hold at 133 endpoints (its single
+extraction puts the lane's hold at FF at -7.5 ps, against +6.5 ps at
+sign-off), unrouted 341 nets, routed them globally and was in its detailed
+routing when this was written. Its first try stopped on a deprecated router
+option (DRT-0509), which is removed.
 
 Its detailed routing (8 threads, up to 16 GB) left these violations after
-each iteration, and was still running when this record was written:
+each iteration, and was still running, and levelling off, when this record
+was written:
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +183,9 @@ each iteration, and was still running when this record was written:
      - 3
      - 4
      - 5
+     - 6
+     - 7
+     - 8
    * - Violations
      - 23,649
      - 6,276
@@ -184,6 +193,9 @@ each iteration, and was still running when this record was written:
      - 2,118
      - 1,314
      - 1,084
+     - 923
+     - 809
+     - 804
 
 After the third iteration (5,372), most were metal spacing on M3 (810),
 end-of-line keep-out on M4, M2 and M3 (741, 591 and 288) and shorts on M2

@@ -78,7 +78,7 @@ puts "eco: [dict size $touched] nets to route again"
 # Route them again, then refill the rows
 global_route -end_incremental -allow_congestion
 set_thread_count $::env(ECO_THREADS)
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement

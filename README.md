@@ -21,8 +21,8 @@ same figures (run `release_1`). The top, `cuero_rdo`, is placed on the
 routed lane's views at the specification's 12 um spine and 11.664 um
 channels, has its clock tree, and is globally routed with 20 gcells of
 residual overflow beside one column's merge (run `top_be_9`). Its detailed
-routing was still running when this was written (1,084 violations left after
-six iterations, from 23,649 after the first), so the top has no routed
+routing was still running when this was written (804 violations left after
+nine iterations, from 23,649 after the first, and falling slowly), so the top has no routed
 database, GDS or sign-off run yet. The open items and their figures are in
 `signoff/pending`, and the runs in `runs/`.
 
