@@ -124,7 +124,12 @@ proc balance_measure {} {
   set times [dict create]
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
-      set group [balance_root [sta::sta_to_db_net [$pin net]]]
+      set name [sta::get_full_name [$pin instance]]
+      if { [dict exists $::stray_registers $name] } {
+        set group [dict get $::stray_registers $name]
+      } else {
+        set group [balance_root [sta::sta_to_db_net [$pin net]]]
+      }
       dict for {corner time} $corners {
         dict lappend times $group $corner $time
       }
@@ -153,7 +158,7 @@ proc balance_report { label means } {
     set gated {}
     dict for {group corners} $means {
       set time [expr { [dict get $corners $corner] * 1e12 }]
-      if { [regexp {^(root_|gates_|clk_lane_tap_|aclk$)} $group] } {
+      if { [regexp {^(root_|gates_|clk_lane_tap_|register_|aclk$)} $group] } {
         append line [format " %s %.1f" $group $time]
       } else {
         lappend gated $time
@@ -172,7 +177,7 @@ proc balance_stages { stages } {
   set line ""
   dict for {group count} $stages {
     incr total $count
-    if { [regexp {^(root_|gates_|clk_lane_tap_|aclk$)} $group] } {
+    if { [regexp {^(root_|gates_|clk_lane_tap_|register_|aclk$)} $group] } {
       append line " $group $count"
     }
   }
@@ -211,6 +216,30 @@ foreach inst [$block getInsts] {
     dict set ::chain_groups [$inst getName] [list [$pin getNet] [list $pin]]
   }
 }
+# A register that the tree builder leaves on a trunk or root buffer's own
+# net is clocked at that buffer's arrival, before the tree's leaves: the core
+# reset register, which sits beside the west root's clone in the north strip,
+# was 196 ps before the mean at SS, against the 30 ps that sign-off allows a
+# register on a port path. Such a register gets a chain of its own.
+set ::stray_registers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [string match ICG* [$master getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+    continue
+  }
+  set driver [balance_driver [$clock_pin getNet]]
+  if { [regexp {^(?:clone_\d+_)?clk_(root|gates|trunk)_} $driver] } {
+    set group register_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]
+    dict set ::stray_registers [$inst getName] $group
+    dict set ::chain_groups $group [list [$clock_pin getNet] [list $clock_pin]]
+    puts "clock_balance: [$inst getName] hangs on $driver and gets a chain of its own"
+  }
+}
+
 set axi_net [[$block findBTerm aclk] getNet]
 dict set ::chain_groups aclk [list $axi_net [$axi_net getITerms]]
 

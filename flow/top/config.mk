@@ -90,6 +90,9 @@ export TOP_SCAN_STITCH ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # die between the dispatcher and the collector 11 times, against 43 times
 # at the lane's 2.16 um, for the least chain wire.
 export SCAN_DOMAINS = clk:4 aclk:5
+# The reset pin registers sit in the north strip, this fraction of the way
+# from rst_n to their unit's strip (pre_global_place.tcl)
+export TOP_RESET_PIN_FRACTION ?= 0.9
 export SCAN_STRIP_UM = 10
 # Lane pins on a channel edge get a buffer at the channel's end
 # (lane_drops.tcl)

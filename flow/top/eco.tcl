@@ -29,8 +29,18 @@ proc eco_report { label } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed wires, and read them into each corner from a SPEF,
+# as sign-off does: one extraction in a two-corner session read the lane's
+# hold at FF 14 ps worse than sign-off
+proc eco_extract { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(ECO_OUT)]_$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+eco_extract before
 eco_report "before"
 
 # Note every cell's master and place before the repair
@@ -84,6 +94,6 @@ global_connect
 check_placement
 
 # Report on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_extract after
 eco_report "after"
 write_db $::env(ECO_OUT)

@@ -35,6 +35,51 @@ if { [llength $reset_buffers] } {
 }
 puts "pre_global_place: [llength $reset_buffers] buffers dropped from the reset tree"
 
+# Reset pin registers
+# The dispatcher and the collector each register rst_n once, to drop their
+# ready port at once. Placed with their units beside the spine at the die's
+# west and east ends, each was about 500 um from the pin at the north
+# centre. The collector's rst_n wire was buffered diagonally over the lanes
+# and along the spine: -32.8 ps after the tree and -275 ps at global route
+# (top_be_9), all of it in the input's half period. A small region in the
+# north strip, a fraction TOP_RESET_PIN_FRACTION of the way from the pin to
+# the unit's strip, keeps that wire in the strip, off the lanes and the
+# spine, and leaves the drop to the unit (about 160 um) to the register's
+# output, whose paths to the ready port (179 ps of slack after the tree)
+# and to the unit's registers have more time.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set pin_x ""
+foreach bpin [[$block findBTerm rst_n] getBPins] {
+  set pin_x [ord::dbu_to_microns [[$bpin getBBox] xCenter]]
+}
+if { $pin_x == "" } {
+  utl::error FLW 962 "pre_global_place: rst_n has no pin"
+}
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set strip_top [expr { $core_bottom + floor(([ord::dbu_to_microns [$core yMax]] - $core_bottom) / 0.27 + 1e-6) * 0.27 }]
+set strip_bottom [expr { $strip_top - 10 * 0.27 }]
+foreach { name unit_x } [list u_dispatch $::env(TOP_WEST_STRIP) \
+    u_collect [expr { [ord::dbu_to_microns [$die xMax]] - $::env(TOP_EAST_STRIP) / 2 }]] {
+  set inst [$block findInst "$name/rst_pin_q\$_DFF_P_"]
+  if { $inst == "NULL" } {
+    utl::error FLW 963 "pre_global_place: no reset pin register in $name"
+  }
+  set x [expr { $pin_x + $::env(TOP_RESET_PIN_FRACTION) * ($unit_x - $pin_x) }]
+  set left [expr { $core_left + round(($x - 5 - $core_left) / 0.054) * 0.054 }]
+  set right [expr { $left + 185 * 0.054 }]
+  if { [$inst getGroup] != "NULL" } {
+    [$inst getGroup] removeInst $inst
+  }
+  set region [odb::dbRegion_create $block ${name}_reset_pin]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $strip_bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $strip_top]
+  set group [odb::dbGroup_create $region ${name}_reset_pin]
+  $group addInst $inst
+  puts [format "pre_global_place: %s in %.2f %.2f %.2f %.2f" [$inst getName] $left $strip_bottom $right $strip_top]
+}
 
 # Buffer the ports here rather than in the flow's global placement step, so
 # that each buffer joins the unit region on its port's edge. The placer
