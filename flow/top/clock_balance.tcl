@@ -327,4 +327,47 @@ foreach group [dict keys $stages] {
   }
 }
 puts "clock_balance: stages [balance_stages $stages], ps a stage$line"
+
+# A register far from the buffer or gate that drives its clock pin gets a
+# buffer halfway along the wire. The tree builder hung the collector's
+# reset pin register, 100 um north of its unit in the north strip, on a
+# leaf buffer in the east strip: 104 ps of slew at its clock pin at
+# typical, against sign-off's 60 ps.
+set far_master [[ord::get_db] findMaster $::env(TOP_FAR_CLOCK_BUFFER)]
+set far_limit [ord::microns_to_dbu $::env(TOP_FAR_CLOCK_UM)]
+set far 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [string match ICG* [$master getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [set net [$clock_pin getNet]] == "NULL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  lassign [trunk_point $clock_pin] pin_x pin_y
+  lassign [trunk_point $driver] driver_x driver_y
+  if { abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $far_limit } {
+    continue
+  }
+  $clock_pin disconnect
+  set name far_clock_$far
+  set output [trunk_buffer $name $far_master [expr { ($pin_x + $driver_x) / 2 }] \
+    [expr { ($pin_y + $driver_y) / 2 }] $net]
+  $clock_pin connect $output
+  puts [format "clock_balance: %s is %.1f um from %s, %s between them" [$inst getName] \
+    [ord::dbu_to_microns [expr { abs($pin_x - $driver_x) + abs($pin_y - $driver_y) }]] \
+    [[$driver getInst] getName] $name]
+  incr far
+}
+puts "clock_balance: $far far registers get a buffer halfway"
 global_connect

@@ -141,7 +141,9 @@ proc place_on_group { gate group } {
 # spacing in one spot at the spine's end, where global route overflowed by
 # 190 tracks. One ICGx5 for all 35 left 221 ps of slew at the registers'
 # clock pins at SS (top_be_9), so each such gate is cloned, one gate for
-# each group of at most nine nearby registers.
+# each group of at most nine nearby registers. In RVT, such clones still
+# gave up to 65 ps at the clock pins at typical on the placement estimate
+# (top_be_11), against 60, so they take the SLVT gate.
 lappend ::top_tree_nets [[[$block findBTerm aclk] getNet] getName]
 set untreed 0
 set clones 0
@@ -161,7 +163,9 @@ foreach inst [$block getInsts] {
     lappend ::top_tree_nets [$gated getName]
     continue
   }
-  set gate_master [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} $master $::env(TOP_UNTREED_GATE)]]
+  set gate_name [regsub {^ICGx[0-9]+} $master $::env(TOP_UNTREED_GATE)]
+  set gate_name [regsub {_ASAP7_75t_[A-Z]+$} $gate_name _ASAP7_75t_$::env(TOP_UNTREED_GATE_VT)]
+  set gate_master [[ord::get_db] findMaster $gate_name]
   if { $gate_master == "NULL" } {
     utl::error FLW 952 "clock_trunk: no $::env(TOP_UNTREED_GATE) for $master"
   }

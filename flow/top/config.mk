@@ -124,7 +124,12 @@ export TOP_DELAY_STAGE_PS ?= 20
 export TOP_BALANCE_PASSES ?= 4
 export TOP_UNTREED_GATE_SINKS ?= 40
 export TOP_UNTREED_GATE ?= ICGx5
+export TOP_UNTREED_GATE_VT ?= SL
 export TOP_GATE_GROUP_SINKS ?= 9
+# A register further than this from its clock driver gets a buffer halfway
+# (clock_balance.tcl)
+export TOP_FAR_CLOCK_UM ?= 50
+export TOP_FAR_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
 export TOP_LANE_INSERTION ?= mid
 export TOP_LANE_BALANCE ?= 1
 
