@@ -1,6 +1,8 @@
 include = "signoff/cuero_rdo.limits.toml"
 design = "designs/cuero_rdo.json"
 related_clocks = [["clk", "aclk"]]
+# The top reads eight lanes flat: every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/cuero_rdo/synth.v"
