@@ -149,6 +149,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (EST-0005, top_be_8).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The detailed router stops after this many iterations. In top_be_9, 526 of
+# the 593 violations left after ten iterations lay in 6 x 8 um beside the
+# second column's merge, around a power via stack, and fell by about 80 an
+# iteration of 6 minutes; the router's default of 64 iterations would have
+# run for hours. What is left goes to the ECO stage and to sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION ?= 14
 export TOP_M2_ADJUSTMENT ?= 0.20
 export TOP_UPPER_LAYER_ADJUSTMENT ?= 0.05
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
