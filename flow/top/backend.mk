@@ -31,13 +31,14 @@ top-route:
 # database is kept as 5_route_routed.odb and the repaired one takes its
 # place for the final stages
 TOP_ECO_THREADS ?= $(FLOW_THREADS)
+TOP_ECO_END_ITERATION ?= 10
 .PHONY: top-eco
 top-eco:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
 	  ECO_SDC=flow/top/cuero_rdo_flow.sdc ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
 	  ECO_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" ECO_DONT_USE="$(LANE_DONT_USE)" \
-	  ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) \
+	  ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_PASSES=10 ECO_HOLD_MARGIN=5 \
 	  TOP_MAX_DISPLACEMENT="3000 400" TOP_M2_ADJUSTMENT=0.20 TOP_UPPER_LAYER_ADJUSTMENT=0.05 \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
