@@ -31,7 +31,7 @@ top-route:
 # database is kept as 5_route_routed.odb and the repaired one takes its
 # place for the final stages
 TOP_ECO_THREADS ?= $(FLOW_THREADS)
-TOP_ECO_END_ITERATION ?= 10
+TOP_ECO_END_ITERATION ?= 3
 .PHONY: top-eco
 top-eco:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb

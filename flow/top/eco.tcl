@@ -88,8 +88,9 @@ puts "eco: [dict size $touched] nets to route again"
 # Route them again, then refill the rows
 global_route -end_incremental -allow_congestion
 set_thread_count $::env(ECO_THREADS)
-# The router works on every marker it finds, so its iterations are capped
-# as in the flow's own detailed route
+# The router works again on every violation that it finds, the flow's own
+# route's included, at about 7 minutes an iteration on the top, so its
+# iterations are capped
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter $::env(ECO_END_ITERATION)
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
