@@ -136,26 +136,51 @@ foreach lane $lanes {
   }
 }
 
-# Put a buffer at the channel end and hang the pin on it
+# Put a buffer at the channel end and hang the pin on it. The pin gets a
+# net of its own between it and the buffer: for a lane input the buffer
+# drives that net from the old one, and for a lane output the lane drives
+# it and the buffer drives the old one. (Wiring every pin as an input left
+# 198 lane outputs fighting their drop buffer on the new net, and the old
+# net undriven, which equivalence found after routing in top_be_11.)
 set count 0
+set outputs 0
 foreach drop $drops {
   lassign $drop iterm x y
   set net [$iterm getNet]
   set name "drop_$count"
   set inst [odb::dbInst_create $block $drop_master $name]
-  set output [odb::dbNet_create $block "${name}_net"]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  set lane_drives [$iterm isOutputSignal]
   $iterm disconnect
-  $iterm connect $output
+  $iterm connect $branch
   foreach pin [$inst getITerms] {
     if { [$pin isInputSignal] } {
-      $pin connect $net
+      $pin connect [expr { $lane_drives ? $branch : $net }]
     } elseif { [$pin isOutputSignal] } {
-      $pin connect $output
+      $pin connect [expr { $lane_drives ? $net : $branch }]
     }
   }
   $inst setLocation [expr { int($x) - [$drop_master getWidth] / 2 }] [expr { int($y) }]
   $inst setPlacementStatus PLACED
   incr count
+  incr outputs $lane_drives
 }
-puts "lane_drops: $count drop buffers at the channel ends"
+
+# Every net that a drop touches must have one driver
+foreach drop $drops {
+  lassign $drop iterm
+  set branch [$iterm getNet]
+  set buffer [[lindex [lsearch -all -inline -not [$branch getITerms] $iterm] 0] getInst]
+  foreach net [list $branch [[$buffer findITerm [expr { [$iterm isOutputSignal] ? "Y" : "A" }]] getNet]] {
+    set drivers 0
+    foreach pin [$net getITerms] {
+      incr drivers [$pin isOutputSignal]
+    }
+    incr drivers [llength [lsearch -all [lmap bterm [$net getBTerms] { $bterm getIoType }] INPUT]]
+    if { $drivers != 1 } {
+      utl::error FLW 971 "lane_drops: [$net getName] has $drivers drivers after the drop at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "lane_drops: $count drop buffers at the channel ends, $outputs of them on lane outputs"
 global_connect
