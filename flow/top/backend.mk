@@ -29,7 +29,8 @@ top-route:
 
 # Repair of the routed database on extracted wires (eco.tcl): the routed
 # database is kept as 5_route_routed.odb and the repaired one takes its
-# place for the final stages
+# place for the final stages. The stage fails when OpenROAD does: its log
+# once went through tee, which hid the detailed router's crash in top_be_11.
 TOP_ECO_THREADS ?= $(FLOW_THREADS)
 TOP_ECO_END_ITERATION ?= 3
 .PHONY: top-eco
@@ -43,7 +44,9 @@ top-eco:
 	  TOP_MAX_DISPLACEMENT="3000 400" TOP_M2_ADJUSTMENT=0.20 TOP_UPPER_LAYER_ADJUSTMENT=0.05 \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ECO_FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
-	  $(TOP_BE_PIN) $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log
+	  $(TOP_BE_PIN) $(OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/eco.log; cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \
+	    echo "top-eco: the ECO failed, see $(TOP_BUILD)/eco.log; 5_route.odb is the routed database again"; exit 1; }
 	grep -E '^eco:' $(TOP_BUILD)/eco.log
 
 # Metal fill, final report with a SPEF per corner, GDS with the lanes merged
