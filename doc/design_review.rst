@@ -178,6 +178,26 @@ Second review
        gcells keep an overflow of one or two tracks for the detailed router.
        A wider spine would miss the 12 um channel target.
      - top global routing record, ``top_be_6`` onward
+   * - SR-8
+     - The drop buffers at the channel ends were wired as if every lane pin
+       were an input. On the 198 lane outputs among them, lane and buffer
+       both drove one net and the rest of the net had no driver, so the
+       routed top differed from its synthesized netlist in 198 registers.
+     - high
+     - Each drop is wired by its pin's direction, and the stage stops if a
+       drop's net has other than one driver. The top is built again.
+     - top closure record, ``top_be_11``; sign-off's structure and
+       equivalence checks
+   * - SR-9
+     - Beside the second column's merge, the detailed router keeps
+       several hundred violations (483 after 15 iterations in
+       ``top_be_11``, 445 of them there, 157 shorts in all), where 168
+       repair buffers stand in 12 x 10 um of the spine.
+     - high
+     - Open. The router stops after 15 iterations so that the run ends; a
+       trial of half-height merge regions was confounded by a broken clock
+       balance and settled nothing.
+     - top closure record, ``top_be_11`` and ``top_be_12``
 
 Mutants that survive
 --------------------

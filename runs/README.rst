@@ -182,14 +182,67 @@ is the placer's estimate of overflowed tiles.
      - `top global routing <top_routing.rst>`_
    * - top_be_9
      - ``cuero_rdo``
-     - global route; detailed route running at landing
+     - global route; detailed route stopped by the session's end in its 14th iteration
      - -275.2 at global route
      - -995.0 at global route
      - +9.7 after the tree
      - 328 tracks in 20 gcells
-     - 804 router violations after 9 iterations
+     - 404 router violations after 13 iterations, 526 of the 593 after 11 in one 6 x 8 um spot
      - not read
      - `top global routing <top_routing.rst>`_
+   * - top_be_10
+     - ``cuero_rdo``
+     - clock tree with split gates, global route, detailed route stopped after 14 iterations (commit 373d540)
+     - -417.9 at global route (-32.8 after the tree)
+     - -1,243.5 at global route
+     - +9.6 after the tree
+     - 271 tracks
+     - 335 router violations, standing still
+     - not read
+     - `top closure <top_closure.rst>`_
+   * - top_be_11
+     - ``cuero_rdo``
+     - placement with the reset pin regions, clock tree with far-register
+       buffers and SLVT gate clones, routed in 15 iterations, fill, GDS,
+       views, whole sign-off (commits be01c77 to 0d3b164); netlist wrong
+       at 198 drop buffers
+     - -294.5 routed, extracted (+1.2 after the tree)
+     - -4,233.9 routed
+     - -2.0 routed
+     - 285 tracks
+     - 483 router violations, 445 beside the second column's merge
+     - not read
+     - `top closure <top_closure.rst>`_
+   * - top_be_11 ECO trial
+     - ``cuero_rdo``
+     - ECO stage on a copy of top_be_11's routed database; the router stopped on connectivity errors
+     - -300.6 before; one endpoint at -4.0 after repair_design (not routed)
+     - not read
+     - -4.0 before
+     - not run
+     - not read
+     - not read
+     - `top closure <top_closure.rst>`_
+   * - top_be_13
+     - ``cuero_rdo``
+     - the top again from the floorplan with the drop buffers fixed (commit 61b5d51); stopped by the session's end
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - not read
+     - `top closure <top_closure.rst>`_
+   * - top_be_12
+     - ``cuero_rdo``
+     - trial from the floorplan with half-height merge regions and rst_q beside rst_n (not committed); stopped after global route
+     - -512.5 after the tree
+     - not read
+     - -683.1 after the tree (23,500 hold buffers)
+     - 286 tracks after 20 iterations, at all three merges
+     - not run
+     - not read
+     - `top closure <top_closure.rst>`_
    * - release_1
      - both
      - lane GDS and SIGNOFF PASS from a clean checkout; top stopped

@@ -54,4 +54,20 @@ The same clone, moved to the top flow of commit ``bd0bf18`` with
 ``SIGNOFF_FRESH = 0``, so that the lane's stages were kept by their input
 stamps and the top was rebuilt from synthesis. It was still in the top's
 detailed routing when this record was written, and its results are not
-recorded here.
+recorded here: the session ended during its detailed routing, and the run
+stopped with it.
+
+release_3 and release_4
+-----------------------
+
+Two starts of ``make signoff SIGNOFF_FRESH=0`` at commit ``be01c77``,
+both stopped within minutes. They were given ``FLOW_THREADS=7``, to share
+the machine with other runs, and the lane's stage stamps include the thread
+count, because results repeat exactly only at a fixed count: the lane's
+stages, built with 8 threads in release_1, started again from synthesis.
+release_3 ran in a new clone over release_1's build folder, and stopping
+it removed the lane's synthesis stamp; release_4, in release_1's own
+clone, was rebuilding the lane from its floorplan, which would not have
+ended with the top in one session, and was stopped too. The lane's results in that build
+folder are therefore no longer release_1's, and no figure is taken from
+either run.

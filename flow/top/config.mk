@@ -149,7 +149,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (EST-0005, top_be_8).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The detailed router stops after this many iterations. In top_be_9, 526 of
+# The detailed router's last iteration (0 to 14: 15 in all). In top_be_9, 526 of
 # the 593 violations left after ten iterations lay in 6 x 8 um beside the
 # second column's merge, around a power via stack, and fell by about 80 an
 # iteration of 6 minutes; the router's default of 64 iterations would have

@@ -17,37 +17,43 @@ model's.
 **Status: not signed off.** The lane, `rdo_lane`, is routed to GDS and
 passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`), and a
 rebuild from a clean checkout by `make signoff` gave the same pass and the
-same figures (run `release_1`). The top, `cuero_rdo`, is placed on the
-routed lane's views at the specification's 12 um spine and 11.664 um
-channels, has its clock tree, and is globally routed with 20 gcells of
-residual overflow beside one column's merge (run `top_be_9`). Its detailed
-routing was still running when this was written (804 violations left after
-nine iterations, from 23,649 after the first, and falling slowly), so the top has no routed
-database, GDS or sign-off run yet. The open items and their figures are in
-`signoff/pending`, and the runs in `runs/`.
+same figures (run `release_1`). The top, `cuero_rdo`, has been routed to
+GDS once (run `top_be_11`), at the specification's 12 um spine and
+11.664 um channels, and has had its whole `signoff` run and the project's
+own scripts; the verdicts and figures are in `runs/top_closure.rst` and
+`signoff/pending`. That top is not a release: its netlist was wrong at 198
+drop buffers on lane outputs, which sign-off's structure and equivalence
+checks found and the flow now fixes (commit 76d9644); its detailed route
+keeps 483 violations, 445 of them beside the second column's merge; and it
+misses setup by 290 ps at SS on long test and reset wires that the ECO
+stage is meant to repair, which has not yet worked on the top. The top is
+being built again with the fix (run `top_be_13`).
+
+![cuero_rdo routed, top_be_11](runs/images/cuero_rdo_routed.png)
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
-(728.176 x 410.6 um) are larger than planned. The RTL is not frozen yet, because the top
-has not been routed at these outlines.
+(728.176 x 410.6 um) are larger than planned. The RTL is not frozen yet:
+the top has been routed at these outlines, but its netlist has to be
+rebuilt and equal to its RTL first.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | -275.2 ps at global route, -37.9 ps after the clock tree (estimates): not met, reset input path | top_be_9, commit bd0bf18 |
+| core clock at SS 0.63 V 100 C, top | as above | -290.2 ps, routed, sign-off (estimate): not met, scan and reset wires; netlist wrong at 198 drop buffers | top_be_11, commits be01c77 to 0d3b164 |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| hold at FF, top | met, 8 ps uncertainty | +9.7 ps after the clock tree (estimate) | top_be_9, commit bd0bf18 |
+| hold at FF, top | met, 8 ps uncertainty | -3.3 ps, routed, sign-off (estimate): not met | top_be_11, commits be01c77 to 0d3b164 |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
-| SLVT share | at most 28% of cells at each level | lane 7.2% (routed), top 13.7% (after the clock tree) | lane_be_5, top_be_2 |
+| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.5% (both routed) | lane_be_5, top_be_11 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
-| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | top_be_9 floorplan, `checks/outline.tcl` on top_be_2 |
+| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on top_be_11 |
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
-| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top not run | lane_be_5 |
+| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top: sign-off's run had no activity (wrong netlist), the flow's own analysis 1.70% on VDD | lane_be_5, top_be_11 |
 | sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS (`runs/signoff.csv`) | lane_be_5, commit fc5c98c |
-| sign-off, `cuero_rdo` | SIGNOFF PASS | not run: no routed top | |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: see `signoff/pending` | top_be_11, commits be01c77 to 0d3b164 |
 
 Figures that rest on the SRAM's timing view are estimates, because its
 Liberty is typical-only (sign-off derates it by 10%). The run names refer to
