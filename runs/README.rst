@@ -225,11 +225,11 @@ is the placer's estimate of overflowed tiles.
      - `top closure <top_closure.rst>`_
    * - top_be_13
      - ``cuero_rdo``
-     - the top again from the floorplan with the drop buffers fixed (commit 61b5d51); stopped by the session's end
-     - see the record
-     - see the record
-     - see the record
-     - see the record
+     - the top again from the floorplan with the drop buffers fixed (commit 61b5d51); global route, detailed route stopped
+     - -304.6 at global route (+0.9 after the tree)
+     - -3,426.5 at global route
+     - +9.5 after the tree
+     - 478 tracks
      - not run
      - not read
      - `top closure <top_closure.rst>`_

@@ -277,3 +277,16 @@ stage's log went through tee, so make took it as passed and the final
 stages ran on the unrepaired copy; the stage now fails with OpenROAD
 (commit 61b5d51). Why the router saw the rerouted nets as broken was not
 found.
+
+Rebuild with the drop buffers fixed (top_be_13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top_be_13`` (commit 61b5d51, 8 threads) built the top again from the
+floorplan. Its placement made 1,434 drops, 198 of them on lane outputs,
+and the new check found every drop net with one driver. After the tree:
+setup +0.9 ps at SS, hold +9.5 ps at FF, 6,186 hold buffers, and the same
+three far registers buffered. At global route: 478 tracks of overflow after
+30 iterations (434 on M6), in the report's gcells again beside the second
+and third columns' merges (44 and 28 tracks), and WNS -304.6 ps at SS on
+the reset from rst_q, TNS -3,426.5 ps. Its detailed route was stopped
+before the session's end, since it could not have finished.

@@ -26,8 +26,9 @@ drop buffers on lane outputs, which sign-off's structure and equivalence
 checks found and the flow now fixes (commit 76d9644); its detailed route
 keeps 483 violations, 445 of them beside the second column's merge; and it
 misses setup by 290 ps at SS on long test and reset wires that the ECO
-stage is meant to repair, which has not yet worked on the top. The top is
-being built again with the fix (run `top_be_13`).
+stage is meant to repair, which has not yet worked on the top. A rebuild
+with the fix (run `top_be_13`) reached global route and was stopped before
+its detailed route.
 
 ![cuero_rdo routed, top_be_11](runs/images/cuero_rdo_routed.png)
 
