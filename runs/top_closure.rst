@@ -290,3 +290,25 @@ three far registers buffered. At global route: 478 tracks of overflow after
 and third columns' merges (44 and 28 tracks), and WNS -304.6 ps at SS on
 the reset from rst_q, TNS -3,426.5 ps. Its detailed route was stopped
 before the session's end, since it could not have finished.
+
+Whole sign-off of top_be_11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-signoff`` (7 cores, 79 minutes, most of it DRC on 614 of the
+die's 3,066 windows) ended ``SIGNOFF FAIL cuero_rdo``: 8 checks passed
+(size, design, bench, coverage, mutants, exceptions, sdc, goals). crossings,
+placement, macros, grid, antenna, corners, parasitics and clocks passed
+every item but failed on their pending rows, which named misses that no
+longer exist; those rows are removed. constrained failed (174 unconstrained
+register inputs), and gatesim, equiv, rtl, structure, routing, power, ir,
+drc, lvs, slack, electrical, levels and record stayed open with the figures
+in ``signoff/pending``. DRC found 56,116 V6 spacing errors between the
+grid's M6 and M7 straps all over the die, besides 58 errors beside the
+second column's merge. The check lines are in
+``excerpts/cuero_rdo_signoff.txt`` and the final report's head in
+``excerpts/cuero_rdo_final_timing.txt``.
+
+The project's own scripts (``make checks``) on the same build: four_state,
+scan_shift, vt_mix (top 12.5% SLVT) and outline passed; flat_timing failed
+(setup -316.9 ps at SS, hold -18.9 ps at FF, and 2,738 drivers unannotated
+and 3,712 partly annotated in each session).
