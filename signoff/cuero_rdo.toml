@@ -39,10 +39,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the top's chains are stitched after placement"
-
-# A chain that starts behind a clock gate with a tree has a lockup latch
-# after its input buffer, which holds the data until the falling edge.
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches at the start of the scan chains whose first flop is behind a clock gate with a tree"

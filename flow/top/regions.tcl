@@ -127,11 +127,29 @@ unit_region broadcast_north {^g_row\\\[1\\\]\.} $lanes_left 0 \
 unit_region command {^(cw_|cr_|u_cw_gate)} $lanes_right $spine_middle \
   $lanes_left $spine_low $lanes_right $spine_high $::env(TOP_SPINE_REGION_DENSITY)
 
-# Each column's source data merge sits in the spine between its two lanes.
-# The spine's regions are spread thinner than the strips', because the
-# commit bus runs through them and global route overflowed at each merge.
+# Each column's source data merge sits in the spine over its two lanes'
+# source data pins. Centred on the lane's middle, the merge took the lanes'
+# data west and sent the merged data back east past the pins, and global
+# route overflowed there (top_be_13, columns 1 and 2).
+set lane_master [[ord::get_db] findMaster rdo_lane]
+set pin_sum 0.0
+set pin_count 0
+foreach mterm [$lane_master getMTerms] {
+  if { [regexp {^cs_data\[} [$mterm getName]] } {
+    set box [$mterm getBBox]
+    set pin_sum [expr { $pin_sum + ([$box xMin] + [$box xMax]) / 2.0 }]
+    incr pin_count
+  }
+}
+if { $pin_count == 0 } {
+  utl::error FLW 931 "regions: the lane has no cs_data pins"
+}
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set pin_offset [expr { [ord::dbu_to_microns [expr { round($pin_sum / $pin_count) }]] - $lane_width / 2 }]
+puts [format "regions: source data pins %.2f um east of the lane's middle" $pin_offset]
 set column_middles [lsort -real $column_middles]
 for { set column 0 } { $column < [llength $column_middles] } { incr column } {
-  unit_region merge_$column "^g_column\\\\\\\[$column\\\\\\\]\\.u_merge/" [lindex $column_middles $column] \
+  unit_region merge_$column "^g_column\\\\\\\[$column\\\\\\\]\\.u_merge/" \
+    [expr { [lindex $column_middles $column] + $pin_offset }] \
     $spine_middle $lanes_left $spine_low $lanes_right $spine_high $::env(TOP_SPINE_REGION_DENSITY)
 }
