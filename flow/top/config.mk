@@ -140,10 +140,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # takes them, so global route goes on with them (pre_global_route.tcl), and
 # the stage's log gives the count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The incremental global route after the stage's repair had not ended after
-# 30 minutes on those gcells (top_be_6), so that repair is left out, and
-# the routed database is repaired by the ECO stage instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route, on its parasitics. Placement's Steiner trees
+# cross the lanes, where only M7 is free, so long wires came out of global
+# route 250 to 300 ps slower than placed (top_be_13). The incremental route
+# after that repair hung on the merges' overflow in top_be_6, before the
+# merges moved over their source data pins.
+export SKIP_INCREMENTAL_REPAIR ?= 0
+# Long wires go on the upper layers (WNS -304.6 to -246.3 ps on top_be_13's
+# tree)
+export ENABLE_RESISTANCE_AWARE = 1
 # The kit has no antenna rules or diode cell, and the antenna step after
 # global route dropped the routes that the parasitics estimate then needs
 # (EST-0005, top_be_8).

@@ -13,13 +13,12 @@ set_global_routing_layer_adjustment M2 $::env(TOP_M2_ADJUSTMENT)
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 $::env(TOP_UPPER_LAYER_ADJUSTMENT)
 
-# Skip the stage's incremental global routes
-# With the repair after global route left out, the stage's only incremental
-# route wraps the power recovery, which is off. An incremental route that
-# meets the merge's residual overflow stops the stage (GRT-0116, top_be_7),
-# and with -allow_congestion it drops the global routes, so that the
-# parasitics estimate after it fails (EST-0005).
-if { [info commands ::global_route_stock] == "" } {
+# Skip the stage's incremental global routes when its repair is off
+# The stage's only incremental route then wraps the power recovery, which is
+# off. An incremental route that meets residual overflow stops the stage
+# (GRT-0116, top_be_7), and with -allow_congestion it drops the global
+# routes, so that the parasitics estimate after it fails (EST-0005).
+if { $::env(SKIP_INCREMENTAL_REPAIR) && [info commands ::global_route_stock] == "" } {
   rename ::global_route ::global_route_stock
   proc ::global_route { args } {
     if { "-start_incremental" in $args || "-end_incremental" in $args } {
