@@ -140,12 +140,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # takes them, so global route goes on with them (pre_global_route.tcl), and
 # the stage's log gives the count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair after global route, on its parasitics. Placement's Steiner trees
-# cross the lanes, where only M7 is free, so long wires came out of global
-# route 250 to 300 ps slower than placed (top_be_13). The incremental route
-# after that repair hung on the merges' overflow in top_be_6, before the
-# merges moved over their source data pins.
-export SKIP_INCREMENTAL_REPAIR ?= 0
+# Repair after global route, on its parasitics (post_global_route.tcl).
+# Placement's Steiner trees cross the lanes, where only M7 is free for the
+# top, so long wires came out of global route 180 to 300 ps slower than
+# placed (top_be_13, top_be_14). The stage's own repair is left out, since
+# its incremental routes hung on the residual overflow (top_be_6, top_be_14).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
+export TOP_GRT_REPAIR ?= 1
 # Long wires go on the upper layers (WNS -304.6 to -246.3 ps on top_be_13's
 # tree)
 export ENABLE_RESISTANCE_AWARE = 1
