@@ -806,6 +806,11 @@ See the plan of record in the integration document (Cuero-RDO integration
 notes) for outlines, pin sides, macro placement and the clock trunk. The main
 sizes are derived there from the synthesized area.
 
+The RTL is frozen at commit fc5c98c, and the outlines with it: the lane die is
+154.656 x 184.14 um (53.0% utilization at the floorplan) and the top die
+728.176 x 410.6 um. The outlines do not grow. An RTL change after the freeze
+needs a reason from a report, a review or a failing test.
+
 Rules from model checking
 -------------------------
 

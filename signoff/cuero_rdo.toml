@@ -39,3 +39,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the top's chains are stitched after placement"
+
+# Bits 1:0 of the commit command are reserved and must be 0, so nothing
+# reads them (interface, Commit command).
+[[allow]]
+what = "unread_input"
+names = ["commit_cmd[0]", "commit_cmd[1]"]
+reason = "reserved bits of the commit command, which the dispatcher ignores"

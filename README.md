@@ -34,9 +34,14 @@ its detailed route.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
-(728.176 x 410.6 um) are larger than planned. The RTL is not frozen yet:
-the top has been routed at these outlines, but its netlist has to be
-rebuilt and equal to its RTL first.
+(728.176 x 410.6 um) are larger than planned.
+
+**RTL freeze.** The RTL is frozen at commit fc5c98c, the commit that every
+lane and top build since `lane_be_5` and `top_be_10` was synthesized from.
+The outlines are fixed with it and do not grow: the lane at
+154.656 x 184.14 um (53.0% utilization at the floorplan) and the die at
+728.176 x 410.6 um. An RTL change from here needs a reason from a report, a
+review or a failing test, and is recorded with it.
 
 ## Targets
 
