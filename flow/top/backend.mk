@@ -33,10 +33,13 @@ top-route:
 # once went through tee, which hid the detailed router's crash in top_be_11.
 TOP_ECO_THREADS ?= $(FLOW_THREADS)
 TOP_ECO_END_ITERATION ?= 3
+# swap: faster Vt flavours only, on the routed wires; route: repair with
+# buffers, then route the changed nets again
+TOP_ECO_MODE ?= swap
 .PHONY: top-eco
 top-eco:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
-	ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+	ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_MODE=$(TOP_ECO_MODE) \
 	  ECO_SDC=flow/top/cuero_rdo_flow.sdc ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
 	  ECO_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" ECO_DONT_USE="$(LANE_DONT_USE)" \
 	  ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \

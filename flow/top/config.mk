@@ -147,7 +147,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # its incremental routes hung on the residual overflow (top_be_6, top_be_14).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
-export TOP_GRT_REPAIR ?= 1
+export TOP_GRT_REPAIR_ROUNDS ?= 1
 # Long wires go on the upper layers (WNS -304.6 to -246.3 ps on top_be_13's
 # tree)
 export ENABLE_RESISTANCE_AWARE = 1

@@ -43,58 +43,75 @@ proc eco_extract { name } {
 eco_extract before
 eco_report "before"
 
-# Note every cell's master and place before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair on the extracted wires
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2 $::env(TOP_M2_ADJUSTMENT)
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 $::env(TOP_UPPER_LAYER_ADJUSTMENT)
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
-global_connect
-
-# Unroute every net on a new, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] \
-    && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
+# Swap cells for faster Vt flavours on the failing paths
+# Every flavour of a cell has the same footprint and pins, so the routed
+# wires stand as they are and no route is needed. The routed mode below,
+# which buffers and routes again, stopped on connectivity errors in
+# top_be_11's ECO trial.
+if { $::env(ECO_MODE) == "swap" } {
+  # The router's callback on a swapped cell crashes unless an incremental
+  # route is open (addDirtyNet, signal 11). It is never closed, since no
+  # wire changes.
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+    -skip_last_gasp
+} else {
+  # Note every cell's master and place before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+
+  # Repair on the extracted wires
+  remove_fillers
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_global_routing_layer_adjustment M2 $::env(TOP_M2_ADJUSTMENT)
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-M7 $::env(TOP_UPPER_LAYER_ADJUSTMENT)
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+  detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+  global_connect
+
+  # Unroute every net on a new, resized or moved cell
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] \
+      && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "eco: [dict size $touched] nets to route again"
+  puts "eco: [dict size $touched] nets to route again"
 
-# Route them again, then refill the rows
-global_route -end_incremental -allow_congestion
-set_thread_count $::env(ECO_THREADS)
-# The router works again on every violation that it finds, the flow's own
-# route's included, at about 7 minutes an iteration on the top, so its
-# iterations are capped
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter $::env(ECO_END_ITERATION)
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement
+  # Route them again, then refill the rows
+  global_route -end_incremental -allow_congestion
+  set_thread_count $::env(ECO_THREADS)
+  # The router works again on every violation that it finds, the flow's own
+  # route's included, at about 7 minutes an iteration on the top, so its
+  # iterations are capped
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter $::env(ECO_END_ITERATION)
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement
+
+}
 
 # Report on the new wires
 eco_extract after
