@@ -194,10 +194,22 @@ Second review
        ``top_be_11``, 445 of them there, 157 shorts in all), where 168
        repair buffers stand in 12 x 10 um of the spine.
      - high
-     - Open. The router stops after 15 iterations so that the run ends; a
-       trial of half-height merge regions was confounded by a broken clock
-       balance and settled nothing.
-     - top closure record, ``top_be_11`` and ``top_be_12``
+     - Each merge is placed over its lanes' source data pins, which lie
+       10.19 um east of the lane's middle, so that the lanes' data no longer
+       run west into the merge and the merged data back east past the
+       pins. Global route's overflow fell from 67 gcells to 5, none at a
+       merge.
+     - top repair record, ``top_be_13`` and ``top_be_14``
+   * - SR-10
+     - Placement times the top's long wires on Steiner trees straight across
+       the lanes, where only M7 is free. The reset from ``rst_q`` and the
+       scan inputs met setup after the tree and missed it by 180 to 300 ps
+       at global route, and the flow repaired nothing after that.
+     - high
+     - Resistance-aware layer assignment, a round of repair on the global
+       route's parasitics followed by a second route, and a Vt-swap ECO on
+       the routed top.
+     - top repair record, ``top_be_14``
 
 Mutants that survive
 --------------------

@@ -243,6 +243,46 @@ is the placer's estimate of overflowed tiles.
      - not run
      - not read
      - `top closure <top_closure.rst>`_
+   * - top_be_13 GRT trials
+     - ``cuero_rdo``
+     - global route again on top_be_13's tree, with resistance-aware layer assignment, and with 10% critical nets as well
+     - -246.3 at global route (both)
+     - -2,503.6 at global route (both)
+     - not read
+     - 480 tracks (both)
+     - not run
+     - not read
+     - `top repair <top_repair.rst>`_
+   * - top_be_14
+     - ``cuero_rdo``
+     - the top again from the floorplan with the grid's V6 cut pitch, the merges over their source data pins, resistance-aware global route and one round of repair after it (commits e6df6b7 to be7f0a1)
+     - -106.2 at global route after repair (-181.8 before it, -27.2 after the tree)
+     - -631.0 at global route after repair
+     - +9.5 at SS at global route (+8.5 at FF after the tree)
+     - 181 tracks in 5 gcells
+     - TOP_BE_14_DRC
+     - not read
+     - `top repair <top_repair.rst>`_
+   * - top_be_14 GRT rounds
+     - ``cuero_rdo``
+     - trial on a copy: three rounds of repair after global route
+     - -105.5 after the third round
+     - -331.4
+     - +9.9 at SS
+     - not read
+     - not run
+     - not read
+     - `top repair <top_repair.rst>`_
+   * - top_be_11 swap ECO
+     - ``cuero_rdo``
+     - the ECO stage's Vt-swap mode on a copy of top_be_11's routed database (39 swaps, no routing)
+     - -23.2 after (-300.6 before), extracted
+     - not read
+     - -4.0 at FF, unchanged
+     - not run
+     - unchanged
+     - not read
+     - `top repair <top_repair.rst>`_
    * - release_1
      - both
      - lane GDS and SIGNOFF PASS from a clean checkout; top stopped

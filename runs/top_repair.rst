@@ -1,0 +1,196 @@
+Top grid vias, merge placement and repair after global route
+=============================================================
+
+``top_be_11`` left three faults that the flow could fix before the top was
+built again: the grid's V6 spacing errors, the router's hot spot beside the
+merges of columns 1 and 2, and 180 to 300 ps of setup lost between placement
+and global route on long wires. ``top_be_14`` is the top built again from
+the floorplan with the fixes (commits e6df6b7 to be7f0a1, 8 threads on cores
+0 to 7). Trials on ``top_be_13``'s and ``top_be_14``'s databases ran beside it
+on cores 8 to 14.
+
+Every timing figure rests on the SRAM's typical-only view and on the lane's
+timing views, and is an estimate.
+
+Grid vias
+---------
+
+pdngen's via stack from the M2 rails to the M7 straps put 1 x 8 V6 cuts 34 nm
+apart, and the deck wants 45 nm (V6.S.1-2-3, 56,116 errors in ``top_be_11``).
+A probe built the grid on ``top_be_13``'s tapcell database and listed the
+generated vias:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - V6 cuts
+     - Cut spacing
+   * - M2 to M7, no cut pitch (``top_be_11``)
+     - 1 x 8
+     - 34 nm
+   * - M2 to M7, ``-cut_pitch {0.078 0.078}`` (now)
+     - 1 x 7
+     - 46 nm
+   * - lane M6 pins to M7, ``-cut_pitch {0.34 0.08}`` (unchanged)
+     - 3 x 2
+     - 308 and 48 nm
+
+Merges over their source data pins
+----------------------------------
+
+In ``top_be_13``'s global route 44 and 28 tracks of overflow lay at
+x = 284 to 287 and 451 to 453 um in the spine. A probe of the global-routed
+database found 173 buffers in 280 to 292 x 199 to 209 um, 105 of them
+driven straight from a merge output (``column_cs_data``, the merged data on
+its way east to the next merge). The lane's ``cs_data`` pins span 81.4 to
+93.6 um of its spine edge, 10.19 um east of its middle, so column 1's pins
+lie at 280.1 to 292.3 um, while its merge region was centred on the lane's
+middle (266.06 to 286.04 um). The lanes' data ran west into the merge and the
+merged data back east past the same pins. Columns 0 and 3, which have no
+merged bus on one side, had no hot spot.
+
+Each merge region is now centred on its lanes' source data pins, found from
+the lane's LEF (``regions.tcl``; column 1 at 276.26 to 296.19 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, 30 iterations
+     - ``top_be_13``
+     - ``top_be_14``
+   * - gcells over capacity
+     - 67, at the merges of columns 1 and 2
+     - 5, at the spine's west end (x = 20 to 40 um)
+   * - total overflow
+     - 478 tracks (434 on M6)
+     - 181 tracks (177 on M6)
+
+Setup lost at global route
+--------------------------
+
+Placement estimates a wire on its Steiner tree, which runs straight across
+the lanes, where only M7 is free for the top. ``top_be_13`` met setup after
+its tree (+0.9 ps) and stood at -304.6 ps at global route, on the reset from
+``rst_q`` to ``cr_valid[3]``: its wire buffers drove segments with up to
+693 ps of slew. The flow had left out the stage's repair after global route,
+because its incremental route had hung on the merges' overflow
+(``top_be_6``).
+
+Global route on ``top_be_13``'s tree, with nothing else changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route option
+     - WNS at SS
+     - TNS at SS
+     - Overflow
+   * - none (``top_be_13``)
+     - -304.6 ps
+     - -3,426.5 ps
+     - 478
+   * - ``-resistance_aware``
+     - -246.3 ps
+     - -2,503.6 ps
+     - 480
+   * - ``-resistance_aware -critical_nets_percentage 10``
+     - -246.3 ps
+     - -2,503.6 ps
+     - 480
+
+Resistance-aware assignment is now on (``ENABLE_RESISTANCE_AWARE``); the
+critical-net option changed nothing and is not used.
+
+``top_be_14`` then ran the stage's own repair. repair_design found 287 slew
+violations and inserted 339 buffers, and the incremental global route after
+it ran on one thread for over 25 minutes, after taking the non-default rule
+off a clock root's net (GRT-0273), and was stopped. The repair is now a hook of its own
+(``post_global_route.tcl``): repair on the global route's parasitics,
+legalize, and route every net again, in about ten minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``top_be_14``, SS
+     - WNS
+     - TNS
+     - Worst hold at SS
+   * - after the tree, placement estimate
+     - -27.2 ps (``scan_in[4]``)
+     - not read
+     - +27.6 ps (+8.5 ps at FF)
+   * - global route, before repair
+     - -181.8 ps
+     - -1,814.8 ps
+     - not read
+   * - after one round of repair and a second route
+     - -106.2 ps
+     - -631.0 ps
+     - +9.5 ps
+
+The repair saw the new buffers' wires only as placed, so a trial on a copy
+ran three rounds: -106.2, -105.9 and -105.5 ps, with TNS -631.0, -1,032.1 and
+-331.4 ps, in 26 minutes more. What is left is port paths that repair does
+not buffer (``scan_in[2]`` and ``scan_in[1]`` into lane 0, ``scan_in[5]``
+into the AXI block, ``scan_out[4]``) and the reset into ``cr_valid[3]``. The
+flow keeps one round.
+
+Vt swap on the routed top
+-------------------------
+
+The ECO stage's routed mode stopped on connectivity errors in
+``top_be_11``'s trial. Its log shows 10,012 nets whose guides missed a pin
+("pin not visited"), most of them on cells that the ECO had not touched; the
+cause was not settled. The stage now has a swap mode, its default, that only
+swaps cells for faster Vt flavours (``repair_timing -sequence vt_swap``).
+Every flavour has the same footprint and pins, so the routed wires stand. Its
+first run crashed on the first swap, in the global router's callback
+(``addDirtyNet``, signal 11); with an incremental route opened first and
+never closed, it ran. On a copy of ``top_be_11``'s routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``top_be_11`` routed, extracted
+     - Before
+     - After 39 swaps
+   * - worst setup at SS
+     - -300.6 ps
+     - -23.2 ps
+   * - worst setup at FF
+     - -197.4 ps
+     - +113.1 ps
+   * - worst hold at FF
+     - -4.0 ps
+     - -4.0 ps
+
+The swap mode does not touch hold or slew.
+
+Drivers that flat timing leaves unannotated
+-------------------------------------------
+
+The flat timing script counts drivers that no SPEF annotates. A probe ran
+its func session at SS on ``top_be_11`` with
+``report_parasitic_annotation -report_unannotated``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drivers
+     - Count
+     - What they are
+   * - unannotated
+     - 2,736
+     - the clock tree builder's dummy loads (``clkload*``, 448 at the top
+       and 2,288 in the lanes), whose outputs have no net
+   * - unannotated
+     - 2
+     - ``commit_cmd[0]`` and ``commit_cmd[1]``, reserved and unread
+   * - partly annotated
+     - 3,712
+     - top drivers into lane pins (drop buffers, wire buffers, gates) and
+       lane output buffers into top cells: the loads on the far side of a
+       lane pin lie in the other level's SPEF
+
+How OpenSTA times the wire beyond a lane pin in that case was not checked.
