@@ -165,7 +165,11 @@ never closed, it ran. On a copy of ``top_be_11``'s routed database:
      - -4.0 ps
      - -4.0 ps
 
-The swap mode does not touch hold or slew.
+For hold, the same mode then takes slower flavours (SLVT to LVT to RVT) on
+paths that fail hold at FF by less than a 5 ps margin, one cell a path and
+pass, where the cell's pin keeps 30 ps of setup slack. On the swapped copy it
+changed 6 cells and took hold at FF from -4.0 to -2.0 ps, setup staying at
+-23.2 ps; the last endpoint had no cell left to slow. Slew is not repaired.
 
 Drivers that flat timing leaves unannotated
 -------------------------------------------

@@ -29,6 +29,23 @@ proc eco_report { label } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Slow down hold-failing paths by Vt
+# A hold buffer needs a new route, so the routed top instead takes slower
+# flavours of the cells on a path that fails hold, where setup has room.
+proc eco_slower_master { master } {
+  set name [$master getName]
+  foreach { faster slower } { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R } {
+    if { [string match "*$faster" $name] } {
+      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $faster]]$slower]
+      if { $other != "NULL" } {
+        return $other
+      }
+    }
+  }
+  return "NULL"
+}
+
+
 # Extract the routed wires, and read them into each corner from a SPEF,
 # as sign-off does: one extraction in a two-corner session read the lane's
 # hold at FF 14 ps worse than sign-off
@@ -57,6 +74,61 @@ if { $::env(ECO_MODE) == "swap" } {
   repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
     -skip_last_gasp
+
+  # Take slower flavours on the paths that fail hold
+  set swapped 0
+  for { set pass 1 } { $pass <= $::env(ECO_HOLD_PASSES) } { incr pass } {
+    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]]
+    puts "eco: hold pass $pass, [llength $ends] endpoints under the margin"
+    if { [llength $ends] == 0 } {
+      break
+    }
+    # Note each path's output pins first: a timing query or a swap ends the
+    # paths found
+    set path_pins {}
+    foreach end $ends {
+      set pins {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] == "output" } {
+          lappend pins $pin
+        }
+      }
+      lappend path_pins $pins
+    }
+
+    # Pick the first cell on each path that has a slower flavour and room
+    set picks [dict create]
+    foreach pins $path_pins {
+      foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if { [$master isSequential] || [$master isBlock] || [$inst isFixed] } {
+          continue
+        }
+        set slower [eco_slower_master $master]
+        if { $slower == "NULL" } {
+          continue
+        }
+        if { [get_property $pin slack_max] < [sta::time_ui_sta $::env(ECO_HOLD_SETUP_ROOM)] } {
+          continue
+        }
+        dict set picks [$inst getName] [list $inst $slower]
+        break
+      }
+    }
+    set changed [dict size $picks]
+    dict for { name pick } $picks {
+      lassign $pick inst slower
+      $inst swapMaster $slower
+    }
+    incr swapped $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  puts "eco: $swapped cells swapped to slower flavours for hold"
 } else {
   # Note every cell's master and place before the repair
   set before [dict create]
