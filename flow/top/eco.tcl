@@ -29,22 +29,98 @@ proc eco_report { label } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# Slow down hold-failing paths by Vt
-# A hold buffer needs a new route, so the routed top instead takes slower
-# flavours of the cells on a path that fails hold, where setup has room.
-proc eco_slower_master { master } {
+# Swap cells for other Vt flavours on failing paths
+# Every flavour of a cell has the same footprint and pins, so the routed
+# wires stand as they are. repair_timing's own Vt swap is not used: its
+# parasitics update removed the routed wires of every net on a swapped cell
+# (22 nets in top_be_14), and without an incremental route open it crashed.
+proc eco_flavour { master step } {
   set name [$master getName]
-  foreach { faster slower } { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R } {
-    if { [string match "*$faster" $name] } {
-      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $faster]]$slower]
-      if { $other != "NULL" } {
-        return $other
-      }
+  if { $step == "faster" } {
+    set pairs { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL }
+  } else {
+    set pairs { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R }
+  }
+  foreach { from to } $pairs {
+    if { [string match "*$from" $name] } {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
     }
   }
   return "NULL"
 }
 
+# Count the signal nets that have no wire
+proc eco_unrouted { } {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] in { POWER GROUND } \
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] == "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Swap the cells of paths under a margin, in passes. Setup takes faster
+# flavours on every cell of a path whose pin keeps room for hold; hold takes
+# a slower flavour on the first cell of a path whose pin keeps room for
+# setup. A timing query or a swap ends the paths found, so each pass notes
+# the paths' pins before it picks.
+proc eco_swap { delay corner margin room passes } {
+  set step [expr { $delay == "max" ? "faster" : "slower" }]
+  set other [expr { $delay == "max" ? "slack_min" : "slack_max" }]
+  set swapped 0
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]]
+    puts "eco: $delay pass $pass, [llength $ends] endpoints under the margin"
+    if { [llength $ends] == 0 } {
+      break
+    }
+    set path_pins {}
+    foreach end $ends {
+      set pins {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] == "output" } {
+          lappend pins $pin
+        }
+      }
+      lappend path_pins $pins
+    }
+    set picks [dict create]
+    foreach pins $path_pins {
+      foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if { [$master isSequential] || [$master isBlock] || [$inst isFixed] \
+          || [dict exists $picks [$inst getName]] } {
+          continue
+        }
+        set swap [eco_flavour $master $step]
+        if { $swap == "NULL" || [get_property $pin $other] < [sta::time_ui_sta $room] } {
+          continue
+        }
+        dict set picks [$inst getName] [list $inst $swap]
+        if { $step == "slower" } {
+          break
+        }
+      }
+    }
+    dict for { name pick } $picks {
+      lassign $pick inst swap
+      $inst swapMaster $swap
+    }
+    incr swapped [dict size $picks]
+    if { [dict size $picks] == 0 } {
+      break
+    }
+  }
+  puts "eco: $swapped cells swapped to $step flavours"
+}
 
 # Extract the routed wires, and read them into each corner from a SPEF,
 # as sign-off does: one extraction in a two-corner session read the lane's
@@ -60,75 +136,16 @@ proc eco_extract { name } {
 eco_extract before
 eco_report "before"
 
-# Swap cells for faster Vt flavours on the failing paths
-# Every flavour of a cell has the same footprint and pins, so the routed
-# wires stand as they are and no route is needed. The routed mode below,
-# which buffers and routes again, stopped on connectivity errors in
+# Repair setup, then hold, by Vt swaps alone, or by buffers and a new route
+# of the changed nets. The routed mode stopped on connectivity errors in
 # top_be_11's ECO trial.
 if { $::env(ECO_MODE) == "swap" } {
-  # The router's callback on a swapped cell crashes unless an incremental
-  # route is open (addDirtyNet, signal 11). It is never closed, since no
-  # wire changes.
-  set_routing_layers -signal M2-M7 -clock M2-M7
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
-    -skip_last_gasp
-
-  # Take slower flavours on the paths that fail hold
-  set swapped 0
-  for { set pass 1 } { $pass <= $::env(ECO_HOLD_PASSES) } { incr pass } {
-    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]]
-    puts "eco: hold pass $pass, [llength $ends] endpoints under the margin"
-    if { [llength $ends] == 0 } {
-      break
-    }
-    # Note each path's output pins first: a timing query or a swap ends the
-    # paths found
-    set path_pins {}
-    foreach end $ends {
-      set pins {}
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if { [get_property $pin direction] == "output" } {
-          lappend pins $pin
-        }
-      }
-      lappend path_pins $pins
-    }
-
-    # Pick the first cell on each path that has a slower flavour and room
-    set picks [dict create]
-    foreach pins $path_pins {
-      foreach pin $pins {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [$inst getMaster]
-        if { [$master isSequential] || [$master isBlock] || [$inst isFixed] } {
-          continue
-        }
-        set slower [eco_slower_master $master]
-        if { $slower == "NULL" } {
-          continue
-        }
-        if { [get_property $pin slack_max] < [sta::time_ui_sta $::env(ECO_HOLD_SETUP_ROOM)] } {
-          continue
-        }
-        dict set picks [$inst getName] [list $inst $slower]
-        break
-      }
-    }
-    set changed [dict size $picks]
-    dict for { name pick } $picks {
-      lassign $pick inst slower
-      $inst swapMaster $slower
-    }
-    incr swapped $changed
-    if { $changed == 0 } {
-      break
-    }
+  set unrouted [eco_unrouted]
+  eco_swap max slow 0 $::env(ECO_SETUP_HOLD_ROOM) $::env(ECO_SETUP_PASSES)
+  eco_swap min fast $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_ROOM) $::env(ECO_HOLD_PASSES)
+  if { [eco_unrouted] != $unrouted } {
+    utl::error FLW 972 "eco: the swaps left [eco_unrouted] signal nets without wires, against $unrouted before"
   }
-  puts "eco: $swapped cells swapped to slower flavours for hold"
 } else {
   # Note every cell's master and place before the repair
   set before [dict create]
