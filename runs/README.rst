@@ -275,12 +275,22 @@ is the placer's estimate of overflowed tiles.
      - `top repair <top_repair.rst>`_
    * - top_be_11 swap ECO
      - ``cuero_rdo``
-     - the ECO stage's Vt-swap mode on a copy of top_be_11's routed database (39 swaps, no routing)
-     - -23.2 after (-300.6 before), extracted
+     - the ECO stage's first Vt-swap mode (repair_timing) on a copy of top_be_11's routed database; its figures are false, since the swaps removed the wires of the swapped cells' nets
+     - -23.2 after (-300.6 before), false
      - not read
-     - -4.0 at FF, unchanged
+     - -2.0 at FF after 6 hold swaps, false
      - not run
-     - unchanged
+     - not read
+     - not read
+     - `top repair <top_repair.rst>`_
+   * - top_be_14 fixed swap ECO
+     - ``cuero_rdo``
+     - the ECO stage's own Vt-swap passes on a copy of top_be_14's routed database (27 swaps, every wire kept)
+     - -75.8 after (-121.9 before), extracted
+     - not read
+     - +4.6 at FF, unchanged
+     - not run
+     - not read
      - not read
      - `top repair <top_repair.rst>`_
    * - release_1

@@ -143,33 +143,68 @@ The ECO stage's routed mode stopped on connectivity errors in
 ``top_be_11``'s trial. Its log shows 10,012 nets whose guides missed a pin
 ("pin not visited"), most of them on cells that the ECO had not touched; the
 cause was not settled. The stage now has a swap mode, its default, that only
-swaps cells for faster Vt flavours (``repair_timing -sequence vt_swap``).
-Every flavour has the same footprint and pins, so the routed wires stand. Its
-first run crashed on the first swap, in the global router's callback
-(``addDirtyNet``, signal 11); with an incremental route opened first and
-never closed, it ran. On a copy of ``top_be_11``'s routed database:
+swaps cells for other Vt flavours. Every flavour has the same footprint and
+pins, so the routed wires can stand.
+
+The first version used ``repair_timing -sequence vt_swap``. It crashed on
+the first swap in the global router's callback (``addDirtyNet``, signal 11)
+until an incremental route was opened first. With that, it reported setup
+at SS going from -300.6 to -23.2 ps on ``top_be_11`` and from -121.9 to
++21.7 ps on ``top_be_14``, but the figures were false: repair_timing's
+parasitics update had removed the routed wires of every net on a swapped
+cell. Sign-off found the 22 such nets of ``top_be_14`` open (``lvs``) and
+without parasitics (``parasitics``), and a probe found the same 22 nets
+without a wire in the ECO's database and none in the routed one. The
+missing wire delay is what made the slack look met.
+
+The swap mode now does its own passes, with no incremental route open:
+setup paths at SS take faster flavours (RVT to LVT to SLVT) on every cell
+whose pin keeps 15 ps of hold slack, then paths that fail hold at FF by less
+than 5 ps take a slower flavour on their first cell that keeps 30 ps of
+setup slack. The stage stops (FLW-0972) if any signal net has lost its
+wire. On a copy of ``top_be_14``'s routed database:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``top_be_11`` routed, extracted
+   * - ``top_be_14`` routed, extracted
      - Before
-     - After 39 swaps
+     - After 27 swaps
    * - worst setup at SS
-     - -300.6 ps
-     - -23.2 ps
+     - -121.9 ps
+     - -75.8 ps (``scan_in[1]`` into lane 0)
    * - worst setup at FF
-     - -197.4 ps
-     - +113.1 ps
-   * - worst hold at FF
-     - -4.0 ps
-     - -4.0 ps
+     - +54.3 ps
+     - +70.1 ps
+   * - worst hold at SS and FF
+     - +20.4 and +4.6 ps
+     - unchanged, no hold swap needed
+   * - signal nets without a wire
+     - 0
+     - 0
 
-For hold, the same mode then takes slower flavours (SLVT to LVT to RVT) on
-paths that fail hold at FF by less than a 5 ps margin, one cell a path and
-pass, where the cell's pin keeps 30 ps of setup slack. On the swapped copy it
-changed 6 cells and took hold at FF from -4.0 to -2.0 ps, setup staying at
--23.2 ps; the last endpoint had no cell left to slow. Slew is not repaired.
+The swap mode repairs no slew.
+
+Routed top (top_be_14)
+----------------------
+
+``top_be_14``'s detailed route (8 threads, iterations 0 to 14, 1 h 38 min,
+34.8 GB at its peak) ended with 21 violations, against 483 in
+``top_be_11``. The count after each iteration was 21,965, 6,407, 5,711,
+1,442, 812, 537, 388, 316, 279, 151, 83, 54, 50, 50 and 21. Of the 21, 15
+are rechecks of one net and 6 are M3 shorts or spacing to a supply rail,
+at the west end of the spine (x = 4 um, y = 198 um, where global route's
+last overflow stood), beside the command stage (x = 674 um) and in the
+east strip (x = 695 um). None lies at a merge.
+
+The ECO stage's first swap mode (``repair_timing``) then ran on the routed
+database, and the final report, views, picture and the whole sign-off
+followed, before the open nets above were found. That database is not kept
+as a result. Its sign-off still showed what the rebuild fixed, and is
+recorded below with that caveat. The top was then finished again from the
+same routed database with the fixed swap mode.
+
+SLOW_RESULTS_PLACEHOLDER
 
 Drivers that flat timing leaves unannotated
 -------------------------------------------

@@ -27,9 +27,10 @@ sdc = ["flow/top/cuero_rdo.sdc"]
 name = "shift"
 sdc = ["flow/top/cuero_rdo_shift.sdc"]
 
+# The SRAMs sit inside the lanes, so each lane counts at its own run's
+# power, which holds 3 mW for each of its SRAMs.
 [power]
 mode = "func"
-macro_mw.fakeram_256x64 = 3.0
 
 # Scan flops replace the plain ones after synthesis, and the top's chains 4
 # (clk) and 5 (aclk) are stitched after placement; the lanes carry chains 0
