@@ -40,6 +40,7 @@ TOP_ECO_MODE ?= swap
 top-eco:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_MODE=$(TOP_ECO_MODE) \
+	  ECO_SWAPS=$(TOP_BUILD)/eco_swaps.txt \
 	  ECO_SDC=flow/top/cuero_rdo_flow.sdc ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
 	  ECO_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" ECO_DONT_USE="$(LANE_DONT_USE)" \
 	  ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \
@@ -50,6 +51,12 @@ top-eco:
 	  $(TOP_BE_PIN) $(OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/eco.log; cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \
 	    echo "top-eco: the ECO failed, see $(TOP_BUILD)/eco.log; 5_route.odb is the routed database again"; exit 1; }
+	if [ $(TOP_ECO_MODE) = swap ]; then \
+	  ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SWAPS=$(TOP_BUILD)/eco_swaps.txt \
+	    $(TOP_BE_PIN) $(OPENROAD) flow/top/eco_apply.tcl > $(TOP_BUILD)/eco_apply.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/eco_apply.log; cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \
+	    echo "top-eco: applying the swaps failed, see $(TOP_BUILD)/eco_apply.log"; exit 1; }; \
+	  grep -E '^eco:' $(TOP_BUILD)/eco_apply.log; fi
 	grep -E '^eco:' $(TOP_BUILD)/eco.log
 
 # Metal fill, final report with a SPEF per corner, GDS with the lanes merged

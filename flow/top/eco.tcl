@@ -113,6 +113,7 @@ proc eco_swap { delay corner margin room passes } {
     dict for { name pick } $picks {
       lassign $pick inst swap
       $inst swapMaster $swap
+      lappend ::eco_swaps [list $name [$swap getName]]
     }
     incr swapped [dict size $picks]
     if { [dict size $picks] == 0 } {
@@ -140,6 +141,7 @@ eco_report "before"
 # of the changed nets. The routed mode stopped on connectivity errors in
 # top_be_11's ECO trial.
 if { $::env(ECO_MODE) == "swap" } {
+  set ::eco_swaps {}
   set unrouted [eco_unrouted]
   eco_swap max slow 0 $::env(ECO_SETUP_HOLD_ROOM) $::env(ECO_SETUP_PASSES)
   eco_swap min fast $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_ROOM) $::env(ECO_HOLD_PASSES)
@@ -205,4 +207,19 @@ if { $::env(ECO_MODE) == "swap" } {
 # Report on the new wires
 eco_extract after
 eco_report "after"
-write_db $::env(ECO_OUT)
+
+# Write the repaired database
+# Extraction drops the router's patches from the database in memory, and a
+# top written after it broke corner spacing at 7,153 places (top_be_14). The
+# swaps are therefore applied to the routed database in a session of its own
+# (eco_apply.tcl).
+if { $::env(ECO_MODE) == "swap" } {
+  set file [open $::env(ECO_SWAPS) w]
+  foreach swap $::eco_swaps {
+    puts $file $swap
+  }
+  close $file
+  puts "eco: [llength $::eco_swaps] swaps written to $::env(ECO_SWAPS)"
+} else {
+  write_db $::env(ECO_OUT)
+}
