@@ -27,10 +27,12 @@ sdc = ["flow/top/cuero_rdo.sdc"]
 name = "shift"
 sdc = ["flow/top/cuero_rdo_shift.sdc"]
 
-# The SRAMs sit inside the lanes, so each lane counts at its own run's
-# power, which holds 3 mW for each of its SRAMs.
+# The SRAMs sit inside the lanes, and a lane's Liberty view carries no power,
+# so each lane counts at its own sign-off's figure (lane_be_5, 54.2 mW with
+# 3 mW for each of its eight SRAMs).
 [power]
 mode = "func"
+macro_mw.rdo_lane = 54.2
 
 # Scan flops replace the plain ones after synthesis, and the top's chains 4
 # (clk) and 5 (aclk) are stitched after placement; the lanes carry chains 0
