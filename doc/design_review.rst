@@ -197,8 +197,8 @@ Second review
      - Each merge is placed over its lanes' source data pins, which lie
        10.19 um east of the lane's middle, so that the lanes' data no longer
        run west into the merge and the merged data back east past the
-       pins. Global route's overflow fell from 67 gcells to 5, none at a
-       merge.
+       pins. Global route's overflow fell from 67 gcells to 5, and the
+       detailed router's leftovers from 483 to 21, none at a merge.
      - top repair record, ``top_be_13`` and ``top_be_14``
    * - SR-10
      - Placement times the top's long wires on Steiner trees straight across
@@ -208,7 +208,8 @@ Second review
      - high
      - Resistance-aware layer assignment, a round of repair on the global
        route's parasitics followed by a second route, and a Vt-swap ECO on
-       the routed top.
+       the routed top. Sign-off's setup miss fell from -290.2 to -77.8 ps,
+       left on two scan inputs into lane 0.
      - top repair record, ``top_be_14``
 
 Mutants that survive

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below used 8 OpenROAD threads (Yosys on one) on the commit named.
+Runs used 8 OpenROAD threads (Yosys on one) on the commit named, unless
+their record gives another count.
 Setup is at SS with 40 ps uncertainty and hold at FF with 8 ps; before the
 clock tree the clocks are ideal. Every figure rests on the SRAM's
 typical-only timing view and is an estimate. Overflow before global routing
@@ -255,13 +256,13 @@ is the placer's estimate of overflowed tiles.
      - `top repair <top_repair.rst>`_
    * - top_be_14
      - ``cuero_rdo``
-     - the top again from the floorplan with the grid's V6 cut pitch, the merges over their source data pins, resistance-aware global route and one round of repair after it (commits e6df6b7 to be7f0a1)
-     - -106.2 at global route after repair (-181.8 before it, -27.2 after the tree)
-     - -631.0 at global route after repair
-     - +9.5 at SS at global route (+8.5 at FF after the tree)
+     - the top again from the floorplan with the grid's V6 cut pitch, the merges over their source data pins, resistance-aware global route and one round of repair after it (commits e6df6b7 to be7f0a1), routed in 15 iterations, the swap ECO (27 swaps), fill, GDS, views, whole sign-off (commit 894720d)
+     - -77.8 at sign-off, SS func (-121.9 routed before the ECO, -106.2 at global route after repair, -181.8 before it)
+     - -143.4 at sign-off
+     - met at sign-off in both modes (+4.2 at FF in the final report)
      - 181 tracks in 5 gcells
-     - TOP_BE_14_DRC
-     - not read
+     - 21 router violations; sign-off routing 6 markers, DRC TOP_BE_14_DRC
+     - 8,310 top cells (logic)
      - `top repair <top_repair.rst>`_
    * - top_be_14 GRT rounds
      - ``cuero_rdo``

@@ -312,3 +312,6 @@ The project's own scripts (``make checks``) on the same build: four_state,
 scan_shift, vt_mix (top 12.5% SLVT) and outline passed; flat_timing failed
 (setup -316.9 ps at SS, hold -18.9 ps at FF, and 2,738 drivers unannotated
 and 3,712 partly annotated in each session).
+
+The next round, with the grid vias, the merges over their source data pins
+and the repair after global route, is in the top repair record.

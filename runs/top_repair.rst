@@ -77,7 +77,8 @@ its tree (+0.9 ps) and stood at -304.6 ps at global route, on the reset from
 because its incremental route had hung on the merges' overflow
 (``top_be_6``).
 
-Global route on ``top_be_13``'s tree, with nothing else changed:
+Global route on ``top_be_13``'s tree, with nothing else changed (4 and 3
+threads):
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ legalize, and route every net again, in about ten minutes.
      - +9.5 ps
 
 The repair saw the new buffers' wires only as placed, so a trial on a copy
-ran three rounds: -106.2, -105.9 and -105.5 ps, with TNS -631.0, -1,032.1 and
+(7 threads) ran three rounds: -106.2, -105.9 and -105.5 ps, with TNS -631.0, -1,032.1 and
 -331.4 ps, in 26 minutes more. What is left is port paths that repair does
 not buffer (``scan_in[2]`` and ``scan_in[1]`` into lane 0, ``scan_in[5]``
 into the AXI block, ``scan_out[4]``) and the reset into ``cr_valid[3]``. The
@@ -162,7 +163,7 @@ setup paths at SS take faster flavours (RVT to LVT to SLVT) on every cell
 whose pin keeps 15 ps of hold slack, then paths that fail hold at FF by less
 than 5 ps take a slower flavour on their first cell that keeps 30 ps of
 setup slack. The stage stops (FLW-0972) if any signal net has lost its
-wire. On a copy of ``top_be_14``'s routed database:
+wire. On a copy of ``top_be_14``'s routed database (4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +200,85 @@ east strip (x = 695 um). None lies at a merge.
 
 The ECO stage's first swap mode (``repair_timing``) then ran on the routed
 database, and the final report, views, picture and the whole sign-off
-followed, before the open nets above were found. That database is not kept
-as a result. Its sign-off still showed what the rebuild fixed, and is
-recorded below with that caveat. The top was then finished again from the
-same routed database with the fixed swap mode.
+followed (cores 0 to 7, 8 threads). That sign-off was stopped in its DRC,
+and the database is not kept, because it was wrong in two ways:
 
-SLOW_RESULTS_PLACEHOLDER
+- 22 signal nets were open (``routing`` and ``lvs``) and had no parasitics
+  (``parasitics``): the swaps had removed their wires, as above.
+- The routing check found 7,153 corner spacing markers on M2 to M6
+  (``top_be_11`` had none). The ECO had written the database after
+  extracting it, and extraction drops the router's patches (a note of the
+  routing check says so). The ECO now writes a list of its swaps, and
+  ``eco_apply.tcl`` makes them on the routed database as read, in a
+  session of its own.
+
+Its other checks read the rebuilt netlist and are recorded here for that:
+``structure``, ``equiv``, ``rtl``, ``gatesim`` and ``constrained`` passed
+apart from their pending rows from ``top_be_11``, which the rebuild's fixed
+drop buffers and the allowed reserved commit bits cleared. ``power`` and
+``ir`` stopped on the configuration: ``macro_mw.fakeram_256x64`` named an
+SRAM, which is no macro of the top's layout, and each lane now counts at its
+own run's power.
+
+Finished top and its whole sign-off (top_be_14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was finished again from the routed database (commit 894720d, 7
+threads on cores 8 to 14): the ECO's 27 swaps applied to the routed
+database, fill, the final report, GDS, views and picture
+(``images/cuero_rdo_routed.png``). The final report gave setup -71.8 ps at
+SS and hold +4.2 ps at FF on the flow's constraints, and the flow's own IR
+analysis 10.8 mV on VDD and 12.7 mV on VSS. ``make top-signoff`` (-j 7) then
+ran every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Verdict
+   * - size, design, bench, coverage, mutants, placement, crossings, grid,
+       macros, parasitics, corners, exceptions, clocks, sdc
+     - pass
+   * - structure, equiv, rtl, gatesim, constrained, power
+     - pass; each failed only on its stale pending row from ``top_be_11``,
+       now removed
+   * - slack
+     - 29 of 30 items: setup at SS in func -77.8 ps, ``scan_in[1]`` and
+       ``scan_in[2]`` into lane 0's chain entry (2 of 19,335 endpoints);
+       every hold item passes
+   * - electrical
+     - 106 pins over the 320 ps slew limit at SS, 72 at TT, 60 at FF
+   * - lvs
+     - 1 short, through the router's M3 leftovers
+   * - routing
+     - 6 markers (3 shorts, 2 spacing, on M3 against supply rails)
+   * - ir
+     - passed with the lanes at their Liberty power, which is none
+   * - drc
+     - DRC_RESULT_PLACEHOLDER
+
+With each lane counted at its own sign-off's 54.2 mW
+(``macro_mw.rdo_lane``), ``signoff run --only power,ir`` gave 453.1 mW at TT
+and a static drop of 2.27% on VDD and 2.28% on VSS, at lane 1's middle,
+against the top's 2.0%.
+
+The project's scripts (``make checks``) on the same top: four_state,
+scan_shift (all six chains), vt_mix (top 12.3% SLVT) and outline pass.
+flat_timing fails on its count of 6,588 drivers not fully annotated and on
+setup -110.4 ps at SS in func (``scan_in[2]`` into lane 0); its hold is
++4.1 ps at FF in both modes.
+
+What is left
+~~~~~~~~~~~~
+
+- The functional-mode setup miss is on scan inputs, whose wire from the
+  south edge to lane 0's chain entry is driven by an unbuffered port.
+- The slew misses are long wires that need buffers, which only a routed
+  ECO can add; that mode still fails.
+- The router's six leftovers sit where global route kept its last overflow
+  and beside the command stage.
+- The top's IR drop needs more of the grid over the lanes, whose current
+  enters at their M6 pins under the top's M7 straps.
 
 Drivers that flat timing leaves unannotated
 -------------------------------------------

@@ -17,20 +17,19 @@ model's.
 **Status: not signed off.** The lane, `rdo_lane`, is routed to GDS and
 passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`), and a
 rebuild from a clean checkout by `make signoff` gave the same pass and the
-same figures (run `release_1`). The top, `cuero_rdo`, has been routed to
-GDS once (run `top_be_11`), at the specification's 12 um spine and
-11.664 um channels, and has had its whole `signoff` run and the project's
-own scripts; the verdicts and figures are in `runs/top_closure.rst` and
-`signoff/pending`. That top is not a release: its netlist was wrong at 198
-drop buffers on lane outputs, which sign-off's structure and equivalence
-checks found and the flow now fixes (commit 76d9644); its detailed route
-keeps 483 violations, 445 of them beside the second column's merge; and it
-misses setup by 290 ps at SS on long test and reset wires that the ECO
-stage is meant to repair, which has not yet worked on the top. A rebuild
-with the fix (run `top_be_13`) reached global route and was stopped before
-its detailed route.
+same figures (run `release_1`). The top, `cuero_rdo`, was built again from
+its floorplan (run `top_be_14`) with the fixes that the first top's
+sign-off called for, routed to GDS with 21 router violations, and finished
+with a Vt-swap ECO. Its whole `signoff` run passes the function, netlist,
+crossing, clock and hold checks. It misses setup at SS by 77.8 ps on the
+functional-mode path from `scan_in[1]` to lane 0's chain entry, the slew
+limit on 106 pins of long wires, the top's 2.0% share of the IR drop
+(2.28% with each lane at its own sign-off's power), and the routing, LVS
+and DRC checks on the router's leftovers. `runs/top_repair.rst` has the run and `signoff/pending`
+every miss with its figure. `make signoff` has not yet run from a clean
+checkout with the top.
 
-![cuero_rdo routed, top_be_11](runs/images/cuero_rdo_routed.png)
+![cuero_rdo routed, top_be_14](runs/images/cuero_rdo_routed.png)
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
@@ -48,18 +47,18 @@ review or a failing test, and is recorded with it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | -290.2 ps, routed, sign-off (estimate): not met, scan and reset wires; netlist wrong at 198 drop buffers | top_be_11, commits be01c77 to 0d3b164 |
+| core clock at SS 0.63 V 100 C, top | as above | -77.8 ps, routed, sign-off (estimate): not met, 2 of 19,335 endpoints, `scan_in[1]` and `scan_in[2]` into lane 0 in functional mode | top_be_14, commit 894720d |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| hold at FF, top | met, 8 ps uncertainty | -3.3 ps, routed, sign-off (estimate): not met | top_be_11, commits be01c77 to 0d3b164 |
+| hold at FF, top | met, 8 ps uncertainty | met in both modes, routed, sign-off (estimate); +4.2 ps in the flow's final report | top_be_14, commit 894720d |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
-| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.5% (both routed) | lane_be_5, top_be_11 |
+| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.3% (both routed) | lane_be_5, top_be_14 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
-| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on top_be_11 |
+| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on top_be_14 |
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
-| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top: sign-off's run had no activity (wrong netlist), the flow's own analysis 1.70% on VDD | lane_be_5, top_be_11 |
+| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 2.28% on VSS and 2.27% on VDD with each lane at 54.2 mW (sign-off, 453.1 mW at TT): not met | lane_be_5, top_be_14 |
 | sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS (`runs/signoff.csv`) | lane_be_5, commit fc5c98c |
-| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: see `signoff/pending` | top_be_11, commits be01c77 to 0d3b164 |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: see `signoff/pending` | top_be_14, commit 894720d |
 
 Figures that rest on the SRAM's timing view are estimates, because its
 Liberty is typical-only (sign-off derates it by 10%). The run names refer to
