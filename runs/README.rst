@@ -261,7 +261,7 @@ is the placer's estimate of overflowed tiles.
      - -143.4 at sign-off
      - met at sign-off in both modes (+4.2 at FF in the final report)
      - 181 tracks in 5 gcells
-     - 21 router violations; sign-off routing 6 markers, DRC TOP_BE_14_DRC
+     - 21 router violations; sign-off routing 6 markers; DRC passes (614 of 3,066 windows)
      - 8,310 top cells (logic)
      - `top repair <top_repair.rst>`_
    * - top_be_14 GRT rounds

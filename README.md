@@ -21,13 +21,13 @@ same figures (run `release_1`). The top, `cuero_rdo`, was built again from
 its floorplan (run `top_be_14`) with the fixes that the first top's
 sign-off called for, routed to GDS with 21 router violations, and finished
 with a Vt-swap ECO. Its whole `signoff` run passes the function, netlist,
-crossing, clock and hold checks. It misses setup at SS by 77.8 ps on the
+crossing, clock, DRC and hold checks. It misses setup at SS by 77.8 ps on the
 functional-mode path from `scan_in[1]` to lane 0's chain entry, the slew
 limit on 106 pins of long wires, the top's 2.0% share of the IR drop
-(2.28% with each lane at its own sign-off's power), and the routing, LVS
-and DRC checks on the router's leftovers. `runs/top_repair.rst` has the run and `signoff/pending`
-every miss with its figure. `make signoff` has not yet run from a clean
-checkout with the top.
+(2.28% with each lane at its own sign-off's power), and the routing and
+LVS checks on the router's six leftovers. `runs/top_repair.rst` has the
+run and `signoff/pending` every miss with its figure. `make signoff` has
+not yet run from a clean checkout with the top.
 
 ![cuero_rdo routed, top_be_14](runs/images/cuero_rdo_routed.png)
 
