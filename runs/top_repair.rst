@@ -217,8 +217,8 @@ Its other checks read the rebuilt netlist and are recorded here for that:
 apart from their pending rows from ``top_be_11``, which the rebuild's fixed
 drop buffers and the allowed reserved commit bits cleared. ``power`` and
 ``ir`` stopped on the configuration: ``macro_mw.fakeram_256x64`` named an
-SRAM, which is no macro of the top's layout, and each lane now counts at its
-own run's power.
+SRAM, which is no macro of the top's layout. Each lane now counts at its own
+sign-off's power (``macro_mw.rdo_lane``).
 
 Finished top and its whole sign-off (top_be_14)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,10 +228,9 @@ threads on cores 8 to 14): the ECO's 27 swaps applied to the routed
 database, fill, the final report, GDS, views and picture
 (``images/cuero_rdo_routed.png``). The final report gave setup -71.8 ps at
 SS and hold +4.2 ps at FF on the flow's constraints, and the flow's own IR
-analysis 10.8 mV on VDD and 12.7 mV on VSS. ``make top-signoff`` (-j 7, 76 minutes) then
-ran every check and ended ``SIGNOFF FAIL cuero_rdo``: 15 passed, and the
-failures were the stale pending rows, the open items below and the two
-bookkeeping checks.
+analysis 10.8 mV on VDD and 12.7 mV on VSS. ``make top-signoff`` (-j 7,
+76 minutes) then ran every check and ended ``SIGNOFF FAIL cuero_rdo``: 15
+passed, and the rest failed on stale pending rows or stayed open:
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +238,11 @@ bookkeeping checks.
    * - Checks
      - Verdict
    * - size, design, bench, coverage, mutants, placement, crossings, grid,
-       macros, parasitics, corners, exceptions, clocks, sdc
+       macros, parasitics, corners, exceptions, clocks, sdc, goals
      - pass
-   * - structure, equiv, rtl, gatesim, constrained, power
-     - pass; each failed only on its stale pending row from ``top_be_11``,
-       now removed
+   * - structure, equiv, rtl, gatesim, constrained, power, drc
+     - every item passed; each failed only on its stale pending row from
+       ``top_be_11``, now removed
    * - slack
      - 29 of 30 items: setup at SS in func -77.8 ps, ``scan_in[1]`` and
        ``scan_in[2]`` into lane 0's chain entry (2 of 19,335 endpoints);
@@ -255,12 +254,13 @@ bookkeeping checks.
    * - routing
      - 6 markers (3 shorts, 2 spacing, on M3 against supply rails)
    * - ir
-     - passed with the lanes at their Liberty power, which is none
+     - every item passed with the lanes at their Liberty power, which is
+       none; failed on its stale pending row
    * - levels, record
      - open: no run of the lane beside it in that build folder, and no
        figures recorded until a run passes
    * - drc
-     - pass: the deck ran on 614 of the die's 3,066 windows, and its
+     - the deck ran on 614 of the die's 3,066 windows, and its
        399,473 markers all lie in 20 rules that stock blocks break too
        (``top_be_11`` had 56,116 V6 spacing errors)
 
@@ -278,8 +278,9 @@ setup -110.4 ps at SS in func (``scan_in[2]`` into lane 0); its hold is
 What is left
 ~~~~~~~~~~~~
 
-- The functional-mode setup miss is on scan inputs, whose wire from the
-  south edge to lane 0's chain entry is driven by an unbuffered port.
+- The functional-mode setup miss is on scan inputs, whose wire runs over
+  400 um from the south edge to lane 0's chain entry from a port that the
+  flow does not buffer (``DONT_BUFFER_PORTS``).
 - The slew misses are long wires that need buffers, which only a routed
   ECO can add; that mode still fails.
 - The router's six leftovers sit where global route kept its last overflow
