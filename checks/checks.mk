@@ -62,7 +62,7 @@ check-outline:
 	$(call checks_run,outline,900,env OUTLINE_LANE_ODB=$(CHECKS_LANE_FLOORPLAN) OUTLINE_TOP_ODB=$(CHECKS_TOP_ODB) \
 	  $(CHECKS_OPENROAD) checks/outline.tcl)
 
-.NOTPARALLEL: checks signoff
+.NOTPARALLEL: checks
 checks: CHECKS_KEEP_GOING = 1
 checks: $(CHECKS_ALL)
 	@checks/summary.sh $(CHECKS_RESULTS) four_state scan_shift flat_timing vt_mix outline
@@ -99,9 +99,16 @@ check-bad-inputs:
 
 # Whole sign-off: every level rebuilt to GDS from nothing, both sign-off
 # runs, then the project's own checks. It takes hours and runs outside CI.
+# The lane's sign-off runs beside the top's build, which needs only the
+# lane's views, and the checks run beside the top's sign-off, so that the
+# whole run takes about the lane's build, the top's build and the top's
+# sign-off. Both builds keep FLOW_THREADS; the sign-off runs take the cores
+# given below.
 SIGNOFF_FRESH ?= 1
 SIGNOFF_LANE_TARGETS ?= backend backend-views lane-handoff
 SIGNOFF_TOP_TARGETS ?= top-place top-backend top-views
+SIGNOFF_LANE_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 7
 SIGNOFF_AREAS := build/macros build/rdo_lane build/rdo_lane_be build/cuero_rdo build/signoff/rdo_lane \
   build/signoff/cuero_rdo $(CHECKS_WORK)
 
@@ -110,33 +117,48 @@ SIGNOFF_AREAS := build/macros build/rdo_lane build/rdo_lane_be build/cuero_rdo b
 define signoff_step
 	@mkdir -p $(CHECKS_LOGS) $(CHECKS_RESULTS)
 	@echo "signoff: $(1)"
-	@{ $(2); echo $$? > $(CHECKS_LOGS)/$(1).status; } 2>&1 | tee $(CHECKS_LOGS)/$(1).log
+	@{ $(2); echo $$? > $(CHECKS_LOGS)/$(1).status; } > $(CHECKS_LOGS)/$(1).log 2>&1
 	@if [ "$$(cat $(CHECKS_LOGS)/$(1).status)" = 0 ]; then echo "$(1) PASS"; \
 	  else echo "$(1) FAIL: status $$(cat $(CHECKS_LOGS)/$(1).status), see $(CHECKS_LOGS)/$(1).log"; fi \
-	  > $(CHECKS_RESULTS)/$(1)
+	  | tee $(CHECKS_RESULTS)/$(1)
 endef
 
+# $(1) is the level, $(2) the cores
 define signoff_verdict
 	@mkdir -p $(CHECKS_LOGS) $(CHECKS_RESULTS)
-	-$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) 2>&1 | tee $(CHECKS_LOGS)/signoff_$(1).log
+	@echo "signoff: signoff_$(1)"
+	-@$(SIGNOFF) run signoff/$(1).toml -j $(2) --out build/signoff/$(1) > $(CHECKS_LOGS)/signoff_$(1).log 2>&1
 	@verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(CHECKS_LOGS)/signoff_$(1).log | tail -1); \
 	  case "$$verdict" in "SIGNOFF PASS $(1):"*) echo "signoff_$(1) PASS";; \
-	  *) echo "signoff_$(1) FAIL: $${verdict:-no verdict}";; esac > $(CHECKS_RESULTS)/signoff_$(1)
+	  *) echo "signoff_$(1) FAIL: $${verdict:-no verdict}";; esac | tee $(CHECKS_RESULTS)/signoff_$(1)
 endef
 
-.PHONY: signoff signoff-fresh signoff-build signoff-runs
+.PHONY: signoff signoff-fresh signoff-build-lane signoff-build-top signoff-lane signoff-top signoff-checks \
+  signoff-steps
 signoff-fresh:
 	@if [ "$(SIGNOFF_FRESH)" = 1 ]; then echo "signoff: removing $(SIGNOFF_AREAS)"; rm -rf $(SIGNOFF_AREAS); fi
 
-signoff-build: signoff-fresh
-	$(call signoff_step,build_rdo_lane,$(MAKE) --no-print-directory $(SIGNOFF_LANE_TARGETS))
-	$(call signoff_step,build_cuero_rdo,$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGETS))
+signoff-build-lane: signoff-fresh
+	$(call signoff_step,build_rdo_lane,$(MAKE) --no-print-directory -j1 $(SIGNOFF_LANE_TARGETS))
 
-signoff-runs: signoff-build
-	$(call signoff_verdict,rdo_lane)
-	$(call signoff_verdict,cuero_rdo)
+signoff-build-top: signoff-build-lane
+	$(call signoff_step,build_cuero_rdo,$(MAKE) --no-print-directory -j1 $(SIGNOFF_TOP_TARGETS))
 
-signoff: CHECKS_KEEP_GOING = 1
-signoff: signoff-runs $(CHECKS_ALL)
+signoff-lane: signoff-build-lane
+	$(call signoff_verdict,rdo_lane,$(SIGNOFF_LANE_CORES))
+
+# The top's levels check reads the lane's run, so the top waits for it
+signoff-top: signoff-build-top signoff-lane
+	$(call signoff_verdict,cuero_rdo,$(SIGNOFF_TOP_CORES))
+
+signoff-checks: signoff-build-top
+	@$(MAKE) --no-print-directory -j1 CHECKS_KEEP_GOING=1 $(CHECKS_ALL) > $(CHECKS_LOGS)/checks.log 2>&1; \
+	  cat $(CHECKS_RESULTS)/four_state $(CHECKS_RESULTS)/scan_shift $(CHECKS_RESULTS)/flat_timing \
+	    $(CHECKS_RESULTS)/vt_mix $(CHECKS_RESULTS)/outline 2>/dev/null || true
+
+signoff-steps: signoff-top signoff-checks
+
+signoff:
+	@$(MAKE) --no-print-directory -j3 signoff-steps
 	@checks/summary.sh $(CHECKS_RESULTS) build_rdo_lane build_cuero_rdo signoff_rdo_lane signoff_cuero_rdo \
 	  four_state scan_shift flat_timing vt_mix outline
