@@ -791,7 +791,10 @@ completes, and ``INIT_CMD`` refuses writes until it has.
 
 Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 (``scan_en`` high, ``test_mode`` high). ``test_mode`` holds every clock gate
-open. Clock gates (``rdo_clock_gate``) hold the large registers that load on
+open. In ``func`` the scan inputs carry no function, since ``scan_en`` low
+holds every chain head on its functional data, and the functional timing
+treats paths from the lanes' scan inputs ``scan_in[3:0]`` as false;
+``shift`` times every scan input to the 2.0 ns test budget. Clock gates (``rdo_clock_gate``) hold the large registers that load on
 an enable. In a lane these are the cache context words, the input buffer
 entries, the binarizer's flags and pair counts, each engine's write row
 register, the accumulator, the finished rate queue entries, ``lrate_rate``

@@ -304,3 +304,13 @@ is the placer's estimate of overflowed tiles.
      - 0 (lane)
      - 9,900 (lane)
      - `release runs <release.rst>`_
+   * - top_be_14 scan constraint
+     - ``cuero_rdo``
+     - ``signoff run --only slack,exceptions,constrained`` on top_be_14's final database with the functional false path from ``scan_in[3:0]``, on 3 cores
+     - +8.8 at sign-off's slack check, SS func
+     - not read
+     - +4.1 at FF
+     - not run
+     - not run
+     - not read
+     - `top fixes <top_fixes.rst>`_

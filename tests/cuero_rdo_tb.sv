@@ -362,6 +362,16 @@ module cuero_rdo_tb;
     rate_next++;
   endtask
 
+  // Scan inputs in functional mode
+  // scan_en stays low in every test, so no scan input may reach functional
+  // state. The scan inputs take a new random value at every falling edge,
+  // and every output is checked against the model as in any test. On the
+  // layout netlists this is the assertion behind the functional mode's
+  // false path from scan_in (top constraints, functional mode).
+  always @(negedge clk)
+    if (!scan_en)
+      scan_in <= 6'($urandom);
+
   // Drive the clk ports
   always @(negedge clk) begin
     int unsigned draw;

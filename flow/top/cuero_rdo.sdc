@@ -69,3 +69,15 @@ set_input_delay {*}$core_clock -max 625 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# Scan inputs in functional mode
+# scan_en is held low above, so a scan input reaches no state: every chain
+# head takes its functional data. The lanes' timing views keep their scan
+# arcs for shift mode and cannot see the case, so without this the top
+# times scan_in[3:0] into lane 0 as if it were data (top_be_14: -77.8 ps at
+# SS, the only setup miss). The testbench drives scan_in with a random value
+# at every cycle of every functional test and checks every output against
+# the model, on the layout netlists too. Shift mode times these ports to
+# the test budget. scan_in[4] and scan_in[5] enter the top's own chains and
+# stay timed: the second crosses into aclk, and a crossing keeps its bound.
+set_false_path -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

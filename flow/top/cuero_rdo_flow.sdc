@@ -79,3 +79,8 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 set test_controls [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 8 -from $test_controls
 set_false_path -hold -from $test_controls
+
+# Scan inputs
+# The functional mode's file declares scan_in false, since scan_en holds
+# the chain heads on their functional data there. The flow keeps them timed,
+# so that the shift paths from them get setup and hold repair.

@@ -21,8 +21,11 @@ same figures (run `release_1`). The top, `cuero_rdo`, was built again from
 its floorplan (run `top_be_14`) with the fixes that the first top's
 sign-off called for, routed to GDS with 21 router violations, and finished
 with a Vt-swap ECO. Its whole `signoff` run passes the function, netlist,
-crossing, clock, DRC and hold checks. It misses setup at SS by 77.8 ps on the
-functional-mode path from `scan_in[1]` to lane 0's chain entry, the slew
+crossing, clock, DRC and hold checks. Its one setup miss, 77.8 ps at SS on
+the functional-mode path from `scan_in[1]` to lane 0's chain entry, was a
+path that `scan_en` holds off; with that path declared false in functional
+mode, every setup and hold item of the same database passes (+8.8 ps at
+SS, `runs/top_fixes.rst`). It misses the slew
 limit on 106 pins of long wires, the top's 2.0% share of the IR drop
 (2.28% with each lane at its own sign-off's power), and the routing and
 LVS checks on the router's six leftovers. `runs/top_repair.rst` has the
@@ -47,7 +50,7 @@ review or a failing test, and is recorded with it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | -77.8 ps, routed, sign-off (estimate): not met, 2 of 19,335 endpoints, `scan_in[1]` and `scan_in[2]` into lane 0 in functional mode | top_be_14, commit 894720d |
+| core clock at SS 0.63 V 100 C, top | as above | +8.8 ps, routed, sign-off's slack check alone (estimate), with the functional false path from `scan_in[3:0]`; -77.8 ps in the whole run before it | top_be_14 scan constraint; top_be_14, commit 894720d |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
 | hold at FF, top | met, 8 ps uncertainty | met in both modes, routed, sign-off (estimate); +4.2 ps in the flow's final report | top_be_14, commit 894720d |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
