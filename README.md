@@ -100,7 +100,7 @@ Verilator, Icarus Verilog and Python 3.11. `make model` also needs Debian's
 | `make top-signoff` | the whole `signoff` run on the routed top |
 | `make checks` | the project's own sign-off scripts on both final levels |
 | `make check-bad-inputs` | each own script on an input that it must fail |
-| `make signoff` | every level rebuilt from nothing to GDS, both `signoff` runs and the own scripts (hours, outside CI) |
+| `make signoff` | every level rebuilt from nothing to GDS, both `signoff` runs and the own scripts, the lane's sign-off beside the top's build and the scripts beside the top's sign-off (hours, outside CI; `SIGNOFF_LANE_CORES`, `SIGNOFF_TOP_CORES` and `FLOW_THREADS` set the cores) |
 
 `make check` runs the model tests, `signoff run signoff/cuero_rdo.toml --only
 lock,design,bench,mutants,coverage`, the lane through global placement with
