@@ -314,3 +314,33 @@ is the placer's estimate of overflowed tiles.
      - not run
      - not read
      - `top fixes <top_fixes.rst>`_
+   * - top_be_14 floorplan IR probe
+     - ``cuero_rdo``
+     - the top's grid built on top_be_14's floorplan with the lanes alone at 54.2 mW each, VDD solved with the M9 straps as sources, for five grid variants over the lanes (not committed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top fixes <top_fixes.rst>`_
+   * - top_be_14 slew probes
+     - ``cuero_rdo``
+     - top_be_14's global-routed database routed again, with slew repair rounds at 20% and 40% margins and with the channels' M2 and M3 reserved, on 3 cores each (not committed)
+     - -18.9 after two rounds at 40% (-67.1 routed again)
+     - 
+     - 
+     - 5 pins over the slew limit after two rounds at 40% (48 before)
+     - 
+     - 
+     - `top fixes <top_fixes.rst>`_
+   * - top_be_15
+     - ``cuero_rdo``
+     - synthesis to global route with the 5.4 um lane straps, the test inputs' buffers in the south strip and three repair rounds at a 40% slew margin, 8 threads on 4 cores
+     - -43.7 at global route after repair (-135.6 before), flow constraints
+     - -97.8 at global route
+     - +10.0 at SS, global route
+     - 393 tracks in 3 gcells
+     - not routed
+     - 7,267.5 at placement (logic)
+     - `top fixes <top_fixes.rst>`_

@@ -58,3 +58,138 @@ in which a scan input does reach functional state was not tried.
 Both runs failed only on the pending row for slack, which is removed.
 These are partial runs (``--only``), so they are no sign-off, and their
 figures rest on the SRAM's typical-only view and are estimates.
+
+IR drop at the lanes (top_be_14 floorplan IR probe)
+---------------------------------------------------
+
+With each lane counted at its own sign-off's 54.2 mW, top_be_14's drop
+was 2.27% on VDD and 2.28% on VSS, at lane 1's middle, against the top's
+2.0%. The lanes' current enters through their 35 horizontal M6 supply pins
+each, which the top's M7 straps cross every 10.8 um.
+
+A probe (not committed) built the top's grid on top_be_14's floorplan with
+its lanes only, gave each lane 54.2 mW, and solved VDD with OpenROAD's
+``analyze_power_grid``, the M9 straps as sources and the layer resistances
+that sign-off's IR check uses. It read the same 2.27% (15.9 mV) as
+sign-off on the finished top, so the drop lies almost wholly in the grid
+above the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid over the lanes
+     - Worst VDD drop
+   * - M7 straps every 10.8 um (top_be_14)
+     - 2.27%, 15.9 mV
+   * - M7 straps every 10.8 um, twice as wide
+     - 2.06%
+   * - M8 straps twice as dense over the lanes
+     - 2.27%
+   * - M7 straps every 5.4 um from an offset of 20.0 um
+     - 1.72%, but pdngen dropped the 16 straps that met the SRAM columns'
+   * - M7 straps every 5.4 um from an offset of 19.0 um
+     - 1.71%, 12.0 mV; no strap dropped, no VDD strap over a VSS strap
+
+The vias from the M7 straps down to the lanes' M6 pins carry the drop, so
+more crossings help and more M8 does not. The lane grid now has M7 straps
+every 5.4 um from 19.0 um (``flow/top/pdn.tcl``). M7 carried 4% of the
+top's routing demand at top_be_14's global route. The probe left out the
+top's own cells (19 mW of the 453 mW) and VSS, whose drop sign-off found
+0.01 points higher; only sign-off on a top built with the new grid decides
+the item.
+
+Slew at global route (top_be_14 slew probes)
+--------------------------------------------
+
+top_be_14 left 43 pins over the 320 ps slew limit at SS at global route,
+after its one repair round, and 106 once routed. The worst were wire and
+port buffers fed across a lane row: the lanes block M1 to M6 and the
+channels hold no cells, so the routes from the south strip to the spine run
+about 190 um of M3 (36 ohm/um) up a channel, and some routes along the
+strips about 150 um of M2 (46 ohm/um). Repair placed those buffers on the
+wires' placement estimate, and the route that followed took the lower
+layers.
+
+Probes (not committed) read top_be_14's global-routed database, routed it
+again as the flow does, repaired slew alone on the global route's
+parasitics, legalized and routed again, on 3 cores each. Setup is the flow
+constraints' worst slack at SS, where ``scan_in`` is still timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Pins over 320 ps
+     - Worst setup ps
+   * - routed again, no repair
+     - 48
+     - -67.1
+   * - M2 and M3 reserved in the channels, no repair
+     - 34
+     - -100.0
+   * - one slew round, 20% margin
+     - 22
+     - -104.1
+   * - two slew rounds, 20% margin
+     - 12
+     - -154.5 (the ``cr_valid`` registers)
+   * - two slew rounds, 40% margin
+     - 5 after one round 10
+     - -18.9 (-33.4 after one)
+
+Reserving the channels' lower layers moved those routes up but cost
+33 ps elsewhere, and was dropped. At a 40% margin each round repaired
+most of what the route left, and setup improved with it, since the slow
+nets lay on the worst paths; at 20% each route undid much of the round's
+work. The repair rounds after global route now take a 40% slew margin
+(``TOP_GRT_SLEW_MARGIN``), and there are three of them, each also repairing
+setup and hold as before.
+
+The port buffers of the test inputs were free, since no unit sits on the
+south edge, and top_be_14 placed ``scan_in``'s in the spine, 190 um from its
+port. They now join the south strip's region beside their ports. The scan
+outputs' buffers stay free: placed in the south strip in a first try
+(top_be_15, first placement), they left the lanes' scan drivers to drive the
+whole distance, and the scan outputs' setup at placement fell from -98 to
+-687 ps.
+
+top_be_15 to global route
+-------------------------
+
+The top from synthesis to global route with the fixes above: the lane
+grid's M7 straps at 5.4 um, the test inputs' buffers in the south strip, and
+three repair rounds after global route at a 40% slew margin. It ran with 8
+OpenROAD threads pinned to 4 cores, beside ``release_5``, so its results
+equal a run on 8 cores; it was not routed in this session, since two top
+detailed routes (35 GB each at their peak) do not fit the machine together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top_be_14
+     - top_be_15
+   * - placement, worst setup at SS (``scan_out[5]``)
+     - -98.0 ps
+     - -95.1 ps
+   * - global route before repair
+     - -181.8 ps
+     - -135.6 ps, 163 pins over the slew limit
+   * - after the repair rounds
+     - -106.2 ps, 43 pins over the slew limit (one round)
+     - -43.7 ps, 4 pins (three rounds: -95.0 and 13, -94.5 and 9 at the
+       starts of rounds 2 and 3); hold +10.0 ps
+   * - overflow
+     - 181 tracks in 5 gcells
+     - 393 tracks in 3 gcells, 391 of them on M6
+   * - floorplan IR probe (above), VDD
+     - 2.27%
+     - 1.71%, 12.0 mV
+
+These setup figures use the flow's constraints, which still time the scan
+inputs. top_be_15's worst paths after repair end at
+``g_row[1].level[183]``'s scan input (-43.7 ps), the ``aclk`` chain's
+``init_word[24]`` (-28.3 ps) and ``cr_valid[3]`` (-23.7 ps). The detailed
+router now has 19 iterations (0 to 18) in place of 15, since top_be_14's
+last iteration still took its violations from 50 to 21; top_be_15 has not
+been routed to show what that gains.

@@ -147,7 +147,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # its incremental routes hung on the residual overflow (top_be_6, top_be_14).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
-export TOP_GRT_REPAIR_ROUNDS ?= 1
+export TOP_GRT_REPAIR_ROUNDS ?= 3
+# Slew margin of that repair (%)
+export TOP_GRT_SLEW_MARGIN ?= 40
 # Long wires go on the upper layers (WNS -304.6 to -246.3 ps on top_be_13's
 # tree)
 export ENABLE_RESISTANCE_AWARE = 1
@@ -161,7 +163,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # second column's merge, around a power via stack, and fell by about 80 an
 # iteration of 6 minutes; the router's default of 64 iterations would have
 # run for hours. What is left goes to the ECO stage and to sign-off's DRC.
-export DETAILED_ROUTE_END_ITERATION ?= 14
+# top_be_14 still fell from 50 to 21 in its last iteration, the first of
+# the router's stubborn-tile passes (10 minutes, 35 GB against 17 GB before
+# it), and left 6 markers that sign-off found, so the router now has four
+# more (0 to 18). It stops early once nothing is left.
+export DETAILED_ROUTE_END_ITERATION ?= 18
 export TOP_M2_ADJUSTMENT ?= 0.20
 export TOP_UPPER_LAYER_ADJUSTMENT ?= 0.05
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \

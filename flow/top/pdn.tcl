@@ -21,10 +21,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lanes: their M6 supply pins join the M7 straps that cross them. One more
 # strap runs over each SRAM column, at the lane pitch.
+# The lanes' current passes down through the M6-M7 vias, so the straps over
+# them stand at 5.4 um, half the core's pitch, from an offset that keeps
+# them clear of the SRAM columns' straps (from 20.0, pdngen dropped the 16
+# that met them). On top_be_14's floorplan, with each lane at 54.2 mW and
+# the M9 straps as sources, the worst drop on VDD fell from 2.27% to 1.71%
+# (top IR record in runs/); straps of twice the width at the old pitch
+# reached only 2.06%, and M8 straps at twice the density over the lanes
+# changed nothing. M7 carried 4% of the top's routing demand at global
+# route.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rdo_lane -halo {1.0 1.0 1.0 1.0}
 set lane_pitch [expr { [ord::dbu_to_microns [[[ord::get_db] findMaster rdo_lane] getWidth]] \
   + $::env(TOP_CHANNEL) }]
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 20.0
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 19.0
 foreach column_offset $::env(TOP_SRAM_STRAP_OFFSETS) {
   add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.128 -pitch $lane_pitch \
     -offset $column_offset

@@ -4,22 +4,26 @@
 # The stage's own repair ends in incremental routes, which ran for over 25
 # minutes on a single thread around the residual overflow of a few gcells
 # (top_be_6, top_be_14). A second whole route takes about seven minutes.
-# Repair sees the new buffers' wires only as placed, so one round left
-# -106.2 ps of the -181.8 (top_be_14). Two more rounds reached only -105.5
-# ps, on port paths that repair does not buffer, for 26 minutes more, so the
-# flow takes one.
+# Repair sees the new buffers' wires only as placed, and the route after
+# it took some of them along M2 and M3: one round at a 20% slew margin left
+# -106.2 ps of the -181.8 and 43 pins over the slew limit (top_be_14), and
+# three reached only -105.5 ps. At a 40% margin each round repairs most of
+# what the last route left, and three rounds took top_be_15 from -135.6 ps
+# and 163 pins to -43.7 ps and 4 pins, in 42 minutes on 4 cores.
 set resistance_aware [expr { $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : "" }]
 for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
   set setup_slack [sta::worst_slack_cmd max]
-  puts [format "post_global_route: round %d, worst setup slack %.1f ps" $round [expr { $setup_slack * 1e12 }]]
+  set slew_pins [sta::max_slew_violation_count]
+  puts [format "post_global_route: round %d, worst setup slack %.1f ps, %d pins over their slew limit" \
+    $round [expr { $setup_slack * 1e12 }] $slew_pins]
   report_tns -digits 1
-  if { $round > 1 && $setup_slack >= 0 } {
+  if { $round > 1 && $setup_slack >= 0 && $slew_pins == 0 } {
     break
   }
 
   # Repair slew, setup and hold, legalize the new cells and route again
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
   detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
   global_connect
@@ -29,7 +33,7 @@ for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
 
 # Report the routes that detailed routing takes
 estimate_parasitics -global_routing
-puts "post_global_route: after repair"
+puts "post_global_route: after repair, [sta::max_slew_violation_count] pins over their slew limit"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

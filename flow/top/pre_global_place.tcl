@@ -89,7 +89,14 @@ foreach { name unit_x } [list u_dispatch $::env(TOP_WEST_STRIP) \
 buffer_ports
 
 # Join each buffer to its edge's unit
-set edge_units { coef_* dispatch rate_* collect commit_* collect s_axi_* axi }
+# The test inputs have no unit of their own, so their buffers were free:
+# top_be_14 placed scan_in's in the spine, 190 um from its port, and the
+# port's own wire ran up a channel on M3 with 609 ps of slew at SS. Their
+# buffers join the south strip's broadcast region, which holds their ports'
+# edge. The scan outputs' buffers stay free: in the south strip they left
+# the lanes' own scan drivers the whole way down (-687 ps at placement).
+set edge_units { coef_* dispatch rate_* collect commit_* collect s_axi_* axi scan_in* broadcast_south
+  scan_en broadcast_south test_mode broadcast_south }
 set joined [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

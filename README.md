@@ -29,7 +29,13 @@ SS, `runs/top_fixes.rst`). It misses the slew
 limit on 106 pins of long wires, the top's 2.0% share of the IR drop
 (2.28% with each lane at its own sign-off's power), and the routing and
 LVS checks on the router's six leftovers. `runs/top_repair.rst` has the
-run and `signoff/pending` every miss with its figure. `make signoff` has
+run and `signoff/pending` every miss with its figure. The flow since
+repairs slew after global route at a 40% margin in three rounds, holds the
+test inputs' buffers beside their ports and doubles the M7 straps over the
+lanes: the next top, `top_be_15`, came out of global route at -43.7 ps with
+4 pins over the slew limit, against -106.2 ps and 43 for `top_be_14`, and a
+floorplan probe of its grid read 1.71% of drop (`runs/top_fixes.rst`). It
+has not been routed yet. `make signoff` has
 not yet run from a clean checkout with the top.
 
 ![cuero_rdo routed, top_be_14](runs/images/cuero_rdo_routed.png)
