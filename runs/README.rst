@@ -340,7 +340,17 @@ is the placer's estimate of overflowed tiles.
      - -43.7 at global route after repair (-135.6 before), flow constraints
      - -97.8 at global route
      - +10.0 at SS, global route
-     - 393 tracks in 3 gcells
+     - 393, the final congestion report's total (325 for top_be_14)
      - not routed
      - 7,267.5 at placement (logic)
      - `top fixes <top_fixes.rst>`_
+   * - release_5
+     - both
+     - ``make signoff`` from a clean checkout of commit 75a3a53: both levels to GDS, both sign-off runs and the project's scripts, 5 h 17 min
+     - +74.3 (lane), -77.8 (top, sign-off)
+     - 0 (lane), -143.4 (top)
+     - +6.5 (lane), +4.1 (top)
+     - 0 (lane), as top_be_14 (top)
+     - 0 (lane); top 21 router violations, sign-off DRC passes
+     - 9,900 (lane), 8,310 (top cells)
+     - `release runs <release.rst>`_

@@ -71,3 +71,52 @@ clone, was rebuilding the lane from its floorplan, which would not have
 ended with the top in one session, and was stopped too. The lane's results in that build
 folder are therefore no longer release_1's, and no figure is taken from
 either run.
+
+release_5
+---------
+
+Commit ``75a3a53``, whose ``make signoff`` runs the lane's sign-off beside
+the top's build and the project's scripts beside the top's sign-off. It ran
+in a fresh clone with its own empty ``build/``, as ``make signoff
+FLOW_THREADS=8`` pinned to 11 cores, with the default 4 cores for the
+lane's sign-off and 7 for the top's. It took 5 h 17 min, from 09:24 to
+14:41: the lane's build 83 minutes, the lane's sign-off 26 minutes beside
+the top's build, the top's build 2 h 38 min, and the top's sign-off 76
+minutes with the scripts beside it (29 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_rdo_lane``
+     - PASS
+   * - ``build_cuero_rdo``
+     - PASS: routed with 21 router violations, 27 ECO swaps, GDS and views
+   * - ``signoff_rdo_lane``
+     - SIGNOFF PASS rdo_lane: 27 passed
+   * - ``signoff_cuero_rdo``
+     - SIGNOFF FAIL cuero_rdo: 22 passed; failed: levels; open: routing,
+       ir, lvs, slack, electrical, record
+   * - ``four_state``, ``scan_shift``, ``vt_mix``, ``outline``
+     - PASS
+   * - ``flat_timing``
+     - FAIL: 6,588 drivers not fully annotated in each session, setup
+       -110.4 ps in func at the slow corner
+
+The lane's figures equal lane_be_5's and release_1's (setup +74.3 ps at
+SS, hold +6.5 ps at FF, 54.2 mW, 9,900.3 um2 of cells, 465,548.9 um of
+wire). The top rebuilt to the same result as top_be_14, which was built
+from the same flow in stages: the same 21 router violations and 27 swaps,
+and at sign-off the same figures (setup -77.8 ps at SS on ``scan_in[1]``,
+hold +4.1 ps at FF, 453.1 mW, 8,310.3 um2 of top cells, 106 slew pins,
+2.27% and 2.28% of drop, the same 6 routing markers and the one LVS
+short). DRC passed (614 of 3,066 windows).
+
+``levels`` failed only on its pending row: with the lane's own run beside
+it in the same build folder, the check passed, and the row is removed. Every
+open item is under its pending row. The slack miss is the path that the
+functional constraints declare false since commit ``09ef0bb``, and the
+flat timing's setup miss is the same path (top fixes record). The
+``make signoff`` target itself ran as written: 2 of 9 steps failed, and it
+ended with status 1, as it must while a step fails.

@@ -179,9 +179,9 @@ detailed routes (35 GB each at their peak) do not fit the machine together.
      - -106.2 ps, 43 pins over the slew limit (one round)
      - -43.7 ps, 4 pins (three rounds: -95.0 and 13, -94.5 and 9 at the
        starts of rounds 2 and 3); hold +10.0 ps
-   * - overflow
-     - 181 tracks in 5 gcells
-     - 393 tracks in 3 gcells, 391 of them on M6
+   * - overflow, the final congestion report's total
+     - 325, 320 of them on M6
+     - 393, 391 of them on M6
    * - floorplan IR probe (above), VDD
      - 2.27%
      - 1.71%, 12.0 mV

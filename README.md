@@ -29,14 +29,18 @@ SS, `runs/top_fixes.rst`). It misses the slew
 limit on 106 pins of long wires, the top's 2.0% share of the IR drop
 (2.28% with each lane at its own sign-off's power), and the routing and
 LVS checks on the router's six leftovers. `runs/top_repair.rst` has the
-run and `signoff/pending` every miss with its figure. The flow since
+run and `signoff/pending` every miss with its figure. `make signoff` then
+ran from a clean checkout of commit 75a3a53 (run `release_5`, 5 h 17 min):
+the lane passed again with the same figures, and the top rebuilt to the
+same result as `top_be_14`: SIGNOFF FAIL with 22 checks passed, failed only
+on the stale pending row of `levels` (now removed), and every open item
+under its pending row (`runs/release.rst`). The flow since
 repairs slew after global route at a 40% margin in three rounds, holds the
 test inputs' buffers beside their ports and doubles the M7 straps over the
 lanes: the next top, `top_be_15`, came out of global route at -43.7 ps with
 4 pins over the slew limit, against -106.2 ps and 43 for `top_be_14`, and a
 floorplan probe of its grid read 1.71% of drop (`runs/top_fixes.rst`). It
-has not been routed yet. `make signoff` has
-not yet run from a clean checkout with the top.
+has not been routed yet.
 
 ![cuero_rdo routed, top_be_14](runs/images/cuero_rdo_routed.png)
 
@@ -67,7 +71,7 @@ review or a failing test, and is recorded with it.
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
 | static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 2.28% on VSS and 2.27% on VDD with each lane at 54.2 mW (sign-off, 453.1 mW at TT): not met | lane_be_5, top_be_14 |
 | sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS (`runs/signoff.csv`) | lane_be_5, commit fc5c98c |
-| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: see `signoff/pending` | top_be_14, commit 894720d |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 22 checks passed, see `signoff/pending` | release_5, commit 75a3a53 (as top_be_14) |
 
 Figures that rest on the SRAM's timing view are estimates, because its
 Liberty is typical-only (sign-off derates it by 10%). The run names refer to
