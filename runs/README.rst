@@ -354,3 +354,13 @@ is the placer's estimate of overflowed tiles.
      - 0 (lane); top 21 router violations, sign-off DRC passes
      - 9,900 (lane), 8,310 (top cells)
      - `release runs <release.rst>`_
+   * - top_be_15 routed
+     - ``cuero_rdo``
+     - top_be_15 routed in 19 iterations, the swap ECO (38 swaps), fill, GDS; no sign-off
+     - +21.3 in the flow's final report (-7.0 routed before the ECO)
+     - 0
+     - -0.4 at FF, 9 endpoints
+     - 
+     - 6 router violations
+     - not read
+     - `top fixes <top_fixes.rst>`_

@@ -193,3 +193,23 @@ inputs. top_be_15's worst paths after repair end at
 router now has 19 iterations (0 to 18) in place of 15, since top_be_14's
 last iteration still took its violations from 50 to 21; top_be_15 has not
 been routed to show what that gains.
+
+top_be_15 routed
+----------------
+
+top_be_15's detailed route started once ``release_5``'s had ended, with 8
+threads on 8 cores beside that run's sign-off, and took 1 h 58 min. It
+ended after iteration 18 with 6 violations (10 after iterations 14 to 16,
+17 after 17), against top_be_14's 21. The swap ECO took setup at SS from
+-7.0 to +27.7 ps with 38 swaps. The flow's final report, on the flow's
+constraints and one SPEF for each corner, gave:
+
+- setup +21.3 ps at SS, no setup endpoint under zero;
+- hold -0.4 ps at FF, 9 endpoints and -0.7 ps in all;
+- 5 pins over the slew limit: ``scan_out[0]`` to ``scan_out[3]`` (401 to
+  511 ps, the scan outputs' wires down a channel to the south edge) and
+  ``u_dispatch/wire5922/A`` (329 ps), against 106 for top_be_14 at
+  sign-off.
+
+No sign-off ran on top_be_15 in this session, so its routing, IR, slew and
+timing items are not judged; these figures are the flow's estimates.

@@ -39,8 +39,11 @@ repairs slew after global route at a 40% margin in three rounds, holds the
 test inputs' buffers beside their ports and doubles the M7 straps over the
 lanes: the next top, `top_be_15`, came out of global route at -43.7 ps with
 4 pins over the slew limit, against -106.2 ps and 43 for `top_be_14`, and a
-floorplan probe of its grid read 1.71% of drop (`runs/top_fixes.rst`). It
-has not been routed yet.
+floorplan probe of its grid read 1.71% of drop (`runs/top_fixes.rst`).
+Routed, it left 6 router violations (21 for `top_be_14`), and the flow's
+final report gives setup +21.3 ps at SS, hold -0.4 ps at FF and 5 pins
+over the slew limit, 4 of them the scan outputs. No sign-off has run on
+it yet.
 
 ![cuero_rdo routed, top_be_14](runs/images/cuero_rdo_routed.png)
 
