@@ -90,3 +90,8 @@ min = 80
 [[goal]]
 figure = "bench_rate_latency_cycles"
 max = 6
+
+# Die outline, fixed at RTL freeze (728.176 x 410.6 um)
+[[goal]]
+figure = "die_area_um2"
+max = 298990

@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Lane outline, fixed at RTL freeze (154.656 x 184.14 um, 53% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 28479
