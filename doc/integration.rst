@@ -116,6 +116,110 @@ cycles. After a reset of ``clk`` you must initialize the four context sets
 through ``INIT_CMD`` before you set ``CTRL.enable``, because the SRAM contents
 are not reset.
 
+Reset tests
+~~~~~~~~~~~
+
+The table lists the reset tests against the requirement. Each test is a
+testbench run ``+test=NAME`` and the phase that it prints, and the third
+column gives what a waveform of that run shows (RTL of commit fc5c98c,
+testbench and cases of commit 011d8af, cycles numbered as the testbench
+numbers them). Throughout every run the testbench checks that
+``coef_ready``, ``commit_ready`` and ``rate_valid`` stay low while the core
+is in reset, and that no AXI ready or response valid is high while
+``aresetn`` holds the slave in reset. The outcome of each reset that meets a
+transfer is given in the interface document (Cuero-RDO interface, section
+Resets in mid-transfer).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Requirement
+     - Test
+     - Shown in the run
+   * - ``rst_n`` alone in mid-traffic
+     - ``resets``, *rst_n alone in mid-traffic, a group waiting through it*
+     - ``rst_n`` low in cycles 734 to 741 with ``aresetn`` high, while the
+       rates of a round of 32 candidates were leaving. A rate transferred
+       in cycle 734.
+   * - ``aresetn`` alone in mid-traffic
+     - ``resets``, *aresetn alone in mid-traffic, an access in the first
+       cycle after it*; ``handshake``, *DR-5 aresetn in each cycle of an
+       init handshake*
+     - In ``resets``, ``aresetn`` low for two ``aclk`` cycles (``clk``
+       cycles 1001 to 1004) with ``rst_n`` high, while rates were leaving
+       and no AXI access was in flight. In ``handshake``, an ``INIT_CMD``
+       write was in flight.
+   * - an access in the first cycle after ``rst_n``
+     - ``resets``, *rst_n alone in mid-traffic, a group waiting through it*
+     - The group that waited through the reset was transferred in cycle
+       744, the first cycle in which ``coef_ready`` can be high (two cycles
+       after ``rst_n`` is first high). A commit or an AXI access to the
+       ``clk`` domain in that cycle: missing.
+   * - an access in the first cycle after ``aresetn``
+     - ``resets``, *aresetn alone in mid-traffic, an access in the first
+       cycle after it*
+     - A read of ``ID`` whose ``s_axi_arvalid`` was first sampled at the
+       second ``aclk`` edge after ``aresetn`` rose, the earliest edge at
+       which an AXI master may present a valid. A write in that cycle:
+       missing.
+   * - an access in the first cycle after both resets together
+     - missing
+     - After both resets the testbench resumes only once both have been
+       high for more than one cycle, so the first access came two ``aclk``
+       cycles after the earliest edge.
+   * - minimum length of ``rst_n`` alone
+     - ``resets``, *rst_n alone in mid-traffic, a group waiting through it*
+       and *rst_n in each cycle of a CTRL write crossing to clk*;
+       ``handshake``, *rst_n in each cycle of an init handshake*
+     - 8 ``clk`` cycles in each.
+   * - minimum length of ``aresetn`` alone
+     - ``resets``, *aresetn alone in mid-traffic, an access in the first
+       cycle after it*; ``handshake``, *DR-5 aresetn in each cycle of an
+       init handshake*
+     - 2 ``aclk`` cycles in each.
+   * - minimum lengths together
+     - ``resets``, *random inputs, then both resets at their minimum
+       length* and *both resets in mid-traffic with a commit running*
+     - ``rst_n`` low for 8 ``clk`` cycles and ``aresetn`` for 2 ``aclk``
+       cycles within them (cycles 302 to 309 and 1157 to 1164). The second
+       fell while the sequencer was running a commit.
+   * - from a random start state
+     - ``resets``, *random inputs, then both resets at their minimum
+       length*
+     - 300 cycles of random values on every input from time 0, then both
+       resets, before any output is checked. ``make bench`` starts every
+       register at 0. The same run also passes from random register values
+       (plusargs ``+verilator+rand+reset+2`` with ``+verilator+seed+1`` to
+       ``+verilator+seed+4``), which ``make bench`` does not run.
+   * - ``rst_n`` in each cycle of a ``CTRL`` write crossing to ``clk``
+     - ``resets``, *rst_n in each cycle of a CTRL write crossing to clk*
+     - ``rst_n`` first low in both ``clk`` cycles of the ``aclk`` cycle
+       that accepted the write, in each of the 5 cycles after it, and at
+       three points before it.
+   * - ``rst_n`` in each cycle of an init handshake
+     - ``handshake``, *rst_n in each cycle of an init handshake*
+     - ``rst_n`` first low in both ``clk`` cycles of the ``aclk`` cycle
+       that accepted the ``INIT_CMD`` write and in each of the 55 cycles
+       after it. In an init without a reset, ``init_busy`` falls 50 cycles
+       after that edge.
+   * - ``aresetn`` in each cycle of an init handshake
+     - ``handshake``, *DR-5 aresetn in each cycle of an init handshake*
+     - ``aresetn`` first low in every ``aclk`` cycle from 1 to 56 ``clk``
+       cycles after the accepting edge.
+   * - ``aresetn`` in each cycle of a ``CTRL`` write crossing
+     - missing
+     -
+   * - either reset in each cycle of a ``STATUS`` clear crossing to ``clk``
+     - missing
+     -
+   * - either reset in each cycle of a read of ``clk``-domain state
+       (``STATUS`` bits 0 to 7, ``INIT_CMD``, ``ROUNDS``, ``RATES``,
+       ``COMMITS``)
+     - missing
+     - ``resets``, *INIT_CMD refused while the core is in reset*, reads
+       ``INIT_CMD`` once during a 40-cycle ``rst_n``.
+
 Scan
 ----
 

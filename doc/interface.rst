@@ -202,37 +202,6 @@ round, a candidate whose last group has not been dispatched, or a
 ``src_set`` or ``page`` other than its first group's, is accepted, flagged
 and has no effect.
 
-Outcomes where requests meet
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Requests
-     - Outcome
-   * - a commit and prefetches of rows that it changes
-     - a candidate ordered before the commit reads the old rows, one ordered
-       after reads the new rows
-   * - a commit and a write-back
-     - independent: write-backs go to round slots, commits to context sets;
-       the commit waits for its winner's write-back
-   * - an init and a commit
-     - executed one at a time in the dispatcher's order; the later one sees the
-       earlier one's rows
-   * - a release and a commit of one round
-     - the first taken by the dispatcher decides the round; the second is
-       flagged ``COMMIT_ROUND`` and has no effect
-   * - two commits
-     - executed in order
-   * - an AXI read and write of one register in one cycle
-     - the read returns the value before the write
-   * - two AXI writes
-     - one write is outstanding at a time; they take effect in order
-   * - a status bit set by the core in either ``clk`` cycle of the ``aclk``
-       cycle in which a write clears it
-     - the bit stays set, because the clear acts in the first ``clk`` cycle
-       only
-
 AXI4-Lite registers
 -------------------
 
@@ -497,7 +466,219 @@ Marker fields in ``grp_level``: [1:0] table entry, [2] kind (0 commit, 1 init),
 round. The other bits are 0. An init marker changes every row of its target
 set whatever bit 7 says.
 
-A ``cw`` store command and a ``cr`` read to one engine in the same cycle give
-the ``cw`` command the store port and drop the read. A retire and a marker of
-one table entry in the same cycle leave the entry valid with the marker's
-fields. The top sends neither pair.
+Requests that meet
+------------------
+
+This section gives the outcome wherever two requests can meet on one
+address or resource, as the RTL of commit fc5c98c behaves, and names the
+bench run that exercises each case. A run is a testbench run
+``+test=NAME``, and the phase given in italics is one that the run prints,
+cut to its first words where it is long. A case marked "no test" is reached
+by no run.
+
+Store port
+~~~~~~~~~~
+
+Each engine's context store has one port. Its priority and cycle counts are
+given in the banking note (Cuero-RDO context store banking, section Store
+port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Requests
+     - Outcome
+     - Test
+   * - a ``cw`` write, copy read or copy write, and a write-back or prefetch
+       row of the same engine
+     - The store command takes the port. The other row keeps its place and
+       is granted in a later cycle.
+     - ``workload``, ``second``, ``replay``, ``rules``, ``backpressure``
+   * - a ``cr`` source read, and a write-back or prefetch row of the engine
+       that it reads
+     - The source read takes the port and the other row waits.
+     - ``workload``, *dense rounds* (both), ``second`` and ``replay``
+       (write-back)
+   * - a write-back row and a prefetch row
+     - The write-back row takes the port.
+     - ``workload``; ``second``, *a commit right behind a candidate whose
+       prefetch a write-back delays*; ``rules``
+   * - a prefetch held by a set operation, and a write-back row
+     - The held prefetch does not ask for the port, so write-backs pass it.
+       It also holds back the prefetch of a younger candidate of the same
+       engine until the retire.
+     - ``replay``, *cex_held_prefetch: a held prefetch while the winner's
+       write-back waits for a copy*
+   * - a ``cw`` store command and a ``cr`` read to one engine in the same
+       cycle, at the lane pins
+     - The store command takes the port and the read is dropped, so no
+       ``cs_valid`` follows. The top never sends the pair, because the
+       collector sends source reads only in its read step.
+     - no test (the top cannot send it)
+   * - a copy write and its copy read
+     - The copy write stores the macro output of its own grant cycle, so it
+       must reach the lane exactly two cycles after its copy read. The
+       collector sends each two rows as copy read, copy read, copy write,
+       copy write.
+     - ``second``, *commit onto another set copies the other pages*;
+       ``replay``, *cex_mixture: a copy commit and a commit of the older
+       round into one set*; ``rules``, *rule 5*
+
+Set operations and order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Requests
+     - Outcome
+     - Test
+   * - a commit or init, and the prefetch of a row that it changes
+     - A candidate whose first group left the skid buffer before the marker
+       reads the old rows, because the operation waits until the eighth row
+       of that prefetch is granted. A candidate dispatched after the marker
+       is held until the retire and reads the new rows.
+     - before the marker: ``second``, *a commit behind three candidates on
+       every engine* and *a commit right behind a candidate whose prefetch
+       a write-back delays*; ``replay``, *cex_before: a prefetch ordered
+       before an init of its set*. After it: ``second``, *a candidate sent
+       after the commit handshake sees the winner* and *commit onto another
+       set copies the other pages*; ``replay``, *cex_hold: a candidate sent
+       right after the commit handshake*; ``axi``, *a candidate behind an
+       init waits for its retire*
+   * - a commit and its winner's write-back
+     - They use different rows, because write-backs go to round slots and
+       commits to context sets. The commit starts only once the winner's
+       round slot is written.
+     - ``second``, *a commit waits for its winner's write-back*; ``rules``,
+       *rule 1*
+   * - a commit and an init
+     - They run one at a time in the dispatcher's order, and the later one
+       sees the earlier one's rows. When the dispatcher takes a commit or a
+       release in a cycle in which an init is waiting, the command goes
+       first and the init marker follows in the next cycle in which the
+       next table entry is free.
+     - ``second``, *a commit and an init of one set, in both orders* and
+       *an init and four commits, one more than the operation table holds*.
+       The same cycle: no test.
+   * - a release and a commit of one round
+     - The first that the dispatcher takes decides the round. The second is
+       flagged ``COMMIT_ROUND`` and has no effect.
+     - ``second``, *a release and a commit of one round*; ``replay``,
+       *cex_decide: a release right behind the placed commit of its round*
+   * - two commits
+     - They run in the order taken, so a later commit onto the same rows
+       overwrites an earlier one.
+     - ``second``, *two commits onto one page take effect in order*
+   * - a commit with ``target_set`` unequal to ``src_set``, and another
+       undecided round that started from ``target_set``
+     - ``SET_HAZARD`` is set and the commit runs. An init of a set that an
+       undecided round started from does the same.
+     - ``second``, *SET_HAZARD: commit onto the source set of another
+       undecided round*; ``rules``, *rule 4*
+   * - a group in the skid buffer and a commit or init marker
+     - The group is ordered after the operation (see Commit command above).
+     - ``second``, *fifth round waits in the skid buffer for the oldest
+       commit* and *a round's next first group in every cycle around its
+       commit's retire*; ``replay``, *cex_hold*
+   * - a marker that reuses a table entry, and that entry's retire
+     - The dispatcher reuses an entry only after every lane has dropped it,
+       so the marker reaches each lane after the retire. A lane that saw
+       both in the same cycle would keep the entry valid with the marker's
+       fields.
+     - ``replay``, *cex_stale_status*; ``rules``, *rule 6*. The same cycle:
+       no test (the top cannot send it).
+
+AXI4-Lite
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Requests
+     - Outcome
+     - Test
+   * - a read and a write of one register accepted at the same ``aclk``
+       edge
+     - The read returns the value before the write.
+     - ``axi``, *a read and a write of one register in one cycle*
+       (``INIT_WORD`` and ``CTRL``)
+   * - a second write while a write response is pending, or a second read
+       while a read response is pending
+     - The slave accepts a write only while no write response is pending,
+       so the second write waits until the response is taken, and writes
+       take effect in order. Reads behave the same way.
+     - no test (the testbench issues one access at a time)
+   * - a ``STATUS`` write that clears a bit, and the core setting that bit
+       in either ``clk`` cycle of the same ``aclk`` cycle
+     - The bit stays set, because the clear acts in the first ``clk`` cycle
+       only and a bit set in that cycle wins.
+     - no test
+   * - an ``INIT_CMD`` write while an init is requested, acknowledged or
+       running, or while the core is in reset
+     - The write returns ``SLVERR``, sets ``INIT_REFUSED`` and starts
+       nothing.
+     - ``axi``, *INIT_CMD refused while an init is pending*; ``resets``,
+       *INIT_CMD refused while the core is in reset*; ``handshake``, *DR-5
+       INIT_CMD refused after aresetn until the core is idle*
+   * - a change of ``INIT_WORD`` while an init runs
+     - The init writes the value latched when its ``INIT_CMD`` write was
+       accepted.
+     - ``handshake``, *DR-5 every set still holds its own word*, where
+       ``aresetn`` returns ``INIT_WORD`` to its reset value during each
+       init. A write to ``INIT_WORD``: no test.
+
+Resets in mid-transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset tests against the requirement are listed in the integration notes
+(Cuero-RDO integration notes, section Reset tests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Requests
+     - Outcome
+     - Test
+   * - a coefficient transfer in the cycle in which ``rst_n`` is first
+       sampled low
+     - The transfer happens, because ``coef_ready`` falls only after that
+       edge, and the group is discarded with the rest.
+     - ``resets``, *both resets in mid-traffic with a commit running*
+   * - a commit transfer in the cycle in which ``rst_n`` is first sampled
+       low
+     - The command is taken and discarded in the same way.
+     - no test
+   * - a rate waiting or leaving when ``rst_n`` falls
+     - A rate whose transfer completes before ``rate_valid`` falls is
+       delivered. The rates behind it are discarded.
+     - ``resets``, *rst_n alone in mid-traffic, a group waiting through it*
+       (a rate transferred in the first low cycle)
+   * - ``rst_n`` during a set operation's stream into the stores
+     - The operation is aborted, and you must initialize its target set
+       again.
+     - a commit: ``resets``, *both resets in mid-traffic with a commit
+       running* (with ``aresetn``). An init: ``handshake``, *rst_n in each
+       cycle of an init handshake*. A commit with ``rst_n`` alone: no
+       test.
+   * - ``rst_n`` during an init handshake
+     - The core drops its acknowledge and busy, and the AXI side drops its
+       request when it sees the core in reset. An init not yet taken is
+       cancelled and one that is running is aborted.
+     - ``handshake``, *rst_n in each cycle of an init handshake*
+   * - ``rst_n`` during a ``CTRL`` write crossing to ``clk``
+     - ``CTRL`` lives in the ``aclk`` domain and keeps the written value,
+       and ``coef_ready`` follows it once the core leaves reset.
+     - ``resets``, *rst_n in each cycle of a CTRL write crossing to clk*
+   * - ``aresetn`` during an AXI transfer
+     - The transfer is dropped without a response and the registers return
+       to their reset values.
+     - ``handshake``, *DR-5 aresetn in each cycle of an init handshake*
+   * - ``aresetn`` during an init that the core has acknowledged
+     - The init completes, and ``INIT_CMD`` refuses writes until it has.
+     - ``handshake``, *DR-5 aresetn in each cycle of an init handshake* and
+       *DR-5 INIT_CMD refused after aresetn until the core is idle*
