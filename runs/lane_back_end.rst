@@ -102,3 +102,39 @@ slew that failed the first whole run (216 ps at the cache word gates, one
 ICGx4 for 32 flops) is 35.8 ps with four ICGx5 a word. The 51 pins over
 320 ps of slew are gone with the 20% margin. Every figure rests on the SRAM's
 typical-only view and is an estimate.
+
+Hold buffers to recover
+-----------------------
+
+The lane's routed database (lane_be_5, ``6_final.odb``) holds 6,116 hold
+buffers, all BUFx2 in RVT, against the 6,268 that the repair after the tree
+reported (the later stages resized or removed the rest). A count by
+connectivity, which follows each buffer through the chain of buffers on
+either side, gives the classes below. It was run on the database alone, with
+no timing loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Cause
+   * - loads only scan inputs (SI)
+     - 4,408
+     - a shift path from QN to the next SI has 14 to 16 ps at FF, under the
+       10 ps margin once the tree's skew is counted
+   * - driven from a lane input port
+     - 1,262
+     - the lane's inputs carry a minimum input delay of 0, so every hold
+       path from a port starts with no time
+   * - loads scan and functional inputs
+     - 270
+     - shared nets
+   * - other
+     - 176
+     - functional register-to-register paths
+
+The lane passes sign-off with them, so they stay in this release. They are
+the first area and power to recover: a scan order that keeps each chain
+within one clock gate's sinks, and an input delay at the top's real
+minimum, would remove most of them. Neither was tried.

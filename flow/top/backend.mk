@@ -29,26 +29,30 @@ top-route:
 
 # Repair of the routed database on extracted wires (eco.tcl): the routed
 # database is kept as 5_route_routed.odb and the repaired one takes its
-# place for the final stages. The stage fails when OpenROAD does: its log
+# place for the final stages. Each extraction runs in a session of its own,
+# before the repair and after it. The stage fails when OpenROAD does: its log
 # once went through tee, which hid the detailed router's crash in top_be_11.
 TOP_ECO_THREADS ?= $(FLOW_THREADS)
 TOP_ECO_END_ITERATION ?= 3
-# swap: faster Vt flavours only, on the routed wires; route: repair with
-# buffers, then route the changed nets again
+# swap: Vt flavours only, on the routed wires; route: repair with buffers
+# and sizing, then route the changed nets again
 TOP_ECO_MODE ?= swap
+TOP_ECO_EXTRACT = ECO_EXTRACT_IN=$(1) ECO_EXTRACT_SPEF=$(2) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(TOP_BE_PIN) $(OPENROAD) flow/top/eco_extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+TOP_ECO_RUN = ECO_SWAPS=$(TOP_BUILD)/eco_swaps.txt \
+  ECO_SDC=flow/top/cuero_rdo_flow.sdc ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
+  ECO_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" ECO_DONT_USE="$(LANE_DONT_USE)" \
+  ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \
+  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_PASSES=10 ECO_HOLD_MARGIN=5 ECO_HOLD_PASSES=5 ECO_HOLD_SETUP_ROOM=30 ECO_SETUP_HOLD_ROOM=15 \
+  TOP_MAX_DISPLACEMENT="3000 400" TOP_M2_ADJUSTMENT=0.20 TOP_UPPER_LAYER_ADJUSTMENT=0.05 PLATFORM_DIR=$(PLATFORM_DIR) \
+  ECO_FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
+  $(TOP_BE_PIN) $(OPENROAD) flow/top/eco.tcl
 .PHONY: top-eco
 top-eco:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	$(call TOP_ECO_EXTRACT,$(TOP_RESULTS)/5_route_routed.odb,$(TOP_BUILD)/eco_before.spef,$(TOP_BUILD)/eco_extract_before.log)
 	ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_MODE=$(TOP_ECO_MODE) \
-	  ECO_SWAPS=$(TOP_BUILD)/eco_swaps.txt \
-	  ECO_SDC=flow/top/cuero_rdo_flow.sdc ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
-	  ECO_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" ECO_DONT_USE="$(LANE_DONT_USE)" \
-	  ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \
-	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_PASSES=10 ECO_HOLD_MARGIN=5 ECO_HOLD_PASSES=5 ECO_HOLD_SETUP_ROOM=30 ECO_SETUP_HOLD_ROOM=15 \
-	  TOP_MAX_DISPLACEMENT="3000 400" TOP_M2_ADJUSTMENT=0.20 TOP_UPPER_LAYER_ADJUSTMENT=0.05 \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ECO_FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
-	  $(TOP_BE_PIN) $(OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || \
+	  ECO_SPEF=$(TOP_BUILD)/eco_before.spef $(TOP_ECO_RUN) > $(TOP_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/eco.log; cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \
 	    echo "top-eco: the ECO failed, see $(TOP_BUILD)/eco.log; 5_route.odb is the routed database again"; exit 1; }
 	if [ $(TOP_ECO_MODE) = swap ]; then \
@@ -57,7 +61,10 @@ top-eco:
 	  { tail -20 $(TOP_BUILD)/eco_apply.log; cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \
 	    echo "top-eco: applying the swaps failed, see $(TOP_BUILD)/eco_apply.log"; exit 1; }; \
 	  grep -E '^eco:' $(TOP_BUILD)/eco_apply.log; fi
-	grep -E '^eco:' $(TOP_BUILD)/eco.log
+	$(call TOP_ECO_EXTRACT,$(TOP_RESULTS)/5_route.odb,$(TOP_BUILD)/eco_after.spef,$(TOP_BUILD)/eco_extract_after.log)
+	ECO_IN=$(TOP_RESULTS)/5_route.odb ECO_MODE=report ECO_SPEF=$(TOP_BUILD)/eco_after.spef \
+	  $(TOP_ECO_RUN) > $(TOP_BUILD)/eco_after.log 2>&1 || { tail -20 $(TOP_BUILD)/eco_after.log; exit 1; }
+	grep -E '^eco:' $(TOP_BUILD)/eco.log $(TOP_BUILD)/eco_after.log
 
 # Metal fill, final report with a SPEF per corner, GDS with the lanes merged
 .PHONY: top-final

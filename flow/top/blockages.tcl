@@ -24,19 +24,69 @@ foreach inst [$block getInsts] {
     dict set rows $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# Find the fixed repeaters in the channels, and the cells of their rows
+set repeater_cells [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] && ![regexp {^(TAP|PHY)_} [$inst getName]] } {
+    dict set repeater_cells [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] && [dict exists $repeater_cells [$box yMin]] } {
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Leave only the sites of those cells free in their rows, since the
+# legalizer counts a cell under a blockage as outside every row
 dict for {key box} $rows {
   lassign $box left bottom right top
-  odb::dbBlockage_create $block [expr { $left - $halo }] [expr { $bottom - $halo }] \
-    [expr { $right + $halo }] [expr { $top + $halo }]
+  set left [expr { $left - $halo }]
+  set right [expr { $right + $halo }]
+  set low [expr { $bottom - $halo }]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr { [$row_height yMax] - [$row_height yMin] }]
+  foreach row_y [lsort -integer [dict keys $row_cells]] {
+    if { $row_y < $low || $row_y >= $top + $halo } {
+      continue
+    }
+    if { $row_y > $low } {
+      odb::dbBlockage_create $block $left $low $right $row_y
+    }
+    set x $left
+    foreach cell [lsort -integer -index 0 [dict get $row_cells $row_y]] {
+      lassign $cell cell_left cell_right
+      if { $cell_right <= $left || $cell_left >= $right } {
+        continue
+      }
+      if { $cell_left > $x } {
+        odb::dbBlockage_create $block $x $row_y $cell_left [expr { $row_y + $row_height }]
+      }
+      set x [expr { max($x, $cell_right) }]
+    }
+    odb::dbBlockage_create $block $x $row_y $right [expr { $row_y + $row_height }]
+    set low [expr { $row_y + $row_height }]
+  }
+  odb::dbBlockage_create $block $left $low $right [expr { $top + $halo }]
 }
-puts "blockages: placement blocked over [dict size $rows] lane rows and their channels"
+puts "blockages: placement blocked over [dict size $rows] lane rows and their channels,\
+ but for [dict size $repeater_cells] rows of fixed repeaters"
 
 # Remove the channels' rows with their taps and end caps, which the
-# legalizer would otherwise count as cells outside any row
+# legalizer would otherwise count as cells outside any row. A row that holds
+# a fixed repeater stays, with its end caps.
 set channel_rows {}
 set row_spans [dict create]
 foreach row [$block getRows] {
   set row_box [$row getBBox]
+  if { [dict exists $repeater_cells [$row_box yMin]] \
+    && [dict get $repeater_cells [$row_box yMin]] >= [$row_box xMin] \
+    && [dict get $repeater_cells [$row_box yMin]] < [$row_box xMax] } {
+    continue
+  }
   dict for {key box} $rows {
     lassign $box left bottom right top
     if { [$row_box xMin] >= $left && [$row_box xMax] <= $right \
@@ -67,7 +117,8 @@ foreach inst [$block getInsts] {
 foreach row $channel_rows {
   odb::dbRow_destroy $row
 }
-puts "blockages: [llength $channel_rows] channel rows and $removed taps and end caps removed"
+puts "blockages: [llength $channel_rows] channel rows and $removed taps and end caps removed,\
+ [dict size $repeater_cells] rows kept for fixed repeaters"
 
 # Join new cells to the supply nets
 global_connect

@@ -93,6 +93,13 @@ export SCAN_DOMAINS = clk:4 aclk:5
 # The reset pin registers sit in the north strip, this fraction of the way
 # from rst_n to their unit's strip (pre_global_place.tcl)
 export TOP_RESET_PIN_FRACTION ?= 0.9
+# The lanes' four scan outputs leave the spine through one strong buffer
+# each (pre_global_place.tcl)
+export TOP_SCAN_LAUNCH_CELL ?= BUFx12f_ASAP7_75t_L
+export TOP_SCAN_LAUNCH_COUNT ?= 4
+export TOP_SCAN_REPEATER_CELL ?= BUFx12f_ASAP7_75t_L
+# The test ports' buffers stay within this distance of the outer test ports
+export TOP_TEST_PORT_REACH ?= 15
 export SCAN_STRIP_UM = 10
 # Lane pins on a channel edge get a buffer at the channel's end
 # (lane_drops.tcl)

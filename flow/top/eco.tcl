@@ -67,8 +67,10 @@ proc eco_unrouted { } {
 # Swap the cells of paths under a margin, in passes. Setup takes faster
 # flavours on every cell of a path whose pin keeps room for hold; hold takes
 # a slower flavour on the first cell of a path whose pin keeps room for
-# setup. A timing query or a swap ends the paths found, so each pass notes
-# the paths' pins before it picks.
+# setup. Where no other cell can slow, the launching register does, since
+# top_be_15's worst hold miss ran from QN through an RVT inverter to D. A
+# timing query or a swap ends the paths found, so each pass notes the
+# paths' pins before it picks.
 proc eco_swap { delay corner margin room passes } {
   set step [expr { $delay == "max" ? "faster" : "slower" }]
   set other [expr { $delay == "max" ? "slack_min" : "slack_max" }]
@@ -93,21 +95,31 @@ proc eco_swap { delay corner margin room passes } {
     }
     set picks [dict create]
     foreach pins $path_pins {
+      set launch ""
       foreach pin $pins {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set master [$inst getMaster]
-        if { [$master isSequential] || [$master isBlock] || [$inst isFixed] \
-          || [dict exists $picks [$inst getName]] } {
+        if { [$master isBlock] || [$inst isFixed] || [dict exists $picks [$inst getName]] } {
           continue
         }
         set swap [eco_flavour $master $step]
         if { $swap == "NULL" || [get_property $pin $other] < [sta::time_ui_sta $room] } {
           continue
         }
+        if { [$master isSequential] } {
+          if { $step == "slower" && $launch == "" } {
+            set launch [list $inst $swap]
+          }
+          continue
+        }
         dict set picks [$inst getName] [list $inst $swap]
         if { $step == "slower" } {
+          set launch ""
           break
         }
+      }
+      if { $launch != "" } {
+        dict set picks [[lindex $launch 0] getName] $launch
       }
     }
     dict for { name pick } $picks {
@@ -123,23 +135,23 @@ proc eco_swap { delay corner margin room passes } {
   puts "eco: $swapped cells swapped to $step flavours"
 }
 
-# Extract the routed wires, and read them into each corner from a SPEF,
-# as sign-off does: one extraction in a two-corner session read the lane's
-# hold at FF 14 ps worse than sign-off
-proc eco_extract { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(ECO_OUT)]_$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Read the routed wires into each corner from one SPEF, as sign-off does:
+# one extraction in a two-corner session read the lane's hold at FF 14 ps
+# worse than sign-off. The SPEF comes from a session of its own
+# (eco_extract.tcl), because extraction drops the router's patches from the
+# database in memory: a top written after it broke corner spacing at 7,153
+# places (top_be_14), and the router then has every patch to make again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-eco_extract before
+if { $::env(ECO_MODE) == "report" } {
+  eco_report "after"
+  exit
+}
 eco_report "before"
 
-# Repair setup, then hold, by Vt swaps alone, or by buffers and a new route
-# of the changed nets. The routed mode stopped on connectivity errors in
-# top_be_11's ECO trial.
+# Repair setup, then hold, by Vt swaps alone, or by buffers and sizing with
+# a new route of the nets that changed
 if { $::env(ECO_MODE) == "swap" } {
   set ::eco_swaps {}
   set unrouted [eco_unrouted]
@@ -148,6 +160,7 @@ if { $::env(ECO_MODE) == "swap" } {
   if { [eco_unrouted] != $unrouted } {
     utl::error FLW 972 "eco: the swaps left [eco_unrouted] signal nets without wires, against $unrouted before"
   }
+  eco_report "after the swaps, on the routed wires"
 } else {
   # Note every cell's master and place before the repair
   set before [dict create]
@@ -165,17 +178,33 @@ if { $::env(ECO_MODE) == "swap" } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name] \
+      && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
 
   # Unroute every net on a new, resized or moved cell
   set touched [dict create]
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $before $name] \
       && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
       continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] } {
@@ -189,30 +218,20 @@ if { $::env(ECO_MODE) == "swap" } {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets to route again"
+  puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
   # Route them again, then refill the rows
   global_route -end_incremental -allow_congestion
   set_thread_count $::env(ECO_THREADS)
-  # The router works again on every violation that it finds, the flow's own
-  # route's included, at about 7 minutes an iteration on the top, so its
-  # iterations are capped
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter $::env(ECO_END_ITERATION)
   filler_placement $::env(ECO_FILL_CELLS)
   global_connect
   check_placement
-
 }
 
-# Report on the new wires
-eco_extract after
-eco_report "after"
-
 # Write the repaired database
-# Extraction drops the router's patches from the database in memory, and a
-# top written after it broke corner spacing at 7,153 places (top_be_14). The
-# swaps are therefore applied to the routed database in a session of its own
-# (eco_apply.tcl).
+# The swaps are applied to the routed database in a session of its own
+# (eco_apply.tcl). The new wires are extracted and reported there too.
 if { $::env(ECO_MODE) == "swap" } {
   set file [open $::env(ECO_SWAPS) w]
   foreach swap $::eco_swaps {

@@ -14,8 +14,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-# pdngen's V6 arrays stand 34 nm apart, and the deck wants 45 (V6.S.1-2-3)
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# pdngen's V6 arrays stand 34 nm apart, and the deck wants 45 (V6.S.1-2-3).
+# The stacks under each strap take two cuts a layer, since their single V5
+# cut carries the current anyway. Full arrays left 0.5 um wide M3 and M4
+# landings on every rail, which closed 14 M3 tracks under each strap, and
+# each of top_be_15's six router markers lay inside one of those columns.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -88,15 +88,35 @@ foreach { name unit_x } [list u_dispatch $::env(TOP_WEST_STRIP) \
 # its port and its collector load, and took two of the spine's tracks.
 buffer_ports
 
-# Join each buffer to its edge's unit
-# The test inputs have no unit of their own, so their buffers were free:
+# Keep the test ports' buffers beside their ports
+# The test ports have no unit of their own, so their buffers were free:
 # top_be_14 placed scan_in's in the spine, 190 um from its port, and the
-# port's own wire ran up a channel on M3 with 609 ps of slew at SS. Their
-# buffers join the south strip's broadcast region, which holds their ports'
-# edge. The scan outputs' buffers stay free: in the south strip they left
-# the lanes' own scan drivers the whole way down (-687 ps at placement).
-set edge_units { coef_* dispatch rate_* collect commit_* collect s_axi_* axi scan_in* broadcast_south
-  scan_en broadcast_south test_mode broadcast_south }
+# port's own wire ran up a channel on M3 with 609 ps of slew at SS. In the
+# south broadcast region, which holds only the strip's west end, they sat
+# 330 um from their ports (top_be_15). A region of their own spans the
+# south strip under the test ports.
+set test_left ""
+set test_right ""
+foreach bterm [$block getBTerms] {
+  if { [regexp {^(scan_|test_mode)} [$bterm getName]] } {
+    set x [ord::dbu_to_microns [[$bterm getBBox] xCenter]]
+    set test_left [expr { $test_left == "" ? $x : min($test_left, $x) }]
+    set test_right [expr { $test_right == "" ? $x : max($test_right, $x) }]
+  }
+}
+set south_top [ord::dbu_to_microns [[[[$block findGroup broadcast_south] getRegion] getBoundaries] yMax]]
+set test_left [expr { $core_left + round(($test_left - $::env(TOP_TEST_PORT_REACH) - $core_left) / 0.054) * 0.054 }]
+set test_right [expr { $core_left + round(($test_right + $::env(TOP_TEST_PORT_REACH) - $core_left) / 0.054) * 0.054 }]
+set region [odb::dbRegion_create $block test_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $test_left] [$core yMin] [ord::microns_to_dbu $test_right] \
+  [ord::microns_to_dbu $south_top]
+odb::dbGroup_create $region test_ports
+puts [format "pre_global_place: test port buffers in %.2f %.2f %.2f %.2f" $test_left $core_bottom $test_right $south_top]
+
+# Join each buffer to its edge's unit
+set edge_units { coef_* dispatch rate_* collect commit_* collect s_axi_* axi scan_* test_ports
+  test_mode test_ports }
 set joined [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -131,3 +151,138 @@ foreach bterm [$block getBTerms] {
 dict for { unit count } $joined {
   puts "pre_global_place: $count port buffers join $unit"
 }
+
+# Drive the lanes' scan outputs from the spine
+# Chains 0 to 3 end on a lane pin in the spine, 200 um above their ports,
+# and the channel between has no rows for a repeater. Free, their port
+# buffers sat in the spine and drove the channel wire (top_be_15: 401 to
+# 511 ps of slew at the ports). In the south strip alone, they left the
+# lane's own scan driver the whole way (-687 ps at placement). A strong
+# buffer in the spine now drives the channel wire to the port buffer in the
+# strip, as the scan inputs' port buffers drive theirs up.
+set launch_master [[ord::get_db] findMaster $::env(TOP_SCAN_LAUNCH_CELL)]
+set spine [$block findGroup command]
+if { $launch_master == "NULL" || $spine == "NULL" } {
+  utl::error FLW 964 "pre_global_place: no master $::env(TOP_SCAN_LAUNCH_CELL) or spine group command"
+}
+set launched {}
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_out*} [$bterm getName]] } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set port_buffer [$iterm getInst]
+    if { ![regexp {^output[0-9]+$} [$port_buffer getName]] } {
+      continue
+    }
+    set buffer_input [$port_buffer findITerm A]
+    set lane_net [$buffer_input getNet]
+    set lane_driven 0
+    foreach driver [$lane_net getITerms] {
+      if { [$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock] } {
+        set lane_driven 1
+      }
+    }
+    if { !$lane_driven } {
+      continue
+    }
+    set launch [odb::dbInst_create $block $launch_master [$port_buffer getName]_launch]
+    set launch_net [odb::dbNet_create $block [$port_buffer getName]_launch]
+    $buffer_input disconnect
+    $buffer_input connect $launch_net
+    [$launch findITerm A] connect $lane_net
+    [$launch findITerm Y] connect $launch_net
+    $spine addInst $launch
+    lappend launched $port_buffer
+  }
+}
+if { [llength $launched] != $::env(TOP_SCAN_LAUNCH_COUNT) } {
+  utl::error FLW 965 "pre_global_place: [llength $launched] scan outputs driven from a lane, expected $::env(TOP_SCAN_LAUNCH_COUNT)"
+}
+puts "pre_global_place: [llength $launched] scan outputs launched from the spine by $::env(TOP_SCAN_LAUNCH_CELL)"
+
+# Repeat the scan outputs halfway down the channel above their ports
+# The channel's own rows are removed after global placement, except those
+# that hold a fixed cell (blockages.tcl). The repeaters are fixed in four
+# rows at the lane row's middle, clear of the channel's strap pair, since
+# the whole channel run (185 um) gave 401 ps of slew or more at the port
+# from any driver (top_be_15).
+set port_x 0.0
+foreach port_buffer $launched {
+  set bterm [lindex [[[$port_buffer findITerm Y] getNet] getBTerms] 0]
+  set port_x [expr { $port_x + [ord::dbu_to_microns [[$bterm getBBox] xCenter]] / [llength $launched] }]
+}
+set south_lanes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst getOrient] == "R0" } {
+    lappend south_lanes [$inst getBBox]
+  }
+}
+set south_lanes [lsort -command { apply { { a b } { expr { [$a xMin] - [$b xMin] } } } } $south_lanes]
+set channel ""
+for { set index 1 } { $index < [llength $south_lanes] } { incr index } {
+  set left [[lindex $south_lanes [expr { $index - 1 }]] xMax]
+  set right [[lindex $south_lanes $index] xMin]
+  set distance [expr { abs(($left + $right) / 2.0 - [ord::microns_to_dbu $port_x]) }]
+  if { $channel == "" || $distance < [lindex $channel 2] } {
+    set channel [list $left $right $distance]
+  }
+}
+lassign $channel channel_left channel_right
+set lane_box [lindex $south_lanes 0]
+set middle_y [expr { ([$lane_box yMin] + [$lane_box yMax]) / 2 }]
+set repeater_master [[ord::get_db] findMaster $::env(TOP_SCAN_REPEATER_CELL)]
+if { $repeater_master == "NULL" } {
+  utl::error FLW 966 "pre_global_place: no master $::env(TOP_SCAN_REPEATER_CELL)"
+}
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [[$wire getTechLayer] getName] == "M7" \
+        && [$wire xMax] > $channel_left && [$wire xMin] < $channel_right } {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] >= $channel_left && [$box xMax] <= $channel_right && [$box yMin] >= $middle_y } {
+    lappend channel_rows $row
+  }
+}
+set channel_rows [lrange [lsort -command { apply { { a b } { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } $channel_rows] 0 [expr { [llength $launched] - 1 }]]
+if { [llength $channel_rows] != [llength $launched] } {
+  utl::error FLW 967 "pre_global_place: [llength $channel_rows] channel rows for [llength $launched] scan repeaters"
+}
+foreach port_buffer $launched row $channel_rows {
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set width [$repeater_master getWidth]
+  set x [expr { [$row_box xMin] + 2 * $site }]
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap strap_left strap_right
+    if { $x + $width + $site > $strap_left && $x < $strap_right + $site } {
+      set x [expr { [$row_box xMin] + (($strap_right + $site - [$row_box xMin] + $site - 1) / $site) * $site }]
+    }
+  }
+  if { $x + $width > [$row_box xMax] - 2 * $site } {
+    utl::error FLW 968 "pre_global_place: no room for a scan repeater in [$row getName]"
+  }
+  set repeater [odb::dbInst_create $block $repeater_master [$port_buffer getName]_repeater]
+  set repeater_net [odb::dbNet_create $block [$port_buffer getName]_repeater]
+  set buffer_input [$port_buffer findITerm A]
+  set launch_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $repeater_net
+  [$repeater findITerm A] connect $launch_net
+  [$repeater findITerm Y] connect $repeater_net
+  $repeater setOrient [$row getOrient]
+  $repeater setLocation $x [$row_box yMin]
+  $repeater setPlacementStatus FIRM
+  puts [format "pre_global_place: %s at %.3f %.3f" [$repeater getName] [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns [$row_box yMin]]]
+}
+global_connect
