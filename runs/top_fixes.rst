@@ -211,5 +211,83 @@ constraints and one SPEF for each corner, gave:
   ``u_dispatch/wire5922/A`` (329 ps), against 106 for top_be_14 at
   sign-off.
 
-No sign-off ran on top_be_15 in this session, so its routing, IR, slew and
-timing items are not judged; these figures are the flow's estimates.
+top_be_15 sign-off
+------------------
+
+The whole ``signoff run signoff/cuero_rdo.toml`` on top_be_15 (7 jobs,
+78 min, most of it DRC) ended SIGNOFF FAIL with 21 checks passed. Its
+verdict, against top_be_14's in ``release_5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top_be_14
+     - top_be_15
+   * - setup at SS
+     - -77.8 ps (``scan_in``, now a false path)
+     - +25.7 ps
+   * - hold at FF
+     - met
+     - -0.4 ps on 3 endpoints in each mode
+   * - slew over 320 ps
+     - 106 pins at SS
+     - 5 pins at every corner (``scan_out[0]`` 511 ps at SS)
+   * - IR drop, VDD and VSS
+     - 2.27% and 2.28%
+     - 1.71% and 1.64% (passes; the lanes at 54.2 mW each)
+   * - router markers and LVS shorts
+     - 6 and 1
+     - 6 and 2
+   * - crossings
+     - passed
+     - failed: the false path made ``scan_in[3:0]`` asynchronous
+
+The IR drop met the top's 2.0% share with the 5.4 um M7 straps, exactly as
+the floorplan probe read on VDD, and its pending row is removed.
+
+``crossings`` failed because a port with a false path counts as
+asynchronous. The configuration now lists the four scan inputs into the
+lanes as a static crossing in functional mode, with the reason that
+``scan_en`` holds every chain head on its functional data; a run of
+``--only crossings`` on the same database then passed 3 of 3 items.
+
+The three hold misses run from ``u_collect/input_word[1][23]`` and its
+neighbours' QN through an RVT inverter to a lane queue entry. The swap ECO
+had nothing to slow, since it skipped the launching register and the
+inverter has no slower flavour. It now slows the register where no other
+cell on the path can. Run again on top_be_15's routed database, with each
+extraction in a session of its own, it made the same 38 setup swaps and 2
+register swaps, for +27.7 ps setup at SS and +1.3 ps hold at FF in its own
+timing (the flow's constraints). Sign-off has not judged that database.
+
+Each of the six router markers lies on M3 inside a column of via stacks
+under a strip strap pair: at the west die edge (x = 4.2 to 4.9 um), under
+the AXI block's strap (x = 317.4 um) and in the east strip (x = 684.6 um).
+pdngen built each M2 to M7 stack from seven-cut arrays, so the M3 and M4
+landings were 0.5 um wide on every rail, every 0.27 um, and closed about
+14 M3 tracks under each strap; the cells under the columns had their pins
+there. The stacks' single V5 cut carries the current in any case, so the
+stacks now take two cuts a layer. In a pdngen run on the floorplan the
+landings came out 0.11 to 0.12 um wide.
+
+The scan outputs' five slew pins are the wires from their port buffers in
+the spine down the middle channel to the south edge, 185 um with no row for
+a repeater. The flow now launches each one from the spine through a
+BUFx12f, fixes a BUFx12f repeater halfway down the channel in four rows
+kept for it, and places the port buffers in a region under the test ports.
+At placement (top_be_16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - ``scan_out[0]`` setup at placement
+   * - top_be_15 (port buffers free)
+     - -95.1 ps worst path (``scan_out[5]``); slew missed after routing
+   * - launch buffer only, port buffers in the south broadcast region
+     - -780.7 ps: the region is the strip's west end, 330 um from the ports
+   * - launch buffer and channel repeater, same region
+     - -688.4 ps
+   * - launch buffer, channel repeater, port buffers under their ports
+     - -67.3 ps (``scan_out[5]`` -127.5 ps)
