@@ -27,6 +27,15 @@ sdc = ["flow/top/cuero_rdo.sdc"]
 name = "shift"
 sdc = ["flow/top/cuero_rdo_shift.sdc"]
 
+# The functional constraints declare the paths from scan_in[3:0] false, so
+# those ports count as asynchronous in that mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "scan_en is low in functional mode, so every chain head takes its functional data and never samples scan_in; the functional testbench drives scan_in at random and checks every output"
+
 # The SRAMs sit inside the lanes, and a lane's Liberty view carries no power,
 # so each lane counts at its own sign-off's figure (lane_be_5, 54.2 mW with
 # 3 mW for each of its eight SRAMs).
