@@ -343,8 +343,16 @@ def simulate(level, args, netlists, chain_lists, chain_count, top):
         errors = [line for line in compiled.stdout.splitlines() if "rror" in line]
         raise sim_cells.CheckError(f"{args.simulator} stopped on the {level} netlist: {errors[:3]}")
     result_path = os.path.join(work, "scan_out.txt")
-    simulated = run(command + [f"+pattern={pattern_path}", f"+result={result_path}", f"+cycles={cycles}"],
-                    args.timeout, os.path.join(work, "simulate.log"))
+    plusargs = [f"+pattern={pattern_path}", f"+result={result_path}", f"+cycles={cycles}"]
+    if args.controls:
+        plusargs.append(f"+controls={args.controls}")
+    simulated = run(command + plusargs, args.timeout, os.path.join(work, "simulate.log"))
+
+    # A test control that changes too soon spoils the shift, so it is reported first
+    errors = [line[len("scan_shift: ERROR "):] for line in simulated.stdout.splitlines()
+              if line.startswith("scan_shift: ERROR ")]
+    if errors:
+        raise sim_cells.CheckError(f"the {level} bench reports {len(errors)} errors, first: {errors[0]}")
     if simulated.returncode != 0 or "scan_shift: done" not in simulated.stdout:
         raise sim_cells.CheckError(f"the {level} simulation did not finish (vvp status {simulated.returncode})")
     samples = [line.strip().lower() for line in sim_cells.read_text(result_path).splitlines() if line.strip()]
@@ -365,6 +373,7 @@ def main():
     parser.add_argument("--top-chains")
     parser.add_argument("--memory-model", default="checks/fakeram_256x64.v")
     parser.add_argument("--bench", default="checks/scan_shift_tb.sv")
+    parser.add_argument("--controls", help="changes of scan_en and test_mode, a line '<ns> <scan_en> <test_mode>'")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--threads", type=int, default=2)
@@ -378,7 +387,7 @@ def main():
     print(f"{NAME}: simulating with {args.simulator}")
     misses = []
     try:
-        for path in (args.lane_netlist, args.lane_chains, args.top_netlist, args.top_chains, args.bench):
+        for path in (args.lane_netlist, args.lane_chains, args.top_netlist, args.top_chains, args.bench, args.controls):
             if path:
                 sim_cells.read_text(path)
         sim_cells.check_memory_model(args.memory_model)

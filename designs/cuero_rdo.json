@@ -24,7 +24,7 @@
   "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "cuero_rdo_tb",
-    "files": ["tests/cuero_rdo_tb.sv"],
+    "files": ["tests/sram_watch.sv", "tests/cuero_rdo_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -22,6 +22,7 @@
       "rtl/rdo_collect.sv",
       "rtl/rdo_axi_regs.sv",
       "rtl/cuero_rdo.sv",
+      "tests/sram_watch.sv",
       "tests/cuero_rdo_tb.sv"
     ],
     "inc": [],

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements alone before design work,
 by working concrete cases through it. A second pass covered the plan as
-fixed. Each row gives the failing case, its severity, the fix now in the
+fixed, and a review at closure covered the test inputs and the testbench.
+Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the
 testbench's ``+test=`` runs.
 
@@ -212,32 +213,89 @@ Second review
        left on two scan inputs into lane 0.
      - top repair record, ``top_be_14``
 
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The flow's constraints time paths from ``scan_en`` and ``test_mode``
+       with a setup multicycle of 8, with a hold multicycle of 7 in the lane
+       and no hold check at the top, and nothing showed that the two ports
+       keep to it. A change that arrives late in a cycle, or sooner than
+       eight cycles after the last one, would be taken at an edge that was
+       never timed.
+     - medium
+     - The constraints state their assumption beside them. Each change
+       arrives at most 875 ps (lane) or 625 ps (top) after a rising edge of
+       ``clk`` and holds for 10 ns. The specification gives the rule at the
+       top's ports, and both testbenches flag a change that breaks it.
+     - the testbench fails on the case ``check_test_controls`` (``test_mode``
+       held for 3.75 ns), and the scan shift check on the control file
+       ``check_scan_controls`` (``scan_en`` changed 5 ns after an edge,
+       ``test_mode`` held for 9.7 ns), both run by ``make check``
+   * - R-2
+     - The functional false path from ``scan_in[3:0]`` rests on the
+       testbench driving ``scan_in`` at random while ``scan_en`` is low, and
+       that drive had never been seen to catch a fault.
+     - medium
+     - The testbench is run on a copy of the RTL made at test time, in
+       which lane 0's pin register of ``grp_level`` bit 12 loads
+       ``scan_in[0]`` while ``scan_en`` is low, as a chain head with its
+       scan select inverted would.
+     - the functional runs on that copy, run by ``make check``, where every
+       run but ``axi`` fails on a wrong rate
+   * - R-3
+     - Three mutants survived the testbench. One of them, ``request_valid``
+       held at 1, keeps an engine's two SRAMs enabled on idle cycles, which
+       costs power that no port shows.
+     - low
+     - The specification states when a store's macros are enabled
+       (Cuero-RDO specification, Store port). The testbench's model of ``fakeram_256x64`` counts every
+       enabled edge, and the testbench checks that no macro is enabled in
+       reset or in 64 cycles of an idle block. The other two survivors
+       cannot be caught (Mutants that survive).
+     - every functional run, and the mutants check, which now catches 28 of
+       the 30 mutants and all 20 in control logic
+
 Mutants that survive
 --------------------
 
-Three of the 30 mutants drawn for the top survive the testbench, and each was
-traced to a change that the ports cannot show:
+Two of the 30 mutants drawn for the top survive the testbench. Each changes
+an internal signal in a way that no sequence at the ports can show, so no
+test can catch it:
 
-- ``STREAM_FULL`` never set (``rdo_dispatch``): every engine holds an open
-  stream only when all of them hold candidates of the current round, so the
-  round is full, and a further first group sets ``ROUND_FULL`` or
-  ``ROUND_ORDER`` first.
+- ``head_first`` held at 0 where it selects the stream capacity check
+  (``rdo_dispatch``), so ``STREAM_FULL`` is never set. The open streams
+  reach the engine count only when every engine holds an open candidate.
+  Every open candidate belongs to the current round, because a first group
+  of the next round is dropped while any candidate is open. The current
+  round then has as many candidates as engines and is full. A further first
+  group breaks ``ROUND_ORDER``, ``STREAM_ORDER`` or ``ROUND_FULL``, which
+  come first in the table, so the status bit and the drop are the same
+  with or without the mutant.
 - ``unfinished[1]`` held at 1 where a marker sets ``entry_before[1]``
-  (``rdo_engine``): the bit counts only through ``unfinished & entry_before``,
-  and an entry that is finished or empty becomes unfinished again only by a
-  new group, which clears ``entry_before``.
-- ``request_valid`` held at 1 (``rdo_engine``): the SRAM stays enabled on idle
-  cycles with its write enable low, and no reader uses the idle read data.
-  It costs power only.
+  (``rdo_engine``). The bit counts only through
+  ``unfinished & entry_before``. An entry that is finished or empty becomes unfinished
+  again only when a new group is written into it, and that write clears
+  ``entry_before``, so the extra bit never reaches ``waiting``.
+
+The third survivor of the earlier runs, ``request_valid`` held at 1
+(``rdo_engine``), is now caught (R-3).
 
 Known weaknesses
 ----------------
 
-- The flow's own constraints (``rdo_lane_flow.sdc``, ``cuero_rdo_flow.sdc``)
-  give paths from ``scan_en`` and ``test_mode`` a multicycle of 8 for setup,
-  with the reason written beside it, but no proof or testbench assertion
-  holds the two ports steady for eight cycles. Sign-off does not use them:
-  it holds both ports by case analysis in each mode.
+- The timing rule for ``scan_en`` and ``test_mode`` is checked only in the
+  testbenches (R-1). Nothing on the chip enforces it, so the tester program
+  must keep it.
 - The top's reset input path into the dispatcher's register of ``rst_n``
   misses setup by 56.1 ps after the top's clock tree (top back end record).
 - The dispatcher's placed setup margin moves by about 100 ps with the

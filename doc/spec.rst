@@ -316,6 +316,15 @@ pricing order. A held prefetch waits outside the arbiter, so write-backs pass
 it, but it also delays the prefetch of a younger candidate of the same
 engine.
 
+Both macros of a store are enabled only at an edge at which they sample a
+granted request from the request register. At every other edge their chip
+enable is low, because an enabled macro draws read power even with its write
+enable low. The request register is cleared by the lane's reset, so no macro
+is enabled from the fourth edge that samples ``rst_n`` low for as long as
+``rst_n`` stays low, and a reset never writes a row. The testbench counts the
+enabled edges of every macro and checks that none falls in a reset or in an
+idle block.
+
 Engine pipeline
 ---------------
 
@@ -794,7 +803,17 @@ Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 open. In ``func`` the scan inputs carry no function, since ``scan_en`` low
 holds every chain head on its functional data, and the functional timing
 treats paths from the lanes' scan inputs ``scan_in[3:0]`` as false;
-``shift`` times every scan input to the 2.0 ns test budget. Clock gates (``rdo_clock_gate``) hold the large registers that load on
+``shift`` times every scan input to the 2.0 ns test budget.
+
+Modes change only between shift and capture. Each change of ``scan_en``
+or ``test_mode`` must arrive at most 625 ps after a rising edge of ``clk``
+and then hold for at least 10 ns (eight ``clk`` cycles), because the flow
+times both ports with a setup multicycle of 8. The flops may take either
+value at the edges before the eighth, so the design must not depend on what
+they take there. Both
+testbenches flag a change that breaks either rule.
+
+Clock gates (``rdo_clock_gate``) hold the large registers that load on
 an enable. In a lane these are the cache context words, the input buffer
 entries, the binarizer's flags and pair counts, each engine's write row
 register, the accumulator, the finished rate queue entries, ``lrate_rate``

@@ -9,8 +9,11 @@ synth = "build/cuero_rdo/synth.v"
 odb = "build/cuero_rdo/final.odb"
 gds = "build/cuero_rdo/final.gds"
 
+# The testbench's model reports every enabled edge, so that the testbench
+# can check that an idle store is disabled.
 [[macro]]
 name = "fakeram_256x64"
+model = ["tests/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rdo_lane"

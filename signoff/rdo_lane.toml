@@ -7,8 +7,11 @@ synth = "build/rdo_lane_be/results/asap7/rdo_lane/base/1_2_yosys.v"
 odb = "build/rdo_lane_be/results/asap7/rdo_lane/base/6_final.odb"
 gds = "build/rdo_lane_be/results/asap7/rdo_lane/base/6_final.gds"
 
+# The testbench's model reports every enabled edge, so that the testbench
+# can check that an idle store is disabled.
 [[macro]]
 name = "fakeram_256x64"
+model = ["tests/fakeram_256x64.sv"]
 
 # Lane ports: each is registered at its pin, and the top keeps 875 ps of the
 # cycle for its own flop and up to 560 um of wire (derived in the flow notes).

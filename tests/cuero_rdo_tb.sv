@@ -372,9 +372,83 @@ module cuero_rdo_tb;
     if (!scan_en)
       scan_in <= 6'($urandom);
 
+  // Test controls
+  // The flow constraints time scan_en and test_mode with a setup multicycle
+  // of 8 and a 625 ps input delay. Each change of either port must therefore
+  // come at most 625 ps after a rising edge of clk and then hold for 10 ns.
+  localparam real CONTROL_WINDOW_NS = 0.625;
+  localparam real CONTROL_HOLD_NS = 10.0;
+  logic scan_en_next = 1'b0;
+  logic test_mode_next = 1'b0;
+  realtime clk_rise = -1.0;
+  realtime scan_en_change = -1.0e6;
+  realtime test_mode_change = -1.0e6;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  task automatic check_control(string port, realtime last_change);
+    realtime since_rise;
+    since_rise = $realtime - clk_rise;
+    if ($realtime - last_change < CONTROL_HOLD_NS)
+      fail($sformatf("%s changed %0.3f ns after its last change, sooner than the %0.1f ns of the multicycle", port,
+                     $realtime - last_change, CONTROL_HOLD_NS));
+    if (clk_rise < 0.0 || since_rise <= 0.0 || since_rise > CONTROL_WINDOW_NS + 0.001)
+      fail($sformatf("%s changed %0.3f ns after a rising edge of clk, outside the %0.3f ns input delay", port,
+                     since_rise, CONTROL_WINDOW_NS));
+  endtask
+
+  // Each block keeps its own time, because Verilator mishandles an inout real.
+  always @(scan_en)
+    if ($realtime > 0.0) begin
+      check_control("scan_en", scan_en_change);
+      scan_en_change = $realtime;
+    end
+
+  always @(test_mode)
+    if ($realtime > 0.0) begin
+      check_control("test_mode", test_mode_change);
+      test_mode_change = $realtime;
+    end
+
+  // SRAM enables
+  // The SRAM model counts each edge at which a macro is enabled. A lane's
+  // request registers are reset at the third edge that samples rst_n low,
+  // so from the fourth on no macro may be enabled.
+  localparam int IDLE_SETTLE = 200;
+  localparam int IDLE_WATCH = 64;
+  longint unsigned enables_seen = 0;
+
+  always @(negedge clk) begin
+    if (rst_low_run >= 4 && sram_watch::enables != enables_seen)
+      fail($sformatf("%0d SRAM enables at an edge that the lanes spend in reset",
+                     sram_watch::enables - enables_seen));
+    enables_seen = sram_watch::enables;
+  end
+
+  // Once the block is idle, no macro may be enabled
+  task automatic check_idle_stores();
+    longint unsigned start_count;
+    if (!sram_watch::attached) begin
+      fail("no fakeram_256x64 model reports its enables to the testbench");
+      return;
+    end
+    repeat (IDLE_SETTLE) @(posedge clk);
+    start_count = sram_watch::enables;
+    repeat (IDLE_WATCH) @(posedge clk);
+    if (sram_watch::enables != start_count)
+      fail($sformatf("%0d SRAM enables in %0d cycles of an idle block", sram_watch::enables - start_count, IDLE_WATCH));
+    else
+      $display("no SRAM enabled in %0d idle cycles, %0d enabled edges in the run", IDLE_WATCH, sram_watch::enables);
+  endtask
+
   // Drive the clk ports
   always @(negedge clk) begin
     int unsigned draw;
+
+    // Test controls
+    scan_en <= scan_en_next;
+    test_mode <= test_mode_next;
 
     // Coefficient port
     if (!coef_loaded && group_tag.size() > 0) begin
@@ -718,6 +792,13 @@ module cuero_rdo_tb;
           fail($sformatf("%s count %0d, expected %0d", word, b, a));
       end
       "R": count = $sscanf(line, "%s %d %d %d", kind, ready_mode, ready_a, ready_b);
+      "T": begin
+        count = $sscanf(line, "%s %d %d", kind, a, b);
+        if (count != 3)
+          fail($sformatf("cannot read the test control line '%s'", line));
+        scan_en_next = a[0];
+        test_mode_next = b[0];
+      end
       "Y": count = $sscanf(line, "%s %d %d %d", kind, bready_pct, rready_pct, axi_seed);
       "A", "a": begin
         count = $sscanf(line, "%s %s %h %h %h %d %h %h %h %d", kind, word, a, x, b, c, d, y, z, e);
@@ -928,6 +1009,7 @@ module cuero_rdo_tb;
                        got_engine[apart_first[pair]]));
     finished = 1'b1;
     $display("script done at cycle %0d, %0d rates checked, %0d groups sent", edge_count, rate_next, group_head);
+    check_idle_stores();
     repeat (4) @(posedge clk);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -31,6 +31,9 @@ step model-tests python3 -m pytest -q tests
 # Run lock, design, bench, mutants and coverage of the top
 step top-function signoff run signoff/cuero_rdo.toml --only lock,design,bench,mutants,coverage --out "$out/top-function"
 
+# Fail the testbenches on their bad inputs
+step bench-bad-inputs make check-bench-bad-inputs
+
 # Take the lane through global placement, held to its constraints and floorplan
 step lane-place make lane-ci FLOW_THREADS=8
 step lane-floorplan-targets make lane-ci-checks FLOW_THREADS=8

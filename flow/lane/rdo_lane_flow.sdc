@@ -36,6 +36,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # hold repair and both nets are buffered. Sign-off holds them by case
 # analysis in each mode. They change only between shift and capture, so
 # they get the 10 ns shift period (eight cycles) for setup.
+# Each change is taken to arrive at most 875 ps after a rising edge of clk
+# and to hold for eight cycles (10 ns). The edge that launches it still
+# sees the old value, and the next seven may see either.
 set test_controls [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 8 -from $test_controls
 set_multicycle_path -hold 7 -from $test_controls

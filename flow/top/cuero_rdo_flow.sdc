@@ -76,6 +76,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 # they get the 10 ns shift period (eight cycles) for setup and no hold
 # check. A hold multicycle instead left the clock gates' SE pins 8.3 ns
 # short, which repair cannot buffer.
+# Each change is taken to arrive at most 625 ps after a rising edge of clk
+# and to hold for eight cycles (10 ns). With no hold check, every edge
+# before the eighth may see either value.
 set test_controls [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 8 -from $test_controls
 set_false_path -hold -from $test_controls

@@ -112,11 +112,13 @@ Verilator, Icarus Verilog and Python 3.11. `make model` also needs Debian's
 | `make top-place top-backend top-views` | the top from RTL to GDS on the lane's views, and its hand-off views |
 | `make top-signoff` | the whole `signoff` run on the routed top |
 | `make checks` | the project's own sign-off scripts on both final levels |
-| `make check-bad-inputs` | each own script on an input that it must fail |
+| `make check-bad-inputs` | each own script on an input that it must fail, and the testbenches on theirs |
+| `make check-bench-bad-inputs` | the testbenches alone on their bad inputs: test controls that change too soon, and a chain head planted to take `scan_in` in functional mode |
 | `make signoff` | every level rebuilt from nothing to GDS, both `signoff` runs and the own scripts, the lane's sign-off beside the top's build and the scripts beside the top's sign-off (hours, outside CI; `SIGNOFF_LANE_CORES`, `SIGNOFF_TOP_CORES` and `FLOW_THREADS` set the cores) |
 
 `make check` runs the model tests, `signoff run signoff/cuero_rdo.toml --only
-lock,design,bench,mutants,coverage`, the lane through global placement with
+lock,design,bench,mutants,coverage`, the testbenches on their bad inputs,
+the lane through global placement with
 its constraint, macro and supply checks, the floorplan and scan target check,
 and `signoff run --early` at both levels. It ends with a line
 `N passed, N failed`.
