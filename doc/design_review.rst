@@ -264,6 +264,34 @@ Closure review
        cannot be caught (Mutants that survive).
      - every functional run, and the mutants check, which now catches 28 of
        the 30 mutants and all 20 in control logic
+   * - R-4
+     - The known weaknesses below carried figures of early tops, such as
+       the ``rst_n`` path at -56.1 ps from top_be_2.
+     - low
+     - Each row now gives the latest run. The ``rst_n`` row is dropped: the
+       reset pin registers in the north strip closed that path from
+       top_be_9, and top_be_15's whole sign-off met setup at +25.7 ps.
+     - the run records named in each row
+   * - R-5
+     - The top's global placement runs without timing, because its repair
+       stopped at an input port's buffer.
+     - low
+     - A probe with timing on, on top_be_16's floorplan, diverged
+       (GPL-0304) rather than stopping on RSZ-2008. Its repair had removed
+       buffers, the port buffers that the flow makes before placement
+       among them, and left the test ports' region empty. The flow now
+       holds the port buffers through global placement, and the same probe
+       then placed with timing to the end (615 s). No top has been built
+       with it, so it stays off.
+     - the probe only
+   * - R-6
+     - About 6,300 hold buffers sit in each lane, on scan shift paths and
+       behind the lane inputs.
+     - low
+     - Counted by cause in the lane back end record: 4,408 on scan inputs
+       alone, 1,262 behind a lane input, 270 on both kinds of load and 176
+       on functional paths. The lane passes sign-off with them.
+     - the lane back end record
 
 Mutants that survive
 --------------------
@@ -296,10 +324,13 @@ Known weaknesses
 - The timing rule for ``scan_en`` and ``test_mode`` is checked only in the
   testbenches (R-1). Nothing on the chip enforces it, so the tester program
   must keep it.
-- The top's reset input path into the dispatcher's register of ``rst_n``
-  misses setup by 56.1 ps after the top's clock tree (top back end record).
-- The dispatcher's placed setup margin moves by about 100 ps with the
-  placement (top spine congestion record).
-- Hold repair puts 6,268 buffers into each lane, most of them on scan shift
-  paths, because the tree's skew exceeds the 14 to 16 ps from one flop's QN
-  to the next flop's SI.
+- The scan head fault of R-2 is planted in one register of the RTL, not
+  in the stitched netlist, so the false path rests on the functional runs
+  seeing a wrong value at that register's cone.
+- The dispatcher's worst path at placement was a scan input at +51.1 ps in
+  top_be_16, so it no longer limits the top. Whether its margin still moves
+  by about 100 ps from one placement to the next was not measured again.
+- Each lane holds 6,116 hold buffers after routing (lane_be_5), 4,408 of
+  them on scan inputs alone and 1,262 behind a lane input, whose minimum
+  input delay is 0 (lane back end record). They are the first area and
+  power to recover.

@@ -288,3 +288,16 @@ top-ci: top-global-place
 .PHONY: top-images
 top-images:
 	$(call snapshots,$(TOP_BUILD))
+
+# Hand-off views of both levels from their final databases, with a manifest
+# of each. HANDOFF_LANE_RUN and HANDOFF_TOP_RUN name the runs that built
+# them.
+HANDOFF_LANE_RUN ?= unnamed
+HANDOFF_TOP_RUN ?= unnamed
+.PHONY: handoff
+handoff: backend-views lane-handoff top-views
+	$(PYTHON) flow/handoff.py --level rdo_lane --views $(BACKEND_VIEWS) --run $(HANDOFF_LANE_RUN) \
+	  --sdc func flow/lane/rdo_lane.sdc --sdc shift flow/lane/rdo_lane_shift.sdc
+	$(PYTHON) flow/handoff.py --level cuero_rdo --views $(TOP_VIEWS) --run $(HANDOFF_TOP_RUN) \
+	  --sdc func flow/top/cuero_rdo.sdc --sdc shift flow/top/cuero_rdo_shift.sdc
+

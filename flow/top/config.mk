@@ -70,9 +70,10 @@ export TOP_SRAM_STRAP_OFFSETS := 9.168 $(shell echo "$(word 1,$(LANE_SIZE)) - 9.
 
 # Placement and routing
 export PLACE_DENSITY ?= 0.55
-# Timing-driven global placement stopped in its repair on an input port's
-# buffer (RSZ-2008, wire step options empty), so the regions alone keep
-# each unit together.
+# Timing-driven global placement removed the port buffers in its repair
+# and diverged on the emptied test ports' region (GPL-0304). With the port
+# buffers held through it, a probe placed to the end, but no top has been
+# built with it yet, so the regions alone keep each unit together.
 export GPL_TIMING_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

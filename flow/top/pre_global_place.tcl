@@ -286,3 +286,13 @@ foreach port_buffer $launched row $channel_rows {
     [ord::dbu_to_microns [$row_box yMin]]]
 }
 global_connect
+
+# Hold the port buffers through global placement
+# Timing-driven placement starts its repair by removing buffers, the port
+# buffers among them, and it left the test ports' region empty, so the
+# placer diverged (GPL-0304). The hold ends after global placement.
+foreach inst [$block getInsts] {
+  if { [regexp {^(input|output)[0-9]+(_launch)?$} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}

@@ -111,6 +111,7 @@ Verilator, Icarus Verilog and Python 3.11. `make model` also needs Debian's
 | `make backend-signoff` | the whole `signoff` run on the routed lane |
 | `make top-place top-backend top-views` | the top from RTL to GDS on the lane's views, and its hand-off views |
 | `make top-signoff` | the whole `signoff` run on the routed top |
+| `make handoff` | both levels' hand-off views (GDS, LEF, netlist, Liberty and SPEF for each corner, constraints for each mode) with a manifest of each, `HANDOFF_LANE_RUN` and `HANDOFF_TOP_RUN` naming the runs |
 | `make checks` | the project's own sign-off scripts on both final levels |
 | `make check-bad-inputs` | each own script on an input that it must fail, and the testbenches on theirs |
 | `make check-bench-bad-inputs` | the testbenches alone on their bad inputs: test controls that change too soon, and a chain head planted to take `scan_in` in functional mode |
