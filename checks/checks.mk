@@ -51,7 +51,7 @@ check-scan-shift:
 
 check-flat-timing:
 	$(call checks_run,flat_timing,18000,$(PYTHON) checks/flat_timing.py --threads $(CHECKS_THREADS) \
-	  --top $(CHECKS_TOP_NETLIST) --top-spef $(CHECKS_TOP_SPEF) \
+	  --work $(CHECKS_WORK)/flat_timing --top $(CHECKS_TOP_NETLIST) --top-spef $(CHECKS_TOP_SPEF) \
 	  --lane-netlist $(CHECKS_LANE_NETLIST) --lane-spef $(CHECKS_LANE_SPEF))
 
 check-vt-mix:
@@ -67,17 +67,34 @@ checks: CHECKS_KEEP_GOING = 1
 checks: $(CHECKS_ALL)
 	@checks/summary.sh $(CHECKS_RESULTS) four_state scan_shift flat_timing vt_mix outline
 
-# Every script must fail on its bad input, for the reason given
+# Every script must fail on its bad input, for the reason given. $(4)
+# names the log where a script has more than one bad input.
 CHECKS_BAD := $(CHECKS_WORK)/bad_inputs
 define checks_bad
 	@mkdir -p $(CHECKS_BAD)
-	@if $(CHECKS_RUN) $(1) 900 $(CHECKS_BAD)/$(1).log $(3) > /dev/null; then \
-	  echo "$(1) passed its bad input"; exit 1; fi
-	@grep "^CHECK $(1) FAIL: .*$(2)" $(CHECKS_BAD)/$(1).log || { echo "$(1) failed for another reason"; exit 1; }
+	@if $(CHECKS_RUN) $(1) 900 $(CHECKS_BAD)/$(or $(4),$(1)).log $(3) > /dev/null; then \
+	  echo "$(or $(4),$(1)) passed its bad input"; exit 1; fi
+	@grep "^CHECK $(1) FAIL: .*$(2)" $(CHECKS_BAD)/$(or $(4),$(1)).log || \
+	  { echo "$(or $(4),$(1)) failed for another reason"; exit 1; }
 endef
 
+# The testbenches must fail on test controls that change too soon, and the
+# functional one on a chain head planted to take scan_in in functional mode.
+# None of these needs a build.
+.PHONY: check-bench-bad-inputs
+check-bench-bad-inputs:
+	$(call checks_bad,bench,test_mode changed 3.750 ns after its last change,$(PYTHON) tests/bench_bad_input.py \
+	  --work $(CHECKS_BAD)/bench_controls --test check_test_controls,bench_controls)
+	$(call checks_bad,bench,runs failed.*: rate [0-9]* (tag [0-9a-f]*): rate [0-9]*. expected,$(PYTHON) \
+	  tests/bench_bad_input.py --work $(CHECKS_BAD)/bench_scan_head --plant scan_head,bench_scan_head)
+	$(call checks_bad,scan_shift,scan_en changed 5.000 ns after a rising edge of clk,$(PYTHON) checks/scan_shift.py \
+	  --work $(CHECKS_BAD)/scan_controls --lane-netlist tests/cases/check_scan_lane.v \
+	  --lane-chains tests/cases/check_scan_lane_chains.txt --top-netlist tests/cases/check_scan_top.v \
+	  --top-chains tests/cases/check_scan_top_chains.txt --controls tests/cases/check_scan_controls.txt,scan_controls)
+	@echo "check-bench-bad-inputs: every testbench failed on its bad input"
+
 .PHONY: check-bad-inputs
-check-bad-inputs:
+check-bad-inputs: check-bench-bad-inputs
 	$(PYTHON) tests/cases/check_layout_inputs.py $(CHECKS_BAD)/cases
 	$(call checks_bad,four_state,rate_valid,$(PYTHON) checks/four_state.py --work $(CHECKS_BAD)/four_state \
 	  --top-netlist tests/cases/check_four_state_top.v --lane-netlist tests/cases/check_four_state_lane.v)
@@ -89,6 +106,12 @@ check-bad-inputs:
 	  --top tests/cases/check_scan_top.v --top-spef $(CHECKS_BAD)/cases/check_flat_timing_top.spef \
 	  --lane-netlist tests/cases/check_scan_lane.v --lane-spef $(CHECKS_BAD)/cases/check_flat_timing_lane.spef \
 	  --mode func=tests/cases/check_flat_timing.sdc)
+	$(PYTHON) tests/cases/check_flat_timing_parasitics.py $(CHECKS_BAD)/cases
+	$(call checks_bad,flat_timing,8 drivers lack parasitics in func slow,$(PYTHON) checks/flat_timing.py \
+	  --work $(CHECKS_BAD)/flat_timing_cut --top tests/cases/check_scan_top.v \
+	  --top-spef $(CHECKS_BAD)/cases/check_flat_timing_full_top.spef --lane-netlist tests/cases/check_scan_lane.v \
+	  --lane-spef $(CHECKS_BAD)/cases/check_flat_timing_cut_lane.spef \
+	  --mode func=tests/cases/check_flat_timing_met.sdc,flat_timing_cut)
 	$(call checks_bad,vt_mix,check_vt_mix 40.0%,env VT_LEVELS="check_vt_mix tests/cases/check_vt_mix.v" \
 	  $(CHECKS_OPENROAD) checks/vt_mix.tcl)
 	$(call checks_bad,outline,14.000 um,env OUTLINE_LANE_ODB=$(CHECKS_LANE_FLOORPLAN) \

@@ -21,11 +21,216 @@ MEMORY_LIBRARY = os.path.join(PLATFORM, "lib/NLDM/fakeram_256x64.lib")
 RESULT = re.compile(r"^flat_timing: result (\w+) (\w+) setup_wns_ps (\S+) setup_tns_ps (\S+) "
                     r"hold_wns_ps (\S+) hold_tns_ps (\S+)$", re.M)
 CROSSING = re.compile(r"^flat_timing: crossing (\w+) (\w+) (max|min) slack_ps (\S+) from (\S+) to (\S+)$", re.M)
+WORST = re.compile(r"^flat_timing: worst (\w+) (\w+) (max|min) slack_ps (\S+) from (\S+) to (\S+)$", re.M)
+ANNOTATION = re.compile(r"^flat_timing: annotation (\w+) (\w+) no_net (\d+) no_load (\d+) unread_input (\d+) "
+                        r"unannotated (\d+) partial_crossing (\d+) partial_within (\d+)$", re.M)
+CLASSES = ("no_net", "no_load", "unread_input", "unannotated", "partial_crossing", "partial_within")
+LACKING = re.compile(r"^flat_timing: lacking (\w+) (\w+) (\w+) (\S+)$", re.M)
+LANE_MODULE = "rdo_lane"
+SPEF_HEADER = ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT")
+NODE_OFFSET = 10_000_000
 
 
 def fail(reason):
     print(f"CHECK {NAME} FAIL: {reason}")
     sys.exit(1)
+
+
+class SpefNames:
+    def __init__(self):
+        self.header = {}
+        self.names = {}
+        self.in_map = False
+
+    def take(self, line):
+        words = line.split()
+        if not words or words[0].startswith("//"):
+            return
+        if words[0] in SPEF_HEADER:
+            self.header[words[0]] = " ".join(words[1:])
+        elif words[0] == "*NAME_MAP":
+            self.in_map = True
+        elif self.in_map and len(words) == 2 and words[0][1:].isdigit():
+            self.names[words[0]] = words[1]
+        else:
+            self.in_map = False
+
+    def name(self, token):
+        return self.names.get(token, token)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def spef_blocks(path):
+    # Yield each line outside the nets, and each *D_NET section whole
+    with open(path, errors="replace") as stream:
+        section = None
+        for line in stream:
+            if section is not None:
+                section.append(line)
+                if line.startswith("*END"):
+                    yield section
+                    section = None
+            elif line.startswith("*D_NET"):
+                section = [line]
+            else:
+                yield line
+    if section is not None:
+        fail(f"{path} ends inside the net {section[0].split()[1]}")
+
+
+def parse_net(section, path):
+    words = section[0].split()
+    if len(words) != 3:
+        fail(f"unparsed line in {path}: {section[0].strip()}")
+    parts = {"*CONN": [], "*CAP": [], "*RES": []}
+    current = None
+    for line in section[1:-1]:
+        entry = line.split()
+        if not entry:
+            continue
+        if entry[0] in parts:
+            current = entry[0]
+        elif current == "*CONN" and entry[0] in ("*I", "*P") and len(entry) >= 3:
+            parts[current].append(entry)
+        elif entry[0].isdigit() and len(entry) in {"*CAP": (3, 4), "*RES": (4,)}.get(current, ()):
+            parts[current].append(entry[1:])
+        else:
+            fail(f"unparsed line in {words[1]} of {path}: {line.strip()}")
+    return words[1], float(words[2]), parts
+
+
+def lane_instances(netlist):
+    with open(netlist, errors="replace") as stream:
+        text = stream.read()
+    pattern = re.compile(r"^\s*" + LANE_MODULE + r"\s+(\\\S+\s|[A-Za-z_]\w*)\s*\(", re.M)
+    return {name.strip().lstrip("\\") for name in pattern.findall(text)}
+
+
+def join_crossings(top_spef, lane_spef, lanes, joined_path):
+    # The top's SPEF ends each net that crosses a lane pin at that pin, and
+    # the lane's SPEF holds the rest from its port. OpenSTA does not join the
+    # two: a top driver is timed without the wire inside the lane, and a lane
+    # driver with the top's pin loads and no wire. Each such net of the top
+    # is written here with the lane side of every lane pin added.
+    lane = SpefNames()
+    port_nets = {}
+    for block in spef_blocks(lane_spef):
+        if isinstance(block, str):
+            lane.take(block)
+            continue
+        net, total, parts = parse_net(block, lane_spef)
+        ports = [entry[1] for entry in parts["*CONN"] if entry[0] == "*P"]
+        if len(ports) > 1:
+            fail(f"lane net {lane.name(net)} reaches {len(ports)} ports, which the join does not handle")
+        for port in ports:
+            port_nets[plain(lane.name(port))] = (net, total, parts)
+
+    top = SpefNames()
+    nets, pins, missing = 0, 0, []
+    checked = False
+    with open(joined_path, "w") as out:
+        for block in spef_blocks(top_spef):
+            if isinstance(block, str):
+                top.take(block)
+                out.write(block)
+                continue
+            if not checked:
+                for key in SPEF_HEADER:
+                    if top.header.get(key) != lane.header.get(key):
+                        fail(f"{key} is {top.header.get(key)} in {top_spef} and {lane.header.get(key)} in {lane_spef}")
+                checked = True
+            delimiter = top.header["*DELIMITER"]
+
+            # Find the lane pins of the net
+            net, total, parts = parse_net(block, top_spef)
+            crossings = []
+            for entry in parts["*CONN"]:
+                instance, _, pin = entry[1].rpartition(delimiter)
+                if entry[0] == "*I" and plain(top.name(instance)) in lanes:
+                    crossings.append((entry[1], top.name(instance), pin))
+            if not crossings:
+                out.writelines(block)
+                continue
+
+            # Add the lane side behind each of them
+            conn = [" ".join(entry) for entry in parts["*CONN"]]
+            capacitors, resistors = parts["*CAP"], parts["*RES"]
+            for number, (node, instance, pin) in enumerate(crossings, 1):
+                if plain(pin) not in port_nets:
+                    missing.append(f"{plain(instance)}/{plain(pin)}")
+                    continue
+                places = LanePlaces(lane, port_nets[plain(pin)], net, number, node, pin,
+                                    instance + top.header["*DIVIDER"], delimiter)
+                conn.extend(places.conn())
+                capacitors.extend(places.capacitors())
+                resistors.extend(places.resistors())
+                total += places.total
+                pins += 1
+            nets += 1
+
+            out.write(f"*D_NET {net} {total:.6g}\n*CONN\n")
+            out.writelines(line + "\n" for line in conn)
+            out.write("*CAP\n")
+            out.writelines(f"{index} {' '.join(entry)}\n" for index, entry in enumerate(capacitors, 1))
+            out.write("*RES\n")
+            out.writelines(f"{index} {' '.join(entry)}\n" for index, entry in enumerate(resistors, 1))
+            out.write("*END\n\n")
+    return nets, pins, missing
+
+
+class LanePlaces:
+    # One lane net, renamed into the top net that it joins
+    def __init__(self, lane, port_net, top_net, number, top_node, pin, prefix, delimiter):
+        self.lane = lane
+        self.net, self.total, self.parts = port_net
+        self.top_net = top_net
+        self.number = number
+        self.top_node = top_node
+        self.pin = plain(pin)
+        self.prefix = prefix
+        self.delimiter = delimiter
+        self.pins = {entry[1] for entry in self.parts["*CONN"] if entry[0] == "*I"}
+
+    def place(self, token):
+        # Return the node's name on the top net, or None for a node of
+        # another net (the far end of a coupling capacitor)
+        owner, _, suffix = token.rpartition(self.delimiter)
+        if not owner and plain(self.lane.name(token)) == self.pin:
+            return self.top_node
+        if owner == self.net and suffix.isdigit():
+            if int(suffix) >= NODE_OFFSET:
+                fail(f"node {token} of lane net {self.lane.name(self.net)} is out of range")
+            return f"{self.top_net}{self.delimiter}{self.number * NODE_OFFSET + int(suffix)}"
+        if token in self.pins:
+            return f"{self.prefix}{self.lane.name(owner)}{self.delimiter}{suffix}"
+        return None
+
+    def conn(self):
+        return [" ".join(["*I", self.place(entry[1]), *entry[2:]]) for entry in self.parts["*CONN"]
+                if entry[0] == "*I"]
+
+    def capacitors(self):
+        # Ground the coupling capacitors, as read_spef does by default
+        entries = []
+        for entry in self.parts["*CAP"]:
+            nodes = [self.place(token) for token in entry[:-1]]
+            own = [node for node in nodes if node]
+            if not own or (len(nodes) == 1 and None in nodes):
+                fail(f"capacitor {' '.join(entry)} of lane net {self.lane.name(self.net)} has no node of its own")
+            entries.append([own[0], entry[-1]] if len(own) == 1 else [*own, entry[-1]])
+        return entries
+
+    def resistors(self):
+        entries = []
+        for entry in self.parts["*RES"]:
+            ends = [self.place(token) for token in entry[:2]]
+            if None in ends:
+                fail(f"resistor {' '.join(entry)} of lane net {self.lane.name(self.net)} leaves the net")
+            entries.append([*ends, entry[2]])
+        return entries
 
 
 def run(command, environment, timeout, log_path):
@@ -49,6 +254,7 @@ def main():
     parser.add_argument("--clocks", choices=["propagated", "lanes"], default="propagated",
                         help="lanes: the top's clocks ideal, propagated from the lane clock pins")
     args = parser.parse_args()
+    sys.stdout.reconfigure(line_buffering=True)
 
     modes = dict(mode.split("=", 1) for mode in args.mode) or {
         "func": "flow/top/cuero_rdo.sdc", "shift": "flow/top/cuero_rdo_shift.sdc"}
@@ -77,14 +283,29 @@ def main():
             fail(f"could not write the top's netlist from {args.top}")
         print(f"{NAME}: top netlist written from {args.top}")
 
+    # Join the lane side of each net that crosses a lane pin into the top's
+    top_spef = args.top_spef
+    if args.top_spef != "none":
+        lanes = lane_instances(top_netlist)
+        if not lanes:
+            fail(f"no {LANE_MODULE} instance in {top_netlist}")
+        top_spef = os.path.join(args.work, "cuero_rdo_joined.spef")
+        print(f"{NAME}: joining {args.lane_spef} into {args.top_spef} at the pins of {len(lanes)} lanes")
+        nets, pins, missing = join_crossings(args.top_spef, args.lane_spef, lanes, top_spef)
+        print(f"{NAME}: {nets} top nets joined at {pins} lane pins into {top_spef}")
+        if missing:
+            print(f"{NAME}: note: {len(missing)} lane pins on a top net have no lane net, "
+                  f"first {missing[0]}")
+
     # Run one session for each mode and corner
-    results, crossings, notes, misses_annotation = [], [], [], []
+    results, crossings, worst_paths, notes, misses_annotation, annotations = [], [], [], [], [], []
     for mode, sdc in modes.items():
         for corner in args.corners.split():
             environment = {
                 "FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_SDC": sdc,
                 "FLAT_LIBS": " ".join(LIBRARIES[corner] + [MEMORY_LIBRARY]),
-                "FLAT_TOP_NETLIST": top_netlist, "FLAT_TOP_SPEF": args.top_spef,
+                "FLAT_TOP_NETLIST": top_netlist, "FLAT_TOP_SPEF": top_spef,
+                "FLAT_ANNOTATION": os.path.join(args.work, f"{mode}_{corner}_annotation.rpt"),
                 "FLAT_LANE_NETLIST": args.lane_netlist, "FLAT_LANE_SPEF": args.lane_spef,
                 "FLAT_CLOCKS": args.clocks,
             }
@@ -97,17 +318,26 @@ def main():
                 fail(f"the {mode} {corner} session did not finish ({errors[:1] or session.returncode}, {log_path})")
             results.extend(found)
             crossings.extend(CROSSING.findall(session.stdout))
+            worst = WORST.findall(session.stdout)
+            if len(worst) != 2:
+                fail(f"the {mode} {corner} session named {len(worst)} worst paths, not 2 ({log_path})")
+            worst_paths.extend(worst)
             for line in session.stdout.splitlines():
                 if line.startswith(f"{NAME}: note:") and line not in notes:
                     notes.append(line)
-            annotation = re.search(r"Found (\d+) unannotated drivers.*?Found (\d+) partially unannotated",
-                                   session.stdout, re.S)
+            annotation = ANNOTATION.search(session.stdout)
             if not annotation:
-                fail(f"the {mode} {corner} session printed no annotation counts ({log_path})")
-            unannotated = int(annotation.group(1)) + int(annotation.group(2))
-            print(f"{NAME}: {mode} {corner} done, {unannotated} drivers not or only partly annotated")
-            if unannotated and args.top_spef != "none":
-                misses_annotation.append(f"{unannotated} drivers not fully annotated in {mode} {corner}")
+                fail(f"the {mode} {corner} session printed no annotation classes ({log_path})")
+            classes = dict(zip(CLASSES, map(int, annotation.groups()[2:])))
+            lacking = sum(classes[name] for name in CLASSES[3:])
+            print(f"{NAME}: {mode} {corner} done, {lacking} drivers lack parasitics "
+                  f"({', '.join(f'{name} {count}' for name, count in classes.items())})")
+            annotations.append((mode, corner, classes))
+            if lacking and args.top_spef != "none":
+                first = LACKING.search(session.stdout)
+                verb = "driver lacks" if lacking == 1 else "drivers lack"
+                misses_annotation.append(f"{lacking} {verb} parasitics in {mode} {corner}"
+                                         + (f", first {first.group(4)}" if first else ""))
 
     # Print the table of the sessions
     print(f"{NAME}: {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}  (ps)")
@@ -117,6 +347,12 @@ def main():
         for kind, slack in (("setup", setup_wns), ("hold", hold_wns)):
             if float(slack) < 0:
                 misses.append(f"{kind} {slack} ps in {mode} {corner}")
+    print(f"{NAME}: {'mode':6} {'corner':6} " + " ".join(f"{name:>16}" for name in CLASSES) + "  (drivers)")
+    for mode, corner, classes in annotations:
+        print(f"{NAME}: {mode:6} {corner:6} " + " ".join(f"{classes[name]:>16}" for name in CLASSES))
+    for mode, corner, delay, slack, start, end in worst_paths:
+        kind = "setup" if delay == "max" else "hold"
+        print(f"{NAME}: worst path, {kind} {mode} {corner}: {slack} ps from {start} to {end}")
     for mode, corner, delay, slack, start, end in crossings:
         kind = "setup" if delay == "max" else "hold"
         print(f"{NAME}: worst lane crossing, {kind} {mode} {corner}: {slack} ps from {start} to {end}")

@@ -87,8 +87,127 @@ if { $top_tree } {
   puts "flat_timing: note: top clocks ideal, propagated from the [llength $lane_clock_pins] loads of the lanes' clk"
 }
 
-# Count the drivers that no SPEF annotated
-report_parasitic_annotation
+# Read the timer's list of drivers without full parasitics
+set annotation_report $::env(FLAT_ANNOTATION)
+report_parasitic_annotation -report_unannotated > $annotation_report
+set unannotated {}
+set partial {}
+set loads {}
+set section ""
+set stream [open $annotation_report]
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^Found (\d+) unannotated drivers\.$} $line -> count] } {
+    set section unannotated
+    set reported(unannotated) $count
+  } elseif { [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count] } {
+    set section partial
+    set reported(partial) $count
+  } elseif { $section == "partial" && [regexp {^  (\S+)$} $line -> load] && [llength $partial] } {
+    dict lappend loads [lindex $partial end] $load
+  } elseif { $section != "" && [regexp {^ (\S+)$} $line -> driver] } {
+    lappend $section $driver
+  } elseif { [string trim $line] != "" } {
+    error "flat_timing: unparsed line in $annotation_report: $line"
+  }
+}
+close $stream
+foreach section { unannotated partial } {
+  if { ![info exists reported($section)] || $reported($section) != [llength [set $section]] } {
+    error "flat_timing: the $section drivers of $annotation_report do not match its count"
+  }
+}
+
+proc find_pin { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin == {} && [get_ports -quiet $name] != {} } {
+    set pin [[sta::top_instance] find_pin [get_full_name [get_ports $name]]]
+  }
+  if { $pin == {} || $pin == "NULL" } {
+    error "flat_timing: $name of the annotation report is neither a pin nor a port"
+  }
+  return $pin
+}
+
+proc load_count { net } {
+  set count 0
+  set pins [$net connected_pin_iterator]
+  while { [$pins has_next] } {
+    if { [[$pins next] is_load] } {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+# Name the lane instance that holds a pin, or the top
+proc level_of { name } {
+  set top [sta::top_instance]
+  set instance [[find_pin $name] instance]
+  if { $instance == $top } {
+    return top
+  }
+  while { [$instance parent] != $top } {
+    set instance [$instance parent]
+  }
+  if { [$instance is_leaf] } {
+    return top
+  }
+  return [get_full_name $instance]
+}
+
+# Sort the unannotated drivers. A dummy load of the clock tree builder drives
+# no net or a net with no load, and a reserved input is read by nothing, so
+# neither has a wire to annotate.
+set classes { no_net no_load unread_input unannotated partial_crossing partial_within }
+foreach class $classes {
+  set members($class) {}
+}
+foreach driver $unannotated {
+  set pin [find_pin $driver]
+  if { [$pin is_top_level_port] } {
+    set net [[$pin term] net]
+  } else {
+    set net [$pin net]
+  }
+  if { $net == "NULL" } {
+    set class no_net
+  } elseif { [load_count $net] > 0 } {
+    set class unannotated
+  } elseif { [$pin is_top_level_port] } {
+    set class unread_input
+  } else {
+    set class no_load
+  }
+  lappend members($class) $driver
+}
+
+# Sort the partly annotated drivers by where their unannotated loads lie. The
+# nets that cross a lane pin are read joined, so a load behind a lane pin
+# means that one level's SPEF lacks its side of the net.
+foreach driver $partial {
+  if { ![dict exists $loads $driver] } {
+    error "flat_timing: $annotation_report lists no load of $driver"
+  }
+  set level [level_of $driver]
+  set class partial_crossing
+  foreach load [dict get $loads $driver] {
+    if { [level_of $load] == $level } {
+      set class partial_within
+    }
+  }
+  lappend members($class) $driver
+}
+set counts {}
+foreach class $classes {
+  lappend counts $class [llength $members($class)]
+}
+puts "flat_timing: annotation $mode $corner $counts"
+foreach class { unannotated partial_crossing partial_within } {
+  foreach driver [lrange $members($class) 0 19] {
+    puts "flat_timing: lacking $mode $corner $class $driver"
+  }
+}
 
 # Report the worst and total negative slack, setup and hold
 proc picoseconds { seconds } {
@@ -100,6 +219,17 @@ set hold_wns [picoseconds [sta::worst_slack_cmd min]]
 set hold_tns [picoseconds [sta::total_negative_slack_cmd min]]
 puts "flat_timing: result $mode $corner setup_wns_ps $setup_wns setup_tns_ps $setup_tns\
  hold_wns_ps $hold_wns hold_tns_ps $hold_tns"
+
+# Name the ends of the worst path, setup and hold
+foreach delay { max min } {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if { $path == "" } {
+    error "flat_timing: no $delay path is timed"
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts "flat_timing: worst $mode $corner $delay slack_ps [picoseconds [$path slack]] from $start to $end"
+}
 
 # Report the paths through any lane data pin, worst first
 set lane_pins [get_pins -of_objects $lanes -filter "name != clk"]

@@ -7,13 +7,18 @@ on the west, its rate and commit ports on the east and its AXI4-Lite port on
 the north. The encoder chip carries two copies, one per encoding pipeline,
 and nothing is shared between them.
 
+The lane views are those of lane_be_5, which passes its sign-off. The top's
+figures come from top_be_15, whose sign-off did not pass. It left hold at
+-0.4 ps at FF on 3 endpoints, five pins over the slew limit, six router
+markers and the two shorts that they make.
+
 Floorplan
 ---------
 
 The top holds two rows of four lanes. The south row is placed R0 and the
 north row MX, so that every lane's spine edge faces the 12 um horizontal spine
 between the rows and every lane keeps its data input on the west and its rate
-output on the east. Lanes are 12 um apart. The dispatcher sits in a west
+output on the east. Lanes are 11.664 um apart. The dispatcher sits in a west
 strip, the collector in an east strip and the AXI block in a north strip.
 
 .. list-table::
@@ -64,46 +69,107 @@ of the band and the update loop stays inside the band.
 Pins
 ----
 
-.. list-table::
+Positions are given in um from the lower-left corner of the level's outline
+in R0. The top's floorplan script fixes the region of each group, and the pin
+placer chooses the place inside it, so a new run can move a pin within its
+region. On the west and east edges the top's pins go on M4 or M6 and on the
+north and south edges on M5 or M7, at least two tracks apart and 4 um clear
+of the corners. The clocks and resets lie within 4 um of the middle of the
+north edge, the AXI slave between 6 and 100 um west of that middle, and the
+test ports within 20 um of the middle of the south edge.
+
+.. list-table:: ``cuero_rdo`` pins (top_be_15, routed)
    :header-rows: 1
+   :widths: 10 14 26 50
 
-   * - Level
-     - Edge
+   * - Edge
+     - Layer
+     - Position
      - Ports
-   * - ``cuero_rdo``
-     - west
-     - ``coef_*``
-   * - ``cuero_rdo``
-     - east
-     - ``rate_*``, ``commit_*``
-   * - ``cuero_rdo``
-     - north
-     - ``s_axi_*``; ``clk``, ``aclk``, ``rst_n``, ``aresetn`` at the centre
-   * - ``cuero_rdo``
-     - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   * - ``rdo_lane``
-     - west, M6, south end
-     - ``grp_*``, ``credit``
-   * - ``rdo_lane``
-     - east, M6, south end
-     - ``lrate_*``
-   * - ``rdo_lane``
-     - north (spine), M5
-     - ``cw_*``, ``cr_*``, ``cs_*``, ``status_*``, ``cfg_lane``, ``clk``,
-       ``rst_n``, scan
+   * - west
+     - M4 (200), M6 (26)
+     - y 195.4 to 214.5
+     - ``coef_valid``, ``coef_level``, ``coef_tag``, ``coef_ready``
+   * - east
+     - M4
+     - y 201.4 to 209.2
+     - ``rate_valid``, ``rate_ready``, ``rate_data``, ``commit_valid``,
+       ``commit_ready``, ``commit_cmd[15:2]``
+   * - east
+     - M4
+     - y 4.0 to 4.2
+     - ``commit_cmd[1:0]``, which nothing reads
+   * - north
+     - M5
+     - x 347.9 to 358.0
+     - ``s_axi_*`` (106 pins)
+   * - north
+     - M5
+     - x 368.1
+     - ``clk``
+   * - north
+     - M7
+     - x 364.0 to 364.3
+     - ``aclk``, ``rst_n``, ``aresetn``
+   * - south
+     - M5
+     - x 344.2 to 344.9
+     - ``scan_en``, ``test_mode``, ``scan_in[5:0]``
+   * - south
+     - M5
+     - x 383.7 to 384.0
+     - ``scan_out[3:0]``
+   * - south
+     - M7
+     - x 364.0 to 364.1
+     - ``scan_out[5:4]``
 
-Lane port budgets
------------------
+The lane's side pins sit on M6 and its spine pins on M5. The lane's floorplan
+script fixes ``clk`` at the middle of the north edge and each chain's
+``scan_in`` and ``scan_out`` at the west and east ends of that chain's quarter
+of the edge, so that every chain starts and ends at the spine. The side pins
+are kept within 60 um of the south edge. In the north row (MX) that end of
+the lane faces the north strip, where the group broadcast runs.
 
-Every lane port is registered next to its pin, and every path between a lane
-and the top runs from one flip-flop to one flip-flop across up to about
-560 um of the top. The top's part was estimated at SS as a flop's
-clock-to-output (155 ps) and four buffered 140 um segments of M7, about
-600 ps, or 630 ps with 5% OCV. The lane's constraints therefore give every
-input and output an external delay of 875 ps (70% of the cycle) against the
-mean clock arrival, which leaves 335 ps inside the lane after the 40 ps
-uncertainty. In shift mode every port has 2.0 ns.
+.. list-table:: ``rdo_lane`` pins (lane_be_5 abstract)
+   :header-rows: 1
+   :widths: 10 10 30 50
+
+   * - Edge
+     - Layer
+     - Position
+     - Ports
+   * - west
+     - M6
+     - y 33.4 to 59.9
+     - ``grp_*``, ``credit`` (208 pins)
+   * - east
+     - M6
+     - y 56.1 to 59.9
+     - ``lrate_*`` (31 pins)
+   * - north
+     - M5
+     - x 66.8 to 95.0
+     - ``cw_*``, ``cs_*``, ``cr_*``, ``status_*``, ``cfg_lane``, ``rst_n``,
+       ``test_mode``
+   * - north
+     - M5
+     - x 77.3
+     - ``clk``
+   * - north
+     - M5
+     - x 3.1, 41.2, 79.3, 117.5
+     - ``scan_in[0]`` to ``scan_in[3]``
+   * - north
+     - M5
+     - x 37.2, 75.3, 113.4, 151.6
+     - ``scan_out[0]`` to ``scan_out[3]``
+   * - north
+     - M5
+     - x 152.6
+     - ``scan_en``
+
+The supply pins of both levels are given under Supplies and IR drop.
 
 Clocks and resets
 -----------------
@@ -115,6 +181,31 @@ to their own clocks. The minimum lengths are 8 ``clk`` cycles and 2 ``aclk``
 cycles. After a reset of ``clk`` you must initialize the four context sets
 through ``INIT_CMD`` before you set ``CTRL.enable``, because the SRAM contents
 are not reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Insertion at SS, TT, FF
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - 665, 520, 437 ps
+   * - ``aclk``
+     - 2.50 ns (400 MHz)
+     - 10 ns
+     - 716, 523, 409 ps
+
+The constraints of both modes start each clock with a rising edge at time 0
+at its pin, so ``aclk`` rises with every second rising edge of ``clk``, and
+sign-off times the two as related clocks. An offset between the two pins was
+not analysed, so your clock tree must deliver them aligned. The insertion is
+the mean arrival of each clock at the top's own registers in top_be_15's
+sign-off. The port budgets below are measured from that arrival and not from
+the pin. Your registers at the far end of a port must therefore be clocked at
+about the same time as the block's, or the difference comes out of the budget.
 
 Reset tests
 ~~~~~~~~~~~
@@ -220,9 +311,310 @@ Resets in mid-transfer).
      - ``resets``, *INIT_CMD refused while the core is in reset*, reads
        ``INIT_CMD`` once during a 40-cycle ``rst_n``.
 
+Port budgets
+------------
+
+The table gives the maximum input and output delay of each top port in
+functional mode, from the functional constraints (``flow/top/cuero_rdo.sdc``).
+An input delay is the part of the cycle that your logic may take to reach the
+pin, and an output delay is the part that your logic needs after the pin.
+Every minimum delay is 0. Each budget is set against the clock at the top
+register whose arrival is nearest the mean of the top's registers (see Clocks
+and resets).
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 40 10 10 20 20
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``coef_valid``, ``coef_level``, ``coef_tag``, ``coef_ready``
+     - west
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``rate_ready``, ``rate_valid``, ``rate_data``
+     - east
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - ``commit_valid``, ``commit_cmd``, ``commit_ready``
+     - east
+     - ``clk``
+     - 560 ps
+     - 560 ps
+   * - ``s_axi_*``, ``aresetn``
+     - north
+     - ``aclk``
+     - 1,100 ps
+     - 1,100 ps
+   * - ``rst_n``
+     - north
+     - ``clk``
+     - 625 ps
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in[5:4]``
+     - south
+     - ``clk``
+     - 625 ps
+     -
+   * - ``scan_in[3:0]``
+     - south
+     - ``clk``
+     - false path
+     -
+   * - ``scan_out[5:0]``
+     - south
+     - ``clk``
+     -
+     - 625 ps
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0, and the paths
+from ``scan_in[3:0]`` into the lanes are false, because ``scan_en`` holds
+every chain head on its functional data.
+
+In shift mode (``flow/top/cuero_rdo_shift.sdc``) every port has an input or
+output delay of 2,000 ps and a minimum of 0. ``s_axi_*``, ``aresetn``,
+``scan_in[5]`` and ``scan_out[5]`` are timed on ``aclk`` and every other port
+on ``clk``.
+
+.. list-table:: Port environment, both modes
+   :header-rows: 1
+
+   * - Item
+     - Functional
+     - Shift
+   * - ``clk`` period
+     - 1,250 ps
+     - 10,000 ps
+   * - ``aclk`` period
+     - 2,500 ps
+     - 10,000 ps
+   * - uncertainty, setup and hold
+     - 40 ps and 8 ps
+     - 40 ps and 8 ps
+   * - derate
+     - 5% on cells and nets, 10% on the SRAM
+     - as functional
+   * - driving cell of every input
+     - ``BUFx2_ASAP7_75t_R``
+     - as functional
+   * - load on every output
+     - 10 fF
+     - 10 fF
+   * - transition limit
+     - 320 ps
+     - 320 ps
+   * - ``scan_en``, ``test_mode``
+     - 0
+     - 1
+
+Lane port budgets
+-----------------
+
+Every lane port is registered next to its pin, and every path between a lane
+and the top runs from one flip-flop to one flip-flop across up to about
+560 um of the top. The top's part was estimated at SS as a flop's
+clock-to-output (155 ps) and four buffered 140 um segments of M7, about
+600 ps, or 630 ps with 5% OCV. The lane's constraints therefore give every
+input and output an external delay of 875 ps (70% of the cycle) against the
+mean clock arrival, which leaves 335 ps inside the lane after the 40 ps
+uncertainty. In shift mode every port has 2.0 ns.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, which the IR runs take
+at 0.70 V at TT. The top's grid has rails on M1 and M2, M7 straps 0.544 um
+wide (at 10.8 um in the strips and 5.4 um over the lanes), and a mesh of
+1.6 um straps at 21.6 um on M8 and M9 over the whole core
+(``flow/top/pdn.tcl``). The top's supply pins are its M9 straps, and each
+lane's are its M6 straps, which the top's M7 straps cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 45 25
+
+   * - Level
+     - Net
+     - Layer
+     - Shapes
+     - Source
+   * - ``cuero_rdo``
+     - ``VDD``
+     - M9
+     - 34 vertical straps, 1.6 um wide, at x = 7.76 + 21.6k um (k = 0 to 33), from
+       y 2.151 to 408.249 um
+     - top_be_15, routed
+   * - ``cuero_rdo``
+     - ``VSS``
+     - M9
+     - 34 vertical straps, 1.6 um wide, at x = 5.36 + 21.6k um (k = 0 to 33), from
+       y 2.151 to 408.249 um
+     - top_be_15, routed
+   * - ``rdo_lane``
+     - ``VDD``, ``VSS``
+     - M6
+     - 34 horizontal straps each, 0.288 um wide, at 5.4 um, from
+       x 1.08 to 153.576 um
+     - lane_be_5 abstract
+
+The specified static drop is at most 3% on each rail in all, of which 1.0%
+is the lane's share and 2.0% the top's. Each level's run stops at the pins of
+the level below it, so the two shares add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD`` (estimate)
+     - ``VSS`` (estimate)
+     - Fed at
+     - Run
+   * - ``rdo_lane``
+     - 1.0%
+     - 0.54% (3.8 mV)
+     - 0.47% (3.3 mV)
+     - 510 M6 landings a net, where the top's M7 straps cross
+     - lane_be_5
+   * - ``cuero_rdo``
+     - 2.0%
+     - 1.71% (12.0 mV)
+     - 1.64% (11.5 mV)
+     - the 34 M9 pin shapes of each net, held ideal
+     - top_be_15, with each lane at 54.2 mW
+   * - both
+     - 3%
+     - 2.25%
+     - 2.11%
+     -
+     -
+
+Every drop in the table rests on the power below and is an estimate.
+lane_be_5 was fed
+before the M7 straps over the lanes were doubled for top_be_15, and the lane
+has not been run again against the denser landings. The chip's bump pattern is
+not given. The top's figure holds only while every M9 strap is held at the
+supply along its whole length, so any drop in your grid above the pins comes
+on top of the block's.
+
+Power
+-----
+
+Each instance draws an estimated 453.83 mW at TT in top_be_15's sign-off,
+from the activity of the testbench's ``workload`` run at 1.25 ns. That is
+about 650 mA from 0.70 V, and two instances draw about 908 mW. Glitch power
+is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT
+     - Run
+   * - one lane
+     - 54.2 mW (estimate), 42.4 mW of it in its eight SRAMs
+     - lane_be_5
+   * - eight lanes
+     - 433.6 mW (estimate)
+     - top_be_15, each lane counted at lane_be_5's figure
+   * - the top's own cells
+     - 20.2 mW (estimate)
+     - top_be_15
+   * - ``cuero_rdo``
+     - 453.83 mW (estimate)
+     - top_be_15
+
+All of these are estimates. The SRAM has only a typical Liberty view, and the
+lane's sign-off adds 3 mW to the power of each SRAM. The lanes are counted at
+that fixed figure and not from the top's own activity.
+
+Keep-outs
+---------
+
+The outline is 728.176 x 410.6 um, and the core sits 2.16 um inside it. The
+top routes signals on M2 to M7 (``flow/top/config.mk``), and no signal wire
+in top_be_15 lies on M8 or M9. M8 and M9 carry the top's supply mesh over the
+whole core, and M7 also carries supply straps. The lanes use M1 to M6. The
+abstract that the flow writes (release_5's hand-off) obstructs the whole
+outline on every layer from M1 to M9.
+
+You must therefore route around the block, since no channel through it is
+kept. Routing over it was not checked on any layer, and no keep-out or halo
+for neighbouring blocks is given.
+
 Scan
 ----
 
-Scan chains 0 to 3 run through the eight lanes in turn, chain 4 covers the
-top's ``clk`` registers and chain 5 the ``aclk`` registers. ``test_mode`` holds
-every clock gate open and must be high during shift.
+The top has six chains. Chains 0 to 3 run through the eight lanes in turn,
+lane 0 first, and each adds the lane's own chain of the same number, so they
+hold no top register. Chain 4 covers the top's ``clk`` registers and chain 5
+its ``aclk`` registers. ``test_mode`` holds every clock gate open and must be
+high during shift, with ``scan_en`` high. Both clocks shift at 10 ns with
+their rising edges aligned. The rule for changing ``scan_en`` and
+``test_mode`` is given in the specification (Cuero-RDO specification, section
+Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - At ``scan_out``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 23,632 (8 x 2,954)
+     - as shifted in
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 23,632 (8 x 2,954)
+     - as shifted in
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 23,624 (8 x 2,953)
+     - as shifted in
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 23,624 (8 x 2,953)
+     - as shifted in
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 7,909
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``aclk``
+     - 116
+     - as shifted in
+
+The lengths are those that the project's scan shift check read and shifted
+through in release_5, where the top was rebuilt as top_be_14, and the lane's
+chains are lane_be_5's. Each pattern came out after exactly the listed number
+of cycles, so the lockup latches in the lanes add no cycle. Lane chains 2 and
+3 invert at the lane's own ports, and the eight lanes in series cancel that.
+One load of the longest chain takes 23,632 cycles, or 236.3 us at 10 ns.
+
+In top_be_15 the wires to ``scan_out[0]`` to ``scan_out[3]`` run down the
+middle channel without a repeater and reach the pins with up to 511 ps of
+slew at SS, over the 320 ps limit. The flow now repeats them halfway down the
+channel, and no top with that change has been routed yet.
+
+Estimates
+---------
+
+The SRAM has only a typical Liberty view, which sign-off derates by 10% in
+place of 5%. Every figure that rests on it is an estimate. These are the
+slacks of both levels, the power of the lane and of the top, and the IR drops
+that follow from that power. The outlines, pins, layers, supply shapes, clock
+insertion and chain lengths do not rest on it.
