@@ -281,8 +281,10 @@ Closure review
        buffers, the port buffers that the flow makes before placement
        among them, and left the test ports' region empty. The flow now
        holds the port buffers through global placement, and the same probe
-       then placed with timing to the end (615 s). No top has been built
-       with it, so it stays off.
+       then placed with timing to the end (615 s). After repair and
+       legalization its worst setup at SS was -210.4 ps, against -127.5 ps
+       without timing, but the probe still held the port buffers through
+       that repair. No top has been built with it, so it stays off.
      - the probe only
    * - R-6
      - About 6,300 hold buffers sit in each lane, on scan shift paths and
