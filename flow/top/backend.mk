@@ -52,7 +52,7 @@ top-eco:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	$(call TOP_ECO_EXTRACT,$(TOP_RESULTS)/5_route_routed.odb,$(TOP_BUILD)/eco_before.spef,$(TOP_BUILD)/eco_extract_before.log)
 	ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_MODE=$(TOP_ECO_MODE) \
-	  ECO_SPEF=$(TOP_BUILD)/eco_before.spef $(TOP_ECO_RUN) > $(TOP_BUILD)/eco.log 2>&1 || \
+	  ECO_SPEF=$(TOP_BUILD)/eco_before.spef ECO_LOG=$(TOP_BUILD)/eco.log $(TOP_ECO_RUN) > $(TOP_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/eco.log; cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \
 	    echo "top-eco: the ECO failed, see $(TOP_BUILD)/eco.log; 5_route.odb is the routed database again"; exit 1; }
 	if [ $(TOP_ECO_MODE) = swap ]; then \

@@ -223,7 +223,38 @@ if { $::env(ECO_MODE) == "swap" } {
   # Route them again, then refill the rows
   global_route -end_incremental -allow_congestion
   set_thread_count $::env(ECO_THREADS)
-  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter $::env(ECO_END_ITERATION)
+
+  # Unroute the nets of pins that the router finds no access to, and route
+  # again. On top_be_15 it stopped on an untouched flop's SE pin
+  # (DRT-1231) halfway through its first iteration.
+  set attempt 1
+  while { [catch { detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
+    -droute_end_iter $::env(ECO_END_ITERATION) } message] } {
+    set log [open $::env(ECO_LOG)]
+    set pins [dict create]
+    foreach { line pin_name } [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+      dict set pins $pin_name 1
+    }
+    close $log
+    if { ![string match *DRT-1231* $message] || [dict size $pins] == 0 || $attempt >= 4 } {
+      error "eco: detailed route failed: $message"
+    }
+    foreach pin_name [dict keys $pins] {
+      set separator [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $separator - 1 }]]]
+      if { $inst == "NULL" } {
+        error "eco: no instance for the pin $pin_name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: attempt $attempt found no access to $pin_name, its cell's nets are unrouted"
+    }
+    incr attempt
+  }
   filler_placement $::env(ECO_FILL_CELLS)
   global_connect
   check_placement
