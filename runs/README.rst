@@ -364,3 +364,23 @@ is the placer's estimate of overflowed tiles.
      - 6 router violations
      - not read
      - `top fixes <top_fixes.rst>`_
+   * - top_be_15 sign-off
+     - ``cuero_rdo``
+     - the whole ``signoff run`` on top_be_15, 7 jobs, 78 min
+     - +25.7 at SS (sign-off)
+     - 0
+     - -0.4 at FF, 3 endpoints in each mode
+     - 
+     - 6 router markers, 2 LVS shorts, DRC passes, IR 1.71% and 1.64%
+     - 8,498 (cells)
+     - `top fixes <top_fixes.rst>`_
+   * - top_be_16
+     - ``cuero_rdo``
+     - placement to global route with two-cut stacks under the strip straps, the lanes' scan outputs launched from the spine through a channel repeater, and the test ports' buffers under their ports, 8 threads
+     - -6.1 at global route after three repair rounds (-65.5 at the start of the first), flow constraints
+     - -6.1
+     - +8.8 at global route
+     - 
+     - 2 pins over the slew limit at global route (4 for top_be_15)
+     - 8,440.5 at global route (logic)
+     - `top fixes <top_fixes.rst>`_

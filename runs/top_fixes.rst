@@ -291,3 +291,32 @@ At placement (top_be_16):
      - -688.4 ps
    * - launch buffer, channel repeater, port buffers under their ports
      - -67.3 ps (``scan_out[5]`` -127.5 ps)
+
+top_be_16 to global route
+-------------------------
+
+top_be_16 is top_be_15's synthesis and floorplan with the two-cut stacks
+under the strip straps, the scan outputs' launch buffers and channel
+repeaters, and the test ports' region, built with 8 threads on 5 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top_be_15
+     - top_be_16
+   * - placement, worst setup at SS
+     - -95.1 ps (``scan_out[5]``)
+     - -127.5 ps (``scan_out[5]``), ``scan_out[0]`` -67.3 ps
+   * - after the tree, worst setup at SS
+     - not recorded
+     - -67.9 ps, hold +9.6 ps at FF
+   * - global route, start of the first repair round
+     - -135.6 ps, 163 pins over the slew limit
+     - -65.5 ps, 188 pins
+   * - after three repair rounds
+     - -43.7 ps, 4 pins, hold +10.0 ps
+     - -6.1 ps, 2 pins, hold +8.8 ps
+
+The setup figures use the flow's constraints, which still time the scan
+inputs.
