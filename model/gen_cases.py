@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import rdo_cycles  # noqa: E402
 import rdo_model as m  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -51,6 +52,9 @@ class Case:
         self.rates_total = 0
         self.retired_total = 0
         self.axi_count = 0
+        self.rate_bins = []
+        self.figures = {}
+        self.transfers = 0
 
     def emit(self, line):
         self.lines.append(line)
@@ -111,6 +115,7 @@ class Case:
                 delta = max(delta, self.chain[1] + 1)
             self.chain = (reference, delta, self.expected)
         candidate.expected = self.expected
+        self.rate_bins.append(candidate.bins)
         self.emit(f"E {candidate.last_tag:08x} {engine} {candidate.rate} {candidate.bins} {reference} {delta} "
                   f"{self.epoch_number * 100000 + candidate.round_id} {chain}")
         for other in candidate.open_beside:
@@ -224,6 +229,32 @@ class Case:
         self.read(COMMITS, self.retired_total & ALL)
 
     def finish(self, folder):
+        # Run the script against the cycle model, then give the bench its cycles
+        cycles = rdo_cycles.Run(self.lines, self.engines_per_lane).run()
+        lines = []
+        for line in self.lines:
+            words = line.split()
+            if words[:2] == ["F", "sustained"]:
+                first, last = int(words[2]), int(words[3])
+                span = cycles.rate_transfer[last] - cycles.rate_transfer[first]
+                bins = sum(self.rate_bins[first + 1:last + 1])
+                percent = 100.0 * bins / (8 * self.engines_per_lane * span)
+                line = f"F sustained {first} {last} {percent:.1f}"
+                self.figures["sustained_pct"] = f"{percent:.1f}"
+            elif words[:2] in (["F", "latency"], ["F", "oldest"]):
+                index = int(words[2])
+                last_e3 = cycles.e3[cycles.rate_label[index]]
+                latency = cycles.rate_valid[index] - last_e3
+                line = f"F {words[1]} {index} {last_e3} {latency}"
+                if words[1] == "latency":
+                    self.figures["rate_latency_cycles"] = latency
+            lines.append(line)
+        lines.append(f"# port transfers of the cycle model, script done at cycle {cycles.script_done}")
+        for kind in rdo_cycles.Cycles.KINDS:
+            for index, edge in enumerate(cycles.transfers[kind]):
+                lines.append(f"S {kind} {index} {edge}")
+        self.lines = lines
+        self.transfers = sum(len(edges) for edges in cycles.transfers.values())
         path = folder / f"{self.name}.txt"
         path.write_text("\n".join(self.lines) + "\n")
         return path
@@ -290,7 +321,7 @@ def run_workload(engines_per_lane, rounds=16):
     case.phase("lone candidate")
     lone = case.candidate(0, 0, [dense_levels(rng)], src_set=0, page=0, opaque=0x7FFFF, timed="lone")
     case.wait("idle", case.expected)
-    case.emit(f"F latency {lone.expected} {case.timing.lone_e3_offset(lone.bins)}")
+    case.emit(f"F latency {lone.expected}")
     case.release(0)
     case.wait("commits", case.commands)
 
@@ -653,7 +684,7 @@ def run_second(engines_per_lane):
             case.candidate(spread + local, r, [levels_with_bins(max(16, bins))], src_set=1, page=2,
                            opaque=0x5300 + local)
         case.wait("idle", case.expected)
-        case.emit(f"F oldest {oldest.expected} {case.timing.lone_e3_offset(oldest.bins)}")
+        case.emit(f"F oldest {oldest.expected}")
         case.release(r)
         case.wait("commits", case.commands)
 
@@ -1760,7 +1791,9 @@ def build(engines_per_lane, folder, names):
         case = make(engines_per_lane)
         path = case.finish(folder)
         shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
-        print(f"{shown}: {len(case.lines)} lines, {case.expected} rates")
+        figures = "".join(f", {name} {value}" for name, value in case.figures.items())
+        print(f"{shown}: {len(case.lines)} lines, {case.expected} rates, {case.transfers} timed transfers{figures}",
+              flush=True)
         written.append(path)
     return written
 

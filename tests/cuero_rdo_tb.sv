@@ -90,6 +90,29 @@ module cuero_rdo_tb;
   longint aedge_count = 0;
   bit finished = 1'b0;
 
+  // Model cycles of the port transfers, by kind in transfer order
+  localparam int KINDS = 7;
+  localparam int KIND_COEF = 0;
+  localparam int KIND_RATE = 1;
+  localparam int KIND_COMMIT = 2;
+  localparam int KIND_AW = 3;
+  localparam int KIND_B = 4;
+  localparam int KIND_AR = 5;
+  localparam int KIND_R = 6;
+  string kind_name[KINDS] = '{"coef", "rate", "commit", "aw", "b", "ar", "r"};
+  longint model_at[longint];
+  int model_count[KINDS];
+  int transfers_seen[KINDS];
+  int transfers_matched = 0;
+
+  // Listed misses of this test
+  int miss_kind[$];
+  int miss_index[$];
+  longint miss_model[$];
+  longint miss_rtl[$];
+  string miss_reason[$];
+  bit miss_seen[$];
+
   // Expected rates
   logic [31:0] expect_tag[$];
   int expect_engine[$];
@@ -199,6 +222,62 @@ module cuero_rdo_tb;
     end
   endtask
 
+  function automatic int kind_number(string name);
+    for (int kind = 0; kind < KINDS; kind++)
+      if (kind_name[kind] == name)
+        return kind;
+    return -1;
+  endfunction
+
+  function automatic longint transfer_key(int kind, int index);
+    return longint'(kind) * 64'd1000000 + longint'(index);
+  endfunction
+
+  // Hold a transfer to the model's cycle, or to a listed miss
+  task automatic check_transfer(int kind, longint cycle);
+    int index;
+    bit listed;
+    index = transfers_seen[kind];
+    transfers_seen[kind]++;
+    if (index >= model_count[kind]) begin
+      fail($sformatf("%s transfer %0d at cycle %0d, the model has no such transfer", kind_name[kind], index, cycle));
+      return;
+    end
+    if (model_at[transfer_key(kind, index)] == cycle) begin
+      transfers_matched++;
+      return;
+    end
+    listed = 1'b0;
+    for (int miss = 0; miss < miss_kind.size(); miss++)
+      if (miss_kind[miss] == kind && miss_index[miss] == index && miss_model[miss] == model_at[transfer_key(kind, index)] &&
+          miss_rtl[miss] == cycle) begin
+        listed = 1'b1;
+        miss_seen[miss] = 1'b1;
+        $display("LISTED MISS %s transfer %0d at cycle %0d, the model gives %0d: %s", kind_name[kind], index, cycle,
+                 model_at[transfer_key(kind, index)], miss_reason[miss]);
+      end
+    if (!listed)
+      fail($sformatf("%s transfer %0d at cycle %0d, the model gives %0d", kind_name[kind], index, cycle,
+                     model_at[transfer_key(kind, index)]));
+  endtask
+
+  // Every transfer of the model took place, and every listed miss still occurs
+  task automatic check_transfer_totals();
+    int listed_total;
+    listed_total = 0;
+    for (int kind = 0; kind < KINDS; kind++)
+      if (transfers_seen[kind] != model_count[kind])
+        fail($sformatf("%0d %s transfers, the model gives %0d", transfers_seen[kind], kind_name[kind],
+                       model_count[kind]));
+    for (int miss = 0; miss < miss_kind.size(); miss++)
+      if (!miss_seen[miss])
+        fail($sformatf("listed miss of %s transfer %0d (model %0d, RTL %0d) no longer occurs", kind_name[miss_kind[miss]],
+                       miss_index[miss], miss_model[miss], miss_rtl[miss]));
+      else
+        listed_total++;
+    $display("cycle check: %0d transfers at the model's cycle, %0d listed misses", transfers_matched, listed_total);
+  endtask
+
   // Clocks
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -243,6 +322,7 @@ module cuero_rdo_tb;
     // Coefficient transfer
     if (coef_valid && coef_ready) begin
       group_edge[group_head] = edge_count;
+      check_transfer(KIND_COEF, edge_count);
       group_head++;
       void'(group_gap.pop_front());
       void'(group_tag.pop_front());
@@ -260,6 +340,7 @@ module cuero_rdo_tb;
         fail($sformatf("commit %0d: commit_ready %0d cycles after commit_valid, expected %0d", commits_done,
                        edge_count - commit_first_edge, commit_delta[0]));
       commit_edge[commits_done] = commit_first_edge;
+      check_transfer(KIND_COMMIT, edge_count);
       commits_done++;
       commit_first_edge = -1;
       void'(commit_gap.pop_front());
@@ -281,8 +362,10 @@ module cuero_rdo_tb;
       rate_held = rate_data;
     end
     rate_pending = rate_valid && !rate_ready;
-    if (rate_valid && rate_ready)
+    if (rate_valid && rate_ready) begin
+      check_transfer(KIND_RATE, edge_count);
       take_rate();
+    end
 
     // Flush the drivers at the first low sample of rst_n
     if (rst_low_run == 1) begin
@@ -589,6 +672,7 @@ module cuero_rdo_tb;
       axi_write_edge = aedge_count;
       // aclk rises with clk edges 1, 3, 5 and so on
       axi_clk_edge[axi_done] = 2 * aedge_count - 1;
+      check_transfer(KIND_AW, 2 * aedge_count - 1);
     end
     if (s_axi_arvalid && s_axi_arready) begin
       if (aedge_count != read_valid_edge + 1)
@@ -597,10 +681,12 @@ module cuero_rdo_tb;
       read_valid_edge = -1;
       axi_read_open = 1'b1;
       axi_read_edge = aedge_count;
+      check_transfer(KIND_AR, 2 * aedge_count - 1);
     end
     if (axi_write_open && s_axi_bvalid && s_axi_bready && axi_write_edge != aedge_count) begin
       axi_write_open = 1'b0;
       axi_write_done = 1'b1;
+      check_transfer(KIND_B, 2 * aedge_count - 1);
       if (axi_wresp[0] < 4 && s_axi_bresp != axi_wresp[0][1:0])
         fail($sformatf("AXI write of %h to %h: response %0d, expected %0d", axi_wdata[0], axi_waddr[0],
                        s_axi_bresp, axi_wresp[0]));
@@ -608,6 +694,7 @@ module cuero_rdo_tb;
     if (axi_read_open && s_axi_rvalid && s_axi_rready && axi_read_edge != aedge_count) begin
       axi_read_open = 1'b0;
       axi_read_done = 1'b1;
+      check_transfer(KIND_R, 2 * aedge_count - 1);
       last_rdata = s_axi_rdata;
       if (axi_op[0] == "d")
         $display("read %h: %h, response %0d", axi_raddr[0], s_axi_rdata, s_axi_rresp);
@@ -739,6 +826,7 @@ module cuero_rdo_tb;
   task automatic run_line(string line);
     string kind;
     string word;
+    string figure;
     int count;
     int a;
     int b;
@@ -846,11 +934,12 @@ module cuero_rdo_tb;
           epoch_end++;
       end
       "F": begin
-        count = $sscanf(line, "%s %s %d %d", kind, word, a, b);
-        if (word == "sustained")
-          figure_sustained(a, b);
-        else if (word == "latency" || word == "oldest")
-          figure_latency(a, b, word == "latency");
+        count = $sscanf(line, "%s %s %d %d %d", kind, word, a, b, c);
+        if (word == "sustained") begin
+          count = $sscanf(line, "%s %s %d %d %s", kind, word, a, b, figure);
+          figure_sustained(a, b, figure);
+        end else if (word == "latency" || word == "oldest")
+          figure_latency(a, b, c, word == "latency");
       end
       "V": begin
         count = $sscanf(line, "%s %d %d %d", kind, a, b, c);
@@ -860,12 +949,12 @@ module cuero_rdo_tb;
           fail($sformatf("group %0d transferred %0d cycles after AXI write %0d, expected %0d", a,
                          group_edge[a] - axi_clk_edge[b], b, c));
       end
-      "E", "H", "U", "#": ;
+      "E", "H", "U", "S", "#": ;
       default: fail($sformatf("unknown case line '%s'", line));
     endcase
   endtask
 
-  task automatic figure_sustained(int first, int last);
+  task automatic figure_sustained(int first, int last, string model_figure);
     longint bin_total;
     longint cycles;
     real percent;
@@ -881,15 +970,17 @@ module cuero_rdo_tb;
     $display("sustained window: rates %0d to %0d, %0d context-coded bins in %0d cycles", first, last, bin_total,
              cycles);
     $display("FIGURE sustained_pct %0.1f", percent);
+    if ($sformatf("%0.1f", percent) != model_figure)
+      fail($sformatf("sustained_pct %0.1f, the model gives %s", percent, model_figure));
   endtask
 
-  task automatic figure_latency(int index, int offset, bit figure);
-    longint last_e3;
-    last_e3 = group_edge[expect_ref[index]] + offset;
+  task automatic figure_latency(int index, longint last_e3, int model_latency, bit figure);
     $display("rate %0d: last bin in E3 at cycle %0d, rate_valid at cycle %0d, latency %0d", index, last_e3,
              valid_edge[index], valid_edge[index] - last_e3);
     if (valid_edge[index] - last_e3 > 6)
       fail($sformatf("rate %0d: latency %0d is over the limit of 6", index, valid_edge[index] - last_e3));
+    if (valid_edge[index] - last_e3 != model_latency)
+      fail($sformatf("rate %0d: latency %0d, the model gives %0d", index, valid_edge[index] - last_e3, model_latency));
     if (figure)
       $display("FIGURE rate_latency_cycles %0d", valid_edge[index] - last_e3);
   endtask
@@ -912,6 +1003,9 @@ module cuero_rdo_tb;
     int chain;
     string path;
     string folder;
+    string word;
+    int transfer_kind;
+    longint cycle;
     if (!$value$plusargs("cases=%s", folder))
       folder = "tests/cases";
     path = {folder, "/", test_name, ".txt"};
@@ -956,6 +1050,16 @@ module cuero_rdo_tb;
         commit_edge.push_back(-1);
       if (kind == "A" || kind == "a")
         axi_clk_edge.push_back(-1);
+      if (kind == "S") begin
+        count = $sscanf(line, "%s %s %d %d", kind, word, reference, cycle);
+        transfer_kind = kind_number(word);
+        if (count != 4 || transfer_kind < 0 || reference != model_count[transfer_kind]) begin
+          $display("BENCH FAIL %s: cannot read the transfer line '%s'", path, line);
+          $finish;
+        end
+        model_at[transfer_key(transfer_kind, reference)] = cycle;
+        model_count[transfer_kind]++;
+      end
       if (kind == "U") begin
         count = $sscanf(line, "%s %d %d", kind, reference, delta);
         apart_first.push_back(reference);
@@ -972,6 +1076,60 @@ module cuero_rdo_tb;
     while (epoch_end < expect_epoch.size() && expect_epoch[epoch_end] == 0)
       epoch_end++;
     $display("case %s: %0d lines, %0d expected rates", path, lines.size(), expect_tag.size());
+    load_misses({folder, "/cycle_misses.txt"});
+  endtask
+
+  // Load the listed misses of this test
+  task automatic load_misses(string path);
+    int handle;
+    int count;
+    string line;
+    string test;
+    string kind;
+    int index;
+    longint model;
+    longint rtl;
+    int skip;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL cannot open the list of cycle misses %s", path);
+      $finish;
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n")
+        line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      count = $sscanf(line, "%s %s %d %d %d", test, kind, index, model, rtl);
+      if (count != 5 || kind_number(kind) < 0) begin
+        $display("BENCH FAIL %s: cannot read the miss '%s'", path, line);
+        $finish;
+      end
+      if (test != test_name)
+        continue;
+      // The reason is the rest of the line after the five fields
+      skip = 0;
+      for (int field = 0; field < 5; field++) begin
+        while (skip < line.len() && line[skip] == " ")
+          skip++;
+        while (skip < line.len() && line[skip] != " ")
+          skip++;
+      end
+      while (skip < line.len() && line[skip] == " ")
+        skip++;
+      if (skip >= line.len()) begin
+        $display("BENCH FAIL %s: the miss '%s' gives no reason", path, line);
+        $finish;
+      end
+      miss_kind.push_back(kind_number(kind));
+      miss_index.push_back(index);
+      miss_model.push_back(model);
+      miss_rtl.push_back(rtl);
+      miss_reason.push_back(line.substr(skip, line.len() - 1));
+      miss_seen.push_back(1'b0);
+    end
+    $fclose(handle);
+    $display("%0d listed cycle misses for %s", miss_kind.size(), test_name);
   endtask
 
   // Watchdog
@@ -1011,6 +1169,7 @@ module cuero_rdo_tb;
     $display("script done at cycle %0d, %0d rates checked, %0d groups sent", edge_count, rate_next, group_head);
     check_idle_stores();
     repeat (4) @(posedge clk);
+    check_transfer_totals();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

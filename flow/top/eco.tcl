@@ -226,7 +226,8 @@ if { $::env(ECO_MODE) == "swap" } {
 
   # Unroute the nets of pins that the router finds no access to, and route
   # again. On top_be_15 it stopped on an untouched flop's SE pin
-  # (DRT-1231) halfway through its first iteration.
+  # (DRT-1231) halfway through its first iteration, and then on two lane
+  # pins.
   set attempt 1
   while { [catch { detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
     -droute_end_iter $::env(ECO_END_ITERATION) } message] } {
@@ -245,13 +246,15 @@ if { $::env(ECO_MODE) == "swap" } {
       if { $inst == "NULL" } {
         error "eco: no instance for the pin $pin_name"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
+      set iterm [$inst findITerm [string range $pin_name [expr { $separator + 1 }] end]]
+      if { $iterm == "NULL" } {
+        error "eco: no pin $pin_name"
       }
-      puts "eco: attempt $attempt found no access to $pin_name, its cell's nets are unrouted"
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: attempt $attempt found no access to $pin_name, its net is unrouted"
     }
     incr attempt
   }
