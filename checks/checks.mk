@@ -79,7 +79,9 @@ define checks_bad
 endef
 
 # The testbenches must fail on test controls that change too soon, and the
-# functional one on a chain head planted to take scan_in in functional mode.
+# functional one on a chain head planted to take scan_in in functional mode
+# and on one transfer that the model gives a cycle later than the RTL, or
+# that the list of misses names although it agrees.
 # None of these needs a build.
 .PHONY: check-bench-bad-inputs
 check-bench-bad-inputs:
@@ -87,6 +89,11 @@ check-bench-bad-inputs:
 	  --work $(CHECKS_BAD)/bench_controls --test check_test_controls,bench_controls)
 	$(call checks_bad,bench,runs failed.*: rate [0-9]* (tag [0-9a-f]*): rate [0-9]*. expected,$(PYTHON) \
 	  tests/bench_bad_input.py --work $(CHECKS_BAD)/bench_scan_head --plant scan_head,bench_scan_head)
+	$(call checks_bad,bench,runs failed.*: rate transfer 200 at cycle [0-9]*. the model gives [0-9]*,$(PYTHON) \
+	  tests/bench_bad_input.py --work $(CHECKS_BAD)/bench_shift --shift workload:rate:200,bench_shift)
+	$(call checks_bad,bench,runs failed.*: listed miss of rate transfer 200 (model [0-9]*. RTL [0-9]*) no longer \
+	  occurs,$(PYTHON) tests/bench_bad_input.py --work $(CHECKS_BAD)/bench_stale_miss \
+	  --stale-miss workload:rate:200,bench_stale_miss)
 	$(call checks_bad,scan_shift,scan_en changed 5.000 ns after a rising edge of clk,$(PYTHON) checks/scan_shift.py \
 	  --work $(CHECKS_BAD)/scan_controls --lane-netlist tests/cases/check_scan_lane.v \
 	  --lane-chains tests/cases/check_scan_lane_chains.txt --top-netlist tests/cases/check_scan_top.v \

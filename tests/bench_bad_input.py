@@ -52,6 +52,35 @@ def plant(project, fault):
     print(f"{NAME}: planted {fault} in {path} of the copy", flush=True)
 
 
+def model_cycle(project, target, move=0):
+    # Read one transfer's cycle from the copy's case file, and move it by the given cycles
+    test, kind, index = target.split(":")
+    path = os.path.join(project, "tests", "cases", f"{test}.txt")
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    prefix = f"S {kind} {index} "
+    found = [number for number, line in enumerate(lines) if line.startswith(prefix)]
+    if len(found) != 1:
+        fail(f"cannot find {target}: {len(found)} lines of tests/cases/{test}.txt start with '{prefix}'")
+    cycle = int(lines[found[0]][len(prefix):])
+    if move:
+        lines[found[0]] = f"{prefix}{cycle + move}"
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+        print(f"{NAME}: {kind} transfer {index} of {test} moved from cycle {cycle} to {cycle + move} in the copy",
+              flush=True)
+    return test, kind, index, cycle
+
+
+def list_miss(project, test, kind, index, model, rtl, reason):
+    # Add a miss to the copy's list
+    path = os.path.join(project, "tests", "cases", "cycle_misses.txt")
+    with open(path, "a") as handle:
+        handle.write(f"{test} {kind} {index} {model} {rtl} {reason}\n")
+    print(f"{NAME}: listed {kind} transfer {index} of {test} with model cycle {model} and RTL cycle {rtl}",
+          flush=True)
+
+
 def set_tests(project, tests):
     # Give the copy's bench the named runs alone
     path = os.path.join(project, DESIGN)
@@ -79,20 +108,32 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--plant", choices=sorted(PLANTS))
     parser.add_argument("--test", action="append", default=[])
+    parser.add_argument("--shift", help="TEST:KIND:INDEX, a transfer whose model cycle moves one cycle later")
+    parser.add_argument("--list-shifted", action="store_true", help="list the shifted transfer as a miss")
+    parser.add_argument("--stale-miss", help="TEST:KIND:INDEX, listed as a miss one cycle after the model's")
     parser.add_argument("--cores", type=int, default=int(os.environ.get("BENCH_CORES", "3")))
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     if not shutil.which("signoff"):
         fail("signoff is not on PATH")
-    if not args.plant and not args.test:
-        fail("nothing to run: give --plant or --test")
+    if not args.plant and not args.test and not args.shift and not args.stale_miss:
+        fail("nothing to run: give --plant, --shift, --stale-miss or --test")
     work = os.path.abspath(args.work)
     project = os.path.join(work, "project")
     out = os.path.join(work, "signoff")
     copy_project(project)
     if args.plant:
         plant(project, args.plant)
+    if args.shift:
+        test, kind, index, cycle = model_cycle(project, args.shift, 1)
+        args.test.append(test)
+        if args.list_shifted:
+            list_miss(project, test, kind, index, cycle + 1, cycle, "shifted in the copy to test the list")
+    if args.stale_miss:
+        test, kind, index, cycle = model_cycle(project, args.stale_miss)
+        args.test.append(test)
+        list_miss(project, test, kind, index, cycle, cycle + 1, "listed in the copy but never seen")
     if args.test:
         set_tests(project, args.test)
 

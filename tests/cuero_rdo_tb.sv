@@ -236,6 +236,7 @@ module cuero_rdo_tb;
   // Hold a transfer to the model's cycle, or to a listed miss
   task automatic check_transfer(int kind, longint cycle);
     int index;
+    longint expected;
     bit listed;
     index = transfers_seen[kind];
     transfers_seen[kind]++;
@@ -243,22 +244,22 @@ module cuero_rdo_tb;
       fail($sformatf("%s transfer %0d at cycle %0d, the model has no such transfer", kind_name[kind], index, cycle));
       return;
     end
-    if (model_at[transfer_key(kind, index)] == cycle) begin
+    expected = model_at[transfer_key(kind, index)];
+    if (expected == cycle) begin
       transfers_matched++;
       return;
     end
     listed = 1'b0;
     for (int miss = 0; miss < miss_kind.size(); miss++)
-      if (miss_kind[miss] == kind && miss_index[miss] == index && miss_model[miss] == model_at[transfer_key(kind, index)] &&
+      if (miss_kind[miss] == kind && miss_index[miss] == index && miss_model[miss] == expected &&
           miss_rtl[miss] == cycle) begin
         listed = 1'b1;
         miss_seen[miss] = 1'b1;
         $display("LISTED MISS %s transfer %0d at cycle %0d, the model gives %0d: %s", kind_name[kind], index, cycle,
-                 model_at[transfer_key(kind, index)], miss_reason[miss]);
+                 expected, miss_reason[miss]);
       end
     if (!listed)
-      fail($sformatf("%s transfer %0d at cycle %0d, the model gives %0d", kind_name[kind], index, cycle,
-                     model_at[transfer_key(kind, index)]));
+      fail($sformatf("%s transfer %0d at cycle %0d, the model gives %0d", kind_name[kind], index, cycle, expected));
   endtask
 
   // Every transfer of the model took place, and every listed miss still occurs
@@ -271,8 +272,8 @@ module cuero_rdo_tb;
                        model_count[kind]));
     for (int miss = 0; miss < miss_kind.size(); miss++)
       if (!miss_seen[miss])
-        fail($sformatf("listed miss of %s transfer %0d (model %0d, RTL %0d) no longer occurs", kind_name[miss_kind[miss]],
-                       miss_index[miss], miss_model[miss], miss_rtl[miss]));
+        fail($sformatf("listed miss of %s transfer %0d (model %0d, RTL %0d) no longer occurs",
+                       kind_name[miss_kind[miss]], miss_index[miss], miss_model[miss], miss_rtl[miss]));
       else
         listed_total++;
     $display("cycle check: %0d transfers at the model's cycle, %0d listed misses", transfers_matched, listed_total);

@@ -320,3 +320,111 @@ def test_cases_are_current(tmp_path):
     folder = pathlib.Path(__file__).resolve().parent / "cases"
     for path in written:
         assert (folder / path.name).read_text() == path.read_text(), f"{path.name} is stale: run model/gen_cases.py"
+
+
+# Cycle model against the cycle tables
+
+def trace(case):
+    import rdo_cycles
+
+    events = {}
+
+    def note(name, cycle):
+        events.setdefault(name, []).append(cycle)
+
+    def probe(run):
+        cycle = run.edge
+        if any(run.row_valid):
+            note("marker at pins" if run.row_op else "group at pins", cycle)
+        if run.cw_valid or run.cr_valid:
+            note("retire at pins" if run.cw_valid and run.cw_kind == rdo_cycles.KIND_RETIRE else "command at pins",
+                 cycle)
+        for lane in run.lanes:
+            if any(lane.credit):
+                note("credit", cycle)
+            if lane.lrate_valid:
+                note("lrate_valid", cycle)
+            for engine in lane.engines:
+                if engine.active:
+                    note("bin in E1", cycle)
+        for slot in range(4):
+            if all(lane.status_armed[slot] and lane.status_clear[slot] for lane in run.lanes):
+                note("armed and clear", cycle)
+        if run.collect.rate_valid_q:
+            note("rate_valid", cycle)
+        if run.commit_valid:
+            note("commit_valid", cycle)
+        if run.collect.commit_ready:
+            note("commit_ready", cycle)
+
+    cycles = rdo_cycles.Run(case.lines, 4, probe).run()
+    return events, cycles
+
+
+def after(events, name, cycle):
+    return min(c for c in events[name] if c >= cycle)
+
+
+def test_cycle_table_of_a_lone_candidate():
+    import gen_cases
+
+    case = gen_cases.Case("lone", 4, 1, 5000)
+    case.prologue()
+    case.wait("cycles", 40)
+    lone = case.candidate(0, 0, [gen_cases.levels_with_bins(40)], timed="lone")
+    case.wait("idle", case.expected)
+    events, cycles = trace(case)
+    transfer = cycles.transfers["coef"][0]
+    pins = after(events, "group at pins", transfer)
+    assert pins - transfer == 3
+    assert after(events, "credit", pins) - pins == 14
+    first_bin = after(events, "bin in E1", pins)
+    assert first_bin - pins == 14
+    last_e3 = first_bin + lone.bins - 1 + 2
+    assert cycles.e3[0] == last_e3
+    assert after(events, "lrate_valid", last_e3) - last_e3 == 3
+    assert cycles.rate_valid[0] - last_e3 == 5
+    assert cycles.rate_transfer[0] == cycles.rate_valid[0]
+
+
+@pytest.mark.parametrize("target, retire", [(0, 28), (1, 76)])
+def test_cycle_table_of_a_commit(target, retire):
+    import gen_cases
+
+    case = gen_cases.Case("commit", 4, 1, 5000)
+    case.prologue()
+    case.wait("cycles", 40)
+    lone = case.candidate(0, 0, [gen_cases.levels_with_bins(20)], timed="lone")
+    case.wait("idle", case.expected)
+    case.wait("cycles", 40)
+    case.commit(0, lone, target)
+    case.wait("commits", case.commands)
+    case.wait("cycles", 120)
+    events, cycles = trace(case)
+    offered = after(events, "commit_valid", cycles.rate_transfer[0])
+    assert after(events, "commit_ready", offered) - offered == 4
+    assert cycles.transfers["commit"][0] == offered + 4
+    marker = after(events, "marker at pins", offered)
+    assert marker - offered == 4
+    armed = after(events, "armed and clear", marker)
+    assert armed - marker == 3
+    assert after(events, "command at pins", armed) - armed == 4
+    assert after(events, "retire at pins", armed) - armed == retire
+
+
+def test_cycle_table_of_an_init():
+    import gen_cases
+
+    case = gen_cases.Case("init", 4, 1, 5000)
+    case.prologue()
+    case.wait("cycles", 40)
+    case.init(2)
+    case.wait("cycles", 60)
+    events, cycles = trace(case)
+    written = cycles.transfers["aw"][-1]
+    marker = after(events, "marker at pins", written)
+    assert marker - written == 4
+    armed = after(events, "armed and clear", marker)
+    assert after(events, "command at pins", armed) - armed == 4
+    assert after(events, "retire at pins", armed) - armed == 36
+    assert after(events, "retire at pins", written) - written == 43
