@@ -199,15 +199,16 @@ plusargs of the bench check, and every traced run passed.
      - ``workload``, phase *dense rounds*
 
 Note that the bench itself measures only the rate latency and the sustained
-throughput. Its rate latency takes the cycle of the last bin in E3 from the
-reference model (the group's transfer cycle plus the model's offset), and
-the waveforms confirm that cycle at the points above. The prefetch row,
+throughput at the ports. Its rate latency takes the cycle of the last bin in
+E3 from the cycle model, and the waveforms confirm that cycle at the points
+above. The prefetch row,
 page prefetch and write-back counts rest on nodes inside ``rdo_engine``
 (``prefetch_grant``, ``read_prefetch``, the cache words, ``drain_grant``
 and ``written``), which are neither top ports nor lane pins, and the write
 cycle of a commit row is inside the engine as well. The existing bench
 cannot measure these counts without a change. It checks them only as a whole,
-through the rate cycle of each lone candidate against the model. To measure
+through the cycle of every transfer at the ports against the cycle model,
+under load as well as for lone candidates. To measure
 them in the bench, you need a probe bound into ``rdo_engine`` that records
 the grant cycle of each store request and the cycle in which the
 corresponding row is written into the cache or the macros.

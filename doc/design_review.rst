@@ -80,7 +80,7 @@ First review
      - The macro output is written straight into the free bank, off the
        update loop. The arbiter sits ahead of the request register, and the
        latency is stated from the grant.
-     - ``workload`` and ``second``: exact timing of lone candidates against the model; placed timing of the macro-to-cache path
+     - ``workload`` and ``second``: the cycle of every port transfer against the cycle model; placed timing of the macro-to-cache path
    * - DR-9
      - The lane's IR run fed over whole M6 pins and the top's stopping at them
        leave the drop along the lane's M6 stripes uncounted.
@@ -326,6 +326,10 @@ Known weaknesses
 - The timing rule for ``scan_en`` and ``test_mode`` is checked only in the
   testbenches (R-1). Nothing on the chip enforces it, so the tester program
   must keep it.
+- Where the specification gives no cycle rule, the cycle model copies the
+  RTL's registers, so its agreement with the RTL under load is partly by
+  construction. Its own anchor is the set of model tests against the
+  specification's cycle tables.
 - The scan head fault of R-2 is planted in one register of the RTL, not
   in the stitched netlist, so the false path rests on the functional runs
   seeing a wrong value at that register's cone.
