@@ -71,6 +71,8 @@ top-eco:
 top-final:
 	$(TOP_BE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_BE_ORFS) do-gds
+	NAMES_ODB=$(TOP_RESULTS)/6_final.odb NAMES_VERILOG=$(TOP_RESULTS)/6_final.v NAMES_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(TOP_BE_PIN) $(OPENROAD) flow/top/net_names.tcl
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	$(call TOP_BE_CELLS,6_final,final)

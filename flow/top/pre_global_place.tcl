@@ -187,7 +187,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set launch [odb::dbInst_create $block $launch_master [$port_buffer getName]_launch]
-    set launch_net [odb::dbNet_create $block [$port_buffer getName]_launch]
+    set launch_net [odb::dbNet_create $block [$port_buffer getName]_launched]
     $buffer_input disconnect
     $buffer_input connect $launch_net
     [$launch findITerm A] connect $lane_net
@@ -272,7 +272,7 @@ foreach port_buffer $launched row $channel_rows {
     utl::error FLW 968 "pre_global_place: no room for a scan repeater in [$row getName]"
   }
   set repeater [odb::dbInst_create $block $repeater_master [$port_buffer getName]_repeater]
-  set repeater_net [odb::dbNet_create $block [$port_buffer getName]_repeater]
+  set repeater_net [odb::dbNet_create $block [$port_buffer getName]_repeated]
   set buffer_input [$port_buffer findITerm A]
   set launch_net [$buffer_input getNet]
   $buffer_input disconnect
