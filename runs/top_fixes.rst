@@ -320,3 +320,96 @@ repeaters, and the test ports' region, built with 8 threads on 5 cores.
 
 The setup figures use the flow's constraints, which still time the scan
 inputs.
+
+top_be_16 routed
+----------------
+
+The detailed router ended with 0 violations after iteration 14, in
+1 h 11 min with 10 threads, against top_be_15's 6 after iteration 18 in
+1 h 58 min. Its violation counts by iteration:
+
+.. code-block:: text
+
+   20707 4623 3719 649 374 244 188 150 76 31 12 7 5 5 0
+
+The swap ECO's setup and hold passes found no endpoint to repair, so it
+made no swap. On its own extraction and the flow's constraints it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top_be_15 after its ECO
+     - top_be_16
+   * - setup at SS
+     - +27.7 ps
+     - +13.4 ps
+   * - hold at FF
+     - +1.3 ps (after the register swaps)
+     - +4.2 ps
+   * - router violations
+     - 6
+     - 0
+   * - cells, logic area
+     - 8,498 um2 (sign-off)
+     - 49,200 cells, 8,440.5 um2, 12.2% SLVT
+
+A first sign-off run on top_be_16 passed the slack and LVS checks, but
+read the eight launch and repeater nets of the scan outputs as nets without
+parasitics: they had taken their buffers' names, and a netlist or a SPEF
+name map holds nets and instances in one name space. The final stage now
+renames any net that shares an instance's name and writes the netlist and
+the extraction again, and new nets get names of their own. That run was
+stopped, the eight nets of top_be_16's final database were renamed by the
+same step, and sign-off ran again.
+
+Own scripts on top_be_16
+------------------------
+
+``make checks`` on top_be_16's final netlist and SPEF, with the routed lane
+of lane_be_5, passed every script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - four_state
+     - PASS
+   * - scan_shift
+     - PASS: chains 0 to 3 with 23,632, 23,632, 23,624 and 23,624 flops
+       through the eight lanes, chain 4 with 7,909 (out inverted) and chain
+       5 with 116, each pattern out after its length
+   * - flat_timing
+     - PASS: setup +13.4 ps at SS and hold +4.2 ps at FF in func, hold
+       +4.3 ps at FF in shift; 0 drivers without parasitics, 2,709 clock
+       tree dummy loads and 2 unread inputs set aside
+   * - vt_mix
+     - PASS
+   * - outline
+     - PASS
+
+flat_timing read both levels' parasitics joined at the lane pins. Its
+pending row is removed.
+
+The routed ECO mode
+-------------------
+
+The routed ECO (``TOP_ECO_MODE=route``) was tried on top_be_15's routed
+database with 6 threads, beside top_be_16's route and sign-off. It read the
+SPEF of a session of its own, repaired 22 slew nets with 17 buffers and 57
+hold endpoints with 31 hold buffers, legalized only the new and resized
+cells (50 cells new, resized or moved) and unrouted their 100 nets.
+
+- The detailed router read every net's wires but still worked over the
+  whole die in its first iteration, at about the pace of a full route's,
+  with 89 violations at 10% of it.
+- It stopped halfway on DRT-1231, a pin without an access point: first an
+  untouched flop's SE pin, then two lane pins. The stage now unroutes the
+  net of each named pin and routes again. The third attempt passed the
+  first iteration with 3,170 violations.
+- The third attempt was then killed for memory in the router's second
+  iteration, beside the sign-off and the own scripts.
+
+So the routed mode has not yet finished on a top, and it is not part of the
+build: ``top-eco`` stays in swap mode, and the three slew pins stay open.
