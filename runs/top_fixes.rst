@@ -413,3 +413,15 @@ cells (50 cells new, resized or moved) and unrouted their 100 nets.
 
 So the routed mode has not yet finished on a top, and it is not part of the
 build: ``top-eco`` stays in swap mode, and the three slew pins stay open.
+
+Hand-off views of top_be_16
+---------------------------
+
+``make top-views`` on top_be_16 wrote the top's LEF, the three Liberty
+views (one OpenROAD session each, from constraints without the clock port's
+driving cell), the GDS, the netlist and the SPEF, and ``flow/handoff.py``
+then listed both levels' views with lane_be_5's: 11 views a level, each
+with its size and checksum, and the constraints of both modes. Each corner's
+SPEF is the one extraction. ``make handoff`` itself was not run end to end:
+its lane step would rebuild the lane, since a comment in the lane's flow
+constraints changed after lane_be_5.
