@@ -384,3 +384,13 @@ is the placer's estimate of overflowed tiles.
      - 2 pins over the slew limit at global route (4 for top_be_15)
      - 8,440.5 at global route (logic)
      - `top fixes <top_fixes.rst>`_
+   * - top_be_16 routed and signed off
+     - ``cuero_rdo``
+     - top_be_16 routed in 15 iterations (1 h 11 min, 10 threads), the swap ECO (no swap), fill, GDS, the eight net names, and the whole ``signoff run`` (8 jobs, 84 min)
+     - +3.8 at SS (sign-off, ``scan_out[0]``)
+     - 0
+     - +4.2 at FF
+     - 
+     - 0 router violations, LVS clean, DRC passes, IR 1.71% and 1.64%; 3 slew pins at SS; SIGNOFF FAIL with 26 passed (``levels`` failed, ``electrical`` and ``record`` open)
+     - 8,440.5 (cells)
+     - `top fixes <top_fixes.rst>`_

@@ -425,3 +425,43 @@ with its size and checksum, and the constraints of both modes. Each corner's
 SPEF is the one extraction. ``make handoff`` itself was not run end to end:
 its lane step would rebuild the lane, since a comment in the lane's flow
 constraints changed after lane_be_5.
+
+top_be_16 sign-off
+------------------
+
+The whole ``signoff run signoff/cuero_rdo.toml`` on top_be_16, with the
+eight nets renamed, ended SIGNOFF FAIL with 26 checks passed (8 jobs,
+84 min, 64 min of it DRC). The excerpt is in ``runs/excerpts``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top_be_15
+     - top_be_16
+   * - setup at SS
+     - +25.7 ps
+     - +3.8 ps
+   * - hold at FF
+     - -0.4 ps, 3 endpoints
+     - +4.2 ps
+   * - slew over 320 ps
+     - 5 pins at every corner
+     - 3 pins at SS, 1 at TT and FF
+   * - IR drop, VDD and VSS
+     - 1.71% and 1.64%
+     - 1.71% and 1.64%
+   * - routing, LVS, DRC
+     - 6 markers, 2 shorts, DRC passes
+     - all pass
+   * - power at TT (estimate)
+     - 453.83 mW
+     - 451.16 mW
+
+The open items are the three slew pins (``signoff/pending``) and
+``record``. ``levels`` failed because this run read the lane from another
+build folder, with no run of the lane's own beside it; ``make signoff``
+runs both in one folder, as in ``release_5``. The worst setup path at SS
+in func now runs from lane 7's last scan flop to ``scan_out[0]`` (+3.8 ps),
+through the launch buffer, the spine's wire buffers and the channel
+repeater, against the port's 625 ps output delay.

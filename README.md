@@ -12,40 +12,25 @@ two 256x64 macros on one address, so every store keeps its capacity, its
 128-bit read and its one-cycle read, and the cycle counts equal the reference
 model's.
 
-![rdo_lane routed](runs/images/rdo_lane_routed.png)
+![cuero_rdo routed, top_be_16](runs/images/cuero_rdo_routed.png)
 
-**Status: not signed off.** The lane, `rdo_lane`, is routed to GDS and
-passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`), and a
-rebuild from a clean checkout by `make signoff` gave the same pass and the
-same figures (run `release_1`). The top, `cuero_rdo`, was built again from
-its floorplan (run `top_be_14`) with the fixes that the first top's
-sign-off called for, routed to GDS with 21 router violations, and finished
-with a Vt-swap ECO. Its whole `signoff` run passes the function, netlist,
-crossing, clock, DRC and hold checks. Its one setup miss, 77.8 ps at SS on
-the functional-mode path from `scan_in[1]` to lane 0's chain entry, was a
-path that `scan_en` holds off; with that path declared false in functional
-mode, every setup and hold item of the same database passes (+8.8 ps at
-SS, `runs/top_fixes.rst`). It misses the slew
-limit on 106 pins of long wires, the top's 2.0% share of the IR drop
-(2.28% with each lane at its own sign-off's power), and the routing and
-LVS checks on the router's six leftovers. `runs/top_repair.rst` has the
-run and `signoff/pending` every miss with its figure. `make signoff` then
-ran from a clean checkout of commit 75a3a53 (run `release_5`, 5 h 17 min):
-the lane passed again with the same figures, and the top rebuilt to the
-same result as `top_be_14`: SIGNOFF FAIL with 22 checks passed, failed only
-on the stale pending row of `levels` (now removed), and every open item
-under its pending row (`runs/release.rst`). The flow since
-repairs slew after global route at a 40% margin in three rounds, holds the
-test inputs' buffers beside their ports and doubles the M7 straps over the
-lanes: the next top, `top_be_15`, came out of global route at -43.7 ps with
-4 pins over the slew limit, against -106.2 ps and 43 for `top_be_14`, and a
-floorplan probe of its grid read 1.71% of drop (`runs/top_fixes.rst`).
-Routed, it left 6 router violations (21 for `top_be_14`), and the flow's
-final report gives setup +21.3 ps at SS, hold -0.4 ps at FF and 5 pins
-over the slew limit, 4 of them the scan outputs. No sign-off has run on
-it yet.
-
-![cuero_rdo routed, top_be_14](runs/images/cuero_rdo_routed.png)
+**Status: the lane is signed off, the top is not.** The lane, `rdo_lane`,
+passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`), and
+`make signoff` from a clean checkout gave the same pass and the same figures
+(run `release_5`). The top, `cuero_rdo`, was rebuilt as `top_be_16` with
+narrower via stacks under the strip straps, the scan outputs launched from
+the spine through a repeater fixed halfway down the middle channel, and the
+test ports' buffers under their ports. It routed with 0 router violations.
+Its whole `signoff` run ended SIGNOFF FAIL with 26 checks passed: setup
++3.8 ps at SS and hold +4.2 ps at FF in both modes, LVS clean, the
+routing checks and the IR drop (1.71% on VDD, 1.64% on VSS) passed, and DRC
+passed. It is open on three pins over the slew limit at SS (long wires
+that no row can break) and on `record`, and it failed `levels`, which
+needs the lane's own sign-off run in the same build folder, as `make
+signoff` runs it; this run read the lane from another build.
+`signoff/pending` lists each open item with its figure, and
+`runs/top_fixes.rst` has the runs. `top_be_16` is a development run: no
+`make signoff` from a clean checkout has run on the current flow.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
@@ -63,18 +48,18 @@ review or a failing test, and is recorded with it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | +8.8 ps, routed, sign-off's slack check alone (estimate), with the functional false path from `scan_in[3:0]`; -77.8 ps in the whole run before it | top_be_14 scan constraint; top_be_14, commit 894720d |
+| core clock at SS 0.63 V 100 C, top | as above | +3.8 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]` | top_be_16 (flow of commit 7c4371d, final stage of c60e1eb) |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| hold at FF, top | met, 8 ps uncertainty | met in both modes, routed, sign-off (estimate); +4.2 ps in the flow's final report | top_be_14, commit 894720d |
+| hold at FF, top | met, 8 ps uncertainty | +4.2 ps in both modes, routed, sign-off (estimate) | top_be_16 (flow of commit 7c4371d, final stage of c60e1eb) |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
-| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.3% (both routed) | lane_be_5, top_be_14 |
+| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.2% (both routed) | lane_be_5, top_be_16 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
 | top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on top_be_14 |
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
-| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 2.28% on VSS and 2.27% on VDD with each lane at 54.2 mW (sign-off, 453.1 mW at TT): not met | lane_be_5, top_be_14 |
+| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 1.71% on VDD and 1.64% on VSS with each lane at 54.2 mW (sign-off, estimate) | lane_be_5, top_be_16 |
 | sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS (`runs/signoff.csv`) | lane_be_5, commit fc5c98c |
-| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 22 checks passed, see `signoff/pending` | release_5, commit 75a3a53 (as top_be_14) |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 26 checks passed; open: 3 slew pins at SS and `record` (`signoff/pending`); failed: `levels` | top_be_16 (flow of commit 7c4371d, final stage of c60e1eb) |
 
 Figures that rest on the SRAM's timing view are estimates, because its
 Liberty is typical-only (sign-off derates it by 10%). The run names refer to
