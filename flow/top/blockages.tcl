@@ -25,47 +25,126 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the fixed repeaters in the channels, and the cells of their rows
+# Find the fixed repeaters in the channels
 set repeater_cells [dict create]
 foreach inst [$block getInsts] {
   if { [$inst isFixed] && ![[$inst getMaster] isBlock] && ![regexp {^(TAP|PHY)_} [$inst getName]] } {
     dict set repeater_cells [[$inst getBBox] yMin] [[$inst getBBox] xMin]
   }
 }
+
+# Keep repeater islands halfway up each channel
+# A wire between the spine and a strip that runs up a channel is about
+# 190 um long, and from the strongest buffer it reached 331 ps of slew at
+# SS (top_be_16), against the 320 ps limit. Repair's buffers in the
+# channel were legalized into the spine or the strip at its ends. Each
+# lane row keeps TOP_ISLAND_ROWS of its channel rows at the row's middle,
+# the fixed scan repeaters' rows among them. The islands stay blocked until
+# the repair after global route (post_global_route.tcl), so that only the
+# buffers of the wires that run up the channel land in them.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr { [$row_height yMax] - [$row_height yMin] }]
+set island_rows [dict create]
+dict for {key box} $rows {
+  lassign $box left bottom right top
+  set middle [expr { ($bottom + $top) / 2 }]
+  set ys {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] >= $left && [$row_box xMax] <= $right \
+      && [$row_box yMin] >= $bottom && [$row_box yMax] <= $top } {
+      lappend ys [$row_box yMin]
+    }
+  }
+  set ys [lsort -integer -unique $ys]
+  set first 0
+  while { $first < [llength $ys] && [lindex $ys $first] < $middle } {
+    incr first
+  }
+  set first [expr { $first - $::env(TOP_ISLAND_ROWS) / 2 }]
+  set last [expr { $first + $::env(TOP_ISLAND_ROWS) - 1 }]
+  if { $::env(TOP_ISLAND_ROWS) > 0 && ($first < 0 || $last >= [llength $ys]) } {
+    utl::error FLW 971 "blockages: no room for $::env(TOP_ISLAND_ROWS) island rows in the lane row at [ord::dbu_to_microns $key] um"
+  }
+  foreach y [lrange $ys $first $last] {
+    dict set island_rows $y 1
+  }
+}
+dict for {y x} $repeater_cells {
+  if { ![dict exists $island_rows $y] } {
+    utl::error FLW 972 "blockages: a fixed repeater at [ord::dbu_to_microns $y] um lies outside the islands"
+  }
+}
+
+# Fixed cells in the islands' rows: repeaters, taps and end caps
 set row_cells [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if { [$inst isFixed] && ![[$inst getMaster] isBlock] && [dict exists $repeater_cells [$box yMin]] } {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] && [dict exists $island_rows [$box yMin]] } {
     dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 
-# Leave only the sites of those cells free in their rows, since the
-# legalizer counts a cell under a blockage as outside every row
+# Channel row spans by row
+set channel_spans [dict create]
+dict for {key box} $rows {
+  lassign $box left bottom right top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] >= $left && [$row_box xMax] <= $right \
+      && [$row_box yMin] >= $bottom && [$row_box yMax] <= $top \
+      && [dict exists $island_rows [$row_box yMin]] } {
+      dict lappend channel_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+    }
+  }
+}
+
+# Block every channel and island site but those of the fixed cells. An
+# island's blockages lie wholly inside its channel, which is how the repair
+# after global route finds them; the legalizer counts a cell under a
+# blockage as outside every row, so the fixed cells' sites stay free.
+proc block_span { block left bottom right top cells } {
+  set x $left
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell cell_left cell_right
+    if { $cell_right <= $x || $cell_left >= $right } {
+      continue
+    }
+    if { $cell_left > $x } {
+      odb::dbBlockage_create $block $x $bottom $cell_left $top
+    }
+    set x [expr { max($x, $cell_right) }]
+  }
+  if { $x < $right } {
+    odb::dbBlockage_create $block $x $bottom $right $top
+  }
+}
+set islands 0
 dict for {key box} $rows {
   lassign $box left bottom right top
   set left [expr { $left - $halo }]
   set right [expr { $right + $halo }]
   set low [expr { $bottom - $halo }]
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr { [$row_height yMax] - [$row_height yMin] }]
-  foreach row_y [lsort -integer [dict keys $row_cells]] {
+  foreach row_y [lsort -integer [dict keys $island_rows]] {
     if { $row_y < $low || $row_y >= $top + $halo } {
       continue
     }
     if { $row_y > $low } {
       odb::dbBlockage_create $block $left $low $right $row_y
     }
+    set cells {}
+    if { [dict exists $row_cells $row_y] } {
+      set cells [dict get $row_cells $row_y]
+    }
     set x $left
-    foreach cell [lsort -integer -index 0 [dict get $row_cells $row_y]] {
-      lassign $cell cell_left cell_right
-      if { $cell_right <= $left || $cell_left >= $right } {
-        continue
+    foreach span [lsort -integer -index 0 [dict get $channel_spans $row_y]] {
+      lassign $span span_left span_right
+      if { $span_left > $x } {
+        odb::dbBlockage_create $block $x $row_y $span_left [expr { $row_y + $row_height }]
       }
-      if { $cell_left > $x } {
-        odb::dbBlockage_create $block $x $row_y $cell_left [expr { $row_y + $row_height }]
-      }
-      set x [expr { max($x, $cell_right) }]
+      block_span $block $span_left $row_y $span_right [expr { $row_y + $row_height }] $cells
+      incr islands
+      set x $span_right
     }
     odb::dbBlockage_create $block $x $row_y $right [expr { $row_y + $row_height }]
     set low [expr { $row_y + $row_height }]
@@ -73,18 +152,17 @@ dict for {key box} $rows {
   odb::dbBlockage_create $block $left $low $right [expr { $top + $halo }]
 }
 puts "blockages: placement blocked over [dict size $rows] lane rows and their channels,\
- but for [dict size $repeater_cells] rows of fixed repeaters"
+ with [dict size $island_rows] rows of [expr { $islands / max(1, [dict size $island_rows]) }] islands kept\
+ and [dict size $repeater_cells] rows of fixed repeaters"
 
 # Remove the channels' rows with their taps and end caps, which the
-# legalizer would otherwise count as cells outside any row. A row that holds
-# a fixed repeater stays, with its end caps.
+# legalizer would otherwise count as cells outside any row. The islands'
+# rows stay, with their taps and end caps.
 set channel_rows {}
 set row_spans [dict create]
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  if { [dict exists $repeater_cells [$row_box yMin]] \
-    && [dict get $repeater_cells [$row_box yMin]] >= [$row_box xMin] \
-    && [dict get $repeater_cells [$row_box yMin]] < [$row_box xMax] } {
+  if { [dict exists $island_rows [$row_box yMin]] } {
     continue
   }
   dict for {key box} $rows {
@@ -118,7 +196,7 @@ foreach row $channel_rows {
   odb::dbRow_destroy $row
 }
 puts "blockages: [llength $channel_rows] channel rows and $removed taps and end caps removed,\
- [dict size $repeater_cells] rows kept for fixed repeaters"
+ [dict size $island_rows] rows kept for the islands"
 
 # Join new cells to the supply nets
 global_connect

@@ -101,6 +101,10 @@ export TOP_SCAN_LAUNCH_COUNT ?= 4
 export TOP_SCAN_REPEATER_CELL ?= BUFx12f_ASAP7_75t_L
 # The test ports' buffers stay within this distance of the outer test ports
 export TOP_TEST_PORT_REACH ?= 15
+# Rows kept halfway up each channel, in each lane row, for the buffers of
+# wires that run up the channel; they open for the repair after global
+# route (blockages.tcl, islands.tcl)
+export TOP_ISLAND_ROWS ?= 8
 export SCAN_STRIP_UM = 10
 # Lane pins on a channel edge get a buffer at the channel's end
 # (lane_drops.tcl)
@@ -155,7 +159,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # its incremental routes hung on the residual overflow (top_be_6, top_be_14).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
-export TOP_GRT_REPAIR_ROUNDS ?= 3
+# Up to five rounds, ending early once setup and slew are met: top_be_16's
+# three went from 188 pins over the slew limit to 14, 5 and 2.
+export TOP_GRT_REPAIR_ROUNDS ?= 5
 # Slew margin of that repair (%)
 export TOP_GRT_SLEW_MARGIN ?= 40
 # Long wires go on the upper layers (WNS -304.6 to -246.3 ps on top_be_13's

@@ -9,8 +9,13 @@
 # -106.2 ps of the -181.8 and 43 pins over the slew limit (top_be_14), and
 # three reached only -105.5 ps. At a 40% margin each round repairs most of
 # what the last route left, and three rounds took top_be_15 from -135.6 ps
-# and 163 pins to -43.7 ps and 4 pins, in 42 minutes on 4 cores.
+# and 163 pins to -43.7 ps and 4 pins, in 42 minutes on 4 cores. Before
+# the rounds, the repeater islands in the channels open, and in each round
+# the buffers that repair puts over a lane go to the row point that best
+# splits their wires before they are legalized (islands.tcl).
 set resistance_aware [expr { $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : "" }]
+source [file join [file dirname [info script]] islands.tcl]
+cuero_open_islands
 for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
   set setup_slack [sta::worst_slack_cmd max]
@@ -25,6 +30,7 @@ for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
   # Repair slew, setup and hold, legalize the new cells and route again
   repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+  cuero_place_off_lanes
   detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
   global_connect
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt \
