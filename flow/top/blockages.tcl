@@ -64,7 +64,7 @@ dict for {key box} $rows {
   set first [expr { $first - $::env(TOP_ISLAND_ROWS) / 2 }]
   set last [expr { $first + $::env(TOP_ISLAND_ROWS) - 1 }]
   if { $::env(TOP_ISLAND_ROWS) > 0 && ($first < 0 || $last >= [llength $ys]) } {
-    utl::error FLW 971 "blockages: no room for $::env(TOP_ISLAND_ROWS) island rows in the lane row at [ord::dbu_to_microns $key] um"
+    utl::error FLW 975 "blockages: no room for $::env(TOP_ISLAND_ROWS) island rows in the lane row at [ord::dbu_to_microns $key] um"
   }
   foreach y [lrange $ys $first $last] {
     dict set island_rows $y 1
@@ -72,7 +72,7 @@ dict for {key box} $rows {
 }
 dict for {y x} $repeater_cells {
   if { ![dict exists $island_rows $y] } {
-    utl::error FLW 972 "blockages: a fixed repeater at [ord::dbu_to_microns $y] um lies outside the islands"
+    utl::error FLW 976 "blockages: a fixed repeater at [ord::dbu_to_microns $y] um lies outside the islands"
   }
 }
 

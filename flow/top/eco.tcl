@@ -71,13 +71,17 @@ proc eco_unrouted { } {
 # top_be_15's worst hold miss ran from QN through an RVT inverter to D. A
 # timing query or a swap ends the paths found, so each pass notes the
 # paths' pins before it picks.
+# The margin and the room are in ps, the timer's user unit, which is
+# what find_timing_paths -slack_max and a pin's slack property take and
+# give: given in seconds, they made the margin zero and every room check
+# pass, so that top_be_16's hold endpoints at +4.2 ps went unrepaired.
 proc eco_swap { delay corner margin room passes } {
   set step [expr { $delay == "max" ? "faster" : "slower" }]
   set other [expr { $delay == "max" ? "slack_min" : "slack_max" }]
   set swapped 0
   for { set pass 1 } { $pass <= $passes } { incr pass } {
     set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]]
+      -endpoint_path_count 1 -slack_max $margin]
     puts "eco: $delay pass $pass, [llength $ends] endpoints under the margin"
     if { [llength $ends] == 0 } {
       break
@@ -103,7 +107,7 @@ proc eco_swap { delay corner margin room passes } {
           continue
         }
         set swap [eco_flavour $master $step]
-        if { $swap == "NULL" || [get_property $pin $other] < [sta::time_ui_sta $room] } {
+        if { $swap == "NULL" || [get_property $pin $other] < $room } {
           continue
         }
         if { [$master isSequential] } {

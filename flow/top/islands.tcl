@@ -44,7 +44,7 @@ proc cuero_open_islands {} {
   puts [format "islands: %d blockages removed from %d channels, %.1f um2 of rows opened" $removed \
     [llength $channels] [expr { $area / double([$block getDbUnitsPerMicron]) ** 2 }]]
   if { $::env(TOP_ISLAND_ROWS) > 0 && $removed == 0 } {
-    utl::error FLW 973 "islands: no island blockage found"
+    utl::error FLW 977 "islands: no island blockage found"
   }
 }
 
