@@ -68,6 +68,10 @@ class Case:
     def ready(self, mode, a=0, b=0):
         self.emit(f"R {mode} {a} {b}")
 
+    def pin(self, event, reference, cycles):
+        """Hold the next event after this line to the given distance from the next reference event."""
+        self.emit(f"B {event} {reference} {cycles}")
+
     # Groups and rates
 
     def group(self, tag, levels, gap=0, timed=None):
@@ -1305,6 +1309,371 @@ def run_handshake(engines_per_lane):
     return case
 
 
+# Resets and crossings at the edges of transfers
+
+# A blocking access ends at a falling edge of aclk. A non-blocking access
+# queued right after it has its valids sampled 3 clk edges later and is
+# accepted 5 edges later.
+ACCEPT = 5
+
+
+def anchor(case):
+    """Read ID, so that the script resumes at a known phase of aclk."""
+    case.read(ID, 0x52444F01)
+
+
+def dead_round(case):
+    return next(r for r in range(4) if r not in case.block.undecided and r != case.block.current)
+
+
+def flag_release(case, lone=True):
+    """Release a round that is not undecided, which sets COMMIT_ROUND."""
+    case.release(dead_round(case), lone=lone)
+    case.wait("commits", case.commands)
+
+
+def after_aresetn(case):
+    case.block.init_word = m.INIT_WORD_RESET
+    case.block.status &= ~(1 << m.INIT_REFUSED)
+
+
+def run_edges(engines_per_lane):
+    case = Case("edges", engines_per_lane, 909, 40000)
+    rng = case.rng
+    timing = case.timing
+    ready_after_reset = 1 + timing.COMMIT_TO_READY
+    case.prologue()
+    init_set = 3
+
+    case.phase("a commit and an INIT_CMD access in the first cycle after rst_n")
+    for phase in range(2):
+        for early in (True, False):
+            set_ = (2 * phase + int(early)) % 4
+            anchor(case)
+            if phase:
+                case.wait("cycles", 1)
+            case.emit("X c 8")
+            case.wait("cycles", 1)
+            case.epoch(True)
+            case.core_reset()
+
+            # Hold a release through the reset
+            case.pin("commit", "rst_n_high", ready_after_reset)
+            case.release(dead_round(case))
+
+            # Land the access at the last aclk edge that sees the core in reset, or at the first that sees it out.
+            # rst_n is first sampled high 9 edges after the X line.
+            high = 9 + phase
+            accept = ACCEPT + 4 if early else ACCEPT + 6
+            case.wait("cycles", accept - ACCEPT - 1 - phase)
+            case.pin("aw", "rst_n_high", accept - high)
+            case.pin("ar", "rst_n_high", accept - high)
+            case.axi("b", waddr=INIT_CMD, wdata=set_, wresp=SLVERR if early else OKAY, raddr=INIT_CMD,
+                     rdata=(0x40000000 if early else 0) | init_set, block=False)
+            if early:
+                case.block.flag(m.INIT_REFUSED)
+            else:
+                case.block.init(set_)
+                case.retired_total += 1
+                init_set = set_
+            case.wait("reset")
+            case.wait("axi", case.axi_count)
+            case.wait("commits", case.commands)
+            case.poll(INIT_CMD, init_set, 0xC0000003)
+            case.status()
+            case.counters()
+
+    case.phase("aresetn alone, a write in the first cycle after it")
+    anchor(case)
+    case.emit("X a 2")
+    case.wait("cycles", 4)
+    after_aresetn(case)
+    case.pin("aw", "aresetn_high", 4)
+    case.pin("ar", "aresetn_high", 4)
+    case.pin("coef", "aw", timing.ENABLE_TO_COEF)
+    r = next_round(case)
+    case.candidate(5, r, [dense_levels(rng)], src_set=1, page=3, opaque=0x210, timed="lone")
+    case.axi("b", waddr=CTRL, wdata=1, raddr=CTRL, rdata=0, block=False)
+    case.wait("axi", case.axi_count)
+    case.wait("idle", case.expected)
+    case.read(CTRL, 1)
+    case.release(r)
+    case.wait("commits", case.commands)
+    case.write(INIT_WORD, 0x48050000)
+    case.block.init_word = 0x48050000
+    anchor(case)
+    case.emit("X a 2")
+    case.wait("cycles", 4)
+    after_aresetn(case)
+    case.pin("aw", "aresetn_high", 4)
+    case.axi("b", waddr=INIT_CMD, wdata=2, raddr=INIT_CMD, rdata=0, block=False)
+    case.block.init(2)
+    case.retired_total += 1
+    case.wait("axi", case.axi_count)
+    case.poll(INIT_CMD, 2, 0xC0000003)
+    case.read(INIT_WORD, m.INIT_WORD_RESET)
+    case.write(CTRL, 1)
+    lone_check(case, 2, 1, 0x220)
+    case.counters()
+
+    case.phase("a commit and an INIT_CMD access in the first cycle after both resets")
+    for phase in range(2):
+        set_ = 1 + phase
+        anchor(case)
+        if phase:
+            case.wait("cycles", 1)
+        case.emit("X b 8 2")
+        case.wait("cycles", 4 - phase)
+        case.epoch(True)
+        case.core_reset()
+        after_aresetn(case)
+        case.pin("commit", "rst_n_high", ready_after_reset)
+        case.release(dead_round(case))
+
+        # Take the access at the earliest aclk edge after aresetn, which also sees the core out of reset
+        case.pin("aw", "aresetn_high", 4)
+        case.pin("aw", "rst_n_high", ACCEPT + 6 - (9 + phase))
+        case.pin("ar", "rst_n_high", ACCEPT + 6 - (9 + phase))
+        case.axi("b", waddr=INIT_CMD, wdata=set_, raddr=INIT_CMD, rdata=0, block=False)
+        case.block.init(set_)
+        case.retired_total += 1
+        case.wait("reset")
+        case.wait("axi", case.axi_count)
+        case.wait("commits", case.commands)
+        case.poll(INIT_CMD, set_, 0xC0000003)
+        case.status()
+        case.read(CTRL, 0)
+        case.write(CTRL, 1)
+        lone_check(case, set_, phase, 0x230 + phase)
+        case.counters()
+
+    case.phase("aresetn in each cycle of a CTRL write crossing to clk")
+    for offset in range(0, 10, 2):
+        case.write(CTRL, 0)
+        case.pin("coef", "aw", timing.ENABLE_TO_COEF)
+        r = next_round(case)
+        case.candidate(6, r, [dense_levels(rng)], src_set=0, page=offset // 2 % 4, opaque=0x240 + offset,
+                       timed="lone")
+        case.axi("w", waddr=CTRL, wdata=1, block=False)
+
+        # Drop aresetn so that it is first sampled low offset + 3 edges after the anchor
+        if offset + 3 > ACCEPT:
+            case.pin("aresetn_low", "aw", offset + 3 - ACCEPT)
+        case.wait("cycles", offset)
+        case.emit("X a 2")
+        case.wait("reset")
+        case.wait("axi", case.axi_count)
+        after_aresetn(case)
+        case.read(CTRL, 0)
+        case.write(CTRL, 1)
+        case.wait("idle", case.expected)
+        case.release(r)
+        case.wait("commits", case.commands)
+
+    case.phase("aresetn in each cycle of a STATUS clear crossing to clk")
+    for offset in range(0, 10, 2):
+        flag_release(case)
+        case.read(STATUS, case.block.status)
+        case.axi("w", waddr=STATUS, wdata=1 << m.COMMIT_ROUND, block=False)
+
+        # Clear the flag only if the write is accepted before aresetn is first sampled low
+        if offset + 3 > ACCEPT:
+            case.pin("aresetn_low", "aw", offset + 3 - ACCEPT)
+            case.block.status &= ~(1 << m.COMMIT_ROUND)
+        case.wait("cycles", offset)
+        case.emit("X a 2")
+        case.wait("reset")
+        case.wait("axi", case.axi_count)
+        after_aresetn(case)
+        case.wait("cycles", 4)
+        case.read(STATUS, case.block.status)
+        case.status()
+    case.write(CTRL, 1)
+
+    case.phase("rst_n in each cycle of a STATUS clear crossing to clk")
+    for offset in range(10):
+        flag_release(case)
+        case.read(STATUS, case.block.status)
+        case.pin("rst_n_low", "aw", offset + 1 - ACCEPT)
+        case.axi("w", waddr=STATUS, wdata=1 << m.COMMIT_ROUND, block=False)
+        case.wait("cycles", offset)
+        case.emit("X c 8")
+        case.wait("reset")
+        case.wait("axi", case.axi_count)
+        case.epoch(True)
+        case.core_reset()
+        case.read(STATUS, 0)
+
+    registers = (STATUS, INIT_CMD, ROUNDS, RATES, COMMITS)
+
+    case.phase("aresetn in each cycle of a read of clk-domain state")
+    case.write(INIT_WORD, 0x60040000)
+    case.block.init_word = 0x60040000
+    case.init(1)
+    init_set = 1
+    r = next_round(case)
+    case.candidate(7, r, [dense_levels(rng)], src_set=1, page=0, opaque=0x250, timed="lone")
+    case.wait("idle", case.expected)
+    flag_release(case)
+    case.wait("cycles", 8)
+    for address in registers:
+        for offset in range(0, 8, 2):
+            values = {STATUS: case.block.status, INIT_CMD: init_set, ROUNDS: 1 << r | r << 4,
+                      RATES: case.rates_total, COMMITS: case.retired_total}
+            anchor(case)
+
+            # Expect the read to be dropped unless aresetn falls after its response
+            if offset + 3 > ACCEPT + 2:
+                case.pin("aresetn_low", "r", offset + 3 - ACCEPT - 2)
+            case.read(address, values[address], block=False)
+            case.wait("cycles", offset)
+            case.emit("X a 2")
+            case.wait("reset")
+            case.wait("axi", case.axi_count)
+            after_aresetn(case)
+            init_set = 0
+    case.read(STATUS, case.block.status)
+    case.write(CTRL, 1)
+    case.release(r)
+    case.wait("commits", case.commands)
+
+    case.phase("rst_n in each cycle of a read of clk-domain state")
+    for address in registers:
+        for offset in range(8):
+            set_ = offset % 4
+            case.init(set_)
+            init_set = set_
+            r = next_round(case)
+            case.candidate(8, r, [dense_levels(rng)], src_set=set_, page=offset % 4, opaque=0x260 + offset,
+                           timed="lone")
+            case.wait("idle", case.expected)
+            flag_release(case)
+            case.wait("cycles", 8)
+            before = {STATUS: case.block.status, INIT_CMD: init_set, ROUNDS: 1 << r | r << 4,
+                      RATES: case.rates_total, COMMITS: case.retired_total}
+            after = {STATUS: 0, INIT_CMD: init_set, ROUNDS: 0, RATES: 0, COMMITS: 0}
+            anchor(case)
+
+            # A read accepted at ACCEPT samples the clk state after edge ACCEPT - 1. The core's reset acts one
+            # edge after rst_n is first sampled low, and INIT_CMD bit 30 follows the top's rst_n register.
+            low = offset + 1
+            value = before[address] if low + 1 > ACCEPT - 1 else after[address]
+            if address == INIT_CMD and low <= ACCEPT - 1:
+                value |= 0x40000000
+            case.pin("ar", "rst_n_low", ACCEPT - low)
+            case.read(address, value, block=False)
+            case.wait("cycles", offset)
+            case.emit("X c 8")
+            case.wait("reset")
+            case.wait("axi", case.axi_count)
+            case.epoch(True)
+            case.core_reset()
+
+    case.phase("a STATUS clear while the core sets the bit, in each clk cycle around it")
+    for offset in range(2, 6):
+        anchor(case)
+        case.pin("commit", "aw", offset)
+        case.axi("w", waddr=STATUS, wdata=1 << m.COMMIT_ROUND, block=False)
+        case.wait("cycles", offset)
+        flag_release(case)
+        case.wait("axi", case.axi_count)
+
+        # The flag is set two cycles before commit_ready, and the clear acts one cycle after the write
+        if offset - 2 < 1:
+            case.block.status &= ~(1 << m.COMMIT_ROUND)
+        case.wait("cycles", 4)
+        case.read(STATUS, case.block.status)
+        case.status()
+
+    case.phase("a commit taken in the cycle of an init marker, and one cycle either side")
+    for offset in range(3, 6):
+        set_ = offset % 4
+        page = (offset + 1) % 4
+        case.write(INIT_WORD, 0x38070000 + offset)
+        case.block.init_word = 0x38070000 + offset
+        r = next_round(case)
+        winner = case.candidate(9, r, [dense_levels(rng)], src_set=set_, page=page, opaque=0x270 + offset,
+                                timed="lone")
+        case.wait("idle", case.expected)
+        anchor(case)
+        case.pin("commit", "aw", offset)
+        case.axi("w", waddr=INIT_CMD, wdata=set_, block=False)
+        case.wait("cycles", offset)
+
+        # The init marker goes two cycles after the write, and the commit is taken two cycles before its
+        # commit_ready, so the commit goes first unless it is taken after the marker
+        if offset - 2 <= 2:
+            case.commit(r, winner, set_)
+            case.block.init(set_)
+        else:
+            case.block.init(set_)
+            case.commit(r, winner, set_)
+        case.retired_total += 1
+        case.wait("commits", case.commands)
+        case.wait("axi", case.axi_count)
+        case.poll(INIT_CMD, set_, 0x80000003)
+        case.status()
+        lone_check(case, set_, page, 0x280 + offset)
+
+    case.phase("INIT_WORD written while an init runs")
+    for delay in (0, 24):
+        set_ = 2 if delay else 0
+        case.write(INIT_WORD, 0x58090000 + delay)
+        case.block.init_word = 0x58090000 + delay
+        case.write(INIT_CMD, set_)
+        case.block.init(set_)
+        case.retired_total += 1
+        if delay:
+            case.wait("cycles", delay)
+        case.axi("b", waddr=INIT_WORD, wdata=0x2C030000 + delay, raddr=INIT_CMD, rdata=0x80000000 | set_,
+                 rmask=0x80000003)
+        case.block.init_word = 0x2C030000 + delay
+        case.poll(INIT_CMD, set_, 0x80000003)
+        lone_check(case, set_, 2, 0x290 + delay)
+        case.init(set_ + 1)
+        lone_check(case, set_ + 1, 2, 0x2A0 + delay)
+
+    case.phase("a commit transfer in the cycle in which rst_n is first sampled low")
+    r = next_round(case)
+    winner = case.candidate(10, r, [dense_levels(rng)], src_set=3, page=1, opaque=0x2B0, timed="lone")
+    case.wait("idle", case.expected)
+    case.pin("commit", "rst_n_low", 0)
+    command = m.make_command(1, r, winner.engine, 3, 3, 1)
+    case.emit(f"C 0 {command:04x} {winner.expected} {timing.commit_delay()}")
+    case.commands += 1
+    case.wait("cycles", timing.COMMIT_TO_READY)
+    case.emit("X c 8")
+    case.wait("reset")
+    case.epoch(True)
+    case.core_reset()
+    case.counters()
+    lone_check(case, 3, 1, 0x2B1)
+
+    case.phase("rst_n alone during a commit's stream into the stores")
+    for step, delay in enumerate((12, 40, 70)):
+        source, target, page = step % 4, (step + 2) % 4, (step + 1) % 4
+        r = next_round(case)
+        winner = case.candidate(11, r, [dense_levels(rng)], src_set=source, page=page, opaque=0x2C0 + step,
+                                timed="lone")
+        case.wait("idle", case.expected)
+        case.pin("rst_n_low", "commit", delay - timing.COMMIT_TO_READY)
+        command = m.make_command(1, r, winner.engine, target, source, page)
+        case.emit(f"C 0 {command:04x} {winner.expected} {timing.commit_delay()}")
+        case.commands += 1
+        case.wait("cycles", delay)
+        case.emit("X c 8")
+        case.wait("reset")
+        case.epoch(True)
+        case.core_reset()
+        case.counters()
+        case.read(STATUS, 0)
+        case.init(target)
+        lone_check(case, target, (page + 1) % 4, 0x2D0 + step)
+        lone_check(case, source, page, 0x2E0 + step)
+    case.counters()
+    return case
+
+
 # Model-checking replays and rules
 
 def next_round(case):
@@ -1783,6 +2152,7 @@ def build(engines_per_lane, folder, names):
         "replay": run_replay,
         "rules": run_rules,
         "order": run_order,
+        "edges": run_edges,
     }
     written = []
     for name, make in runs.items():

@@ -1071,9 +1071,11 @@ class Cycles:
     """Transfers at the ports, by kind in order, and the cycle of each candidate's last bin in E3."""
 
     KINDS = ("coef", "rate", "commit", "aw", "b", "ar", "r")
+    EDGES = ("rst_n_low", "rst_n_high", "aresetn_low", "aresetn_high")
 
     def __init__(self):
         self.transfers = {kind: [] for kind in self.KINDS}
+        self.edges = {name: [] for name in self.EDGES}
         self.e3 = {}
         self.rate_valid = {}
         self.rate_transfer = {}
@@ -1164,6 +1166,7 @@ class Run:
         self.axi_seed = 1
         self.last_rdata = 0
         self.aedge = 0
+        self.pins = []
 
     # Block
 
@@ -1226,15 +1229,33 @@ class Run:
     def record(self, kind):
         self.cycles.transfers[kind].append(self.edge)
 
+    def events(self, name):
+        return self.cycles.transfers[name] if name in self.cycles.transfers else self.cycles.edges[name]
+
+    def check_pins(self):
+        # Every pinned pair of events came, the given number of cycles apart
+        for number, name, ref, index, ref_index, cycles in self.pins:
+            at = self.events(name)
+            ref_at = self.events(ref)
+            if index >= len(at) or ref_index >= len(ref_at):
+                raise RuntimeError(f"case line {number}: no {name} or no {ref} after the line in the model")
+            if at[index] - ref_at[ref_index] != cycles:
+                raise RuntimeError(f"case line {number}: {name} {index} at cycle {at[index]} is "
+                                   f"{at[index] - ref_at[ref_index]} cycles after {ref} {ref_index} at cycle "
+                                   f"{ref_at[ref_index]} in the model, the case gives {cycles}")
+
     def sample_clk(self):
         d = self.dispatch
         c = self.collect
         if not self.rst_n:
+            if self.rst_low_run == 0:
+                self.cycles.edges["rst_n_low"].append(self.edge)
             self.rst_low_run += 1
             self.rst_high_run = 0
         else:
             if self.rst_low_run > 0:
                 self.rst_high_run = 0
+                self.cycles.edges["rst_n_high"].append(self.edge)
             self.rst_low_run = 0
             self.rst_high_run += 1
         if self.quiet:
@@ -1283,9 +1304,13 @@ class Run:
     def sample_aclk(self):
         self.aedge += 1
         if not self.aresetn:
+            if self.arst_low_run == 0:
+                self.cycles.edges["aresetn_low"].append(self.edge)
             self.arst_low_run += 1
             self.arst_high_run = 0
         else:
+            if self.arst_low_run > 0:
+                self.cycles.edges["aresetn_high"].append(self.edge)
             self.arst_low_run = 0
             self.arst_high_run += 1
         if self.arst_low_run == 1:
@@ -1454,12 +1479,20 @@ class Run:
         return True
 
     def script(self):
+        number = 0
         for line in self.lines:
             words = line.split()
             if not words:
                 continue
+            number += 1
             kind = words[0]
-            if kind == "G":
+            if kind == "B":
+                name, ref = words[1], words[2]
+                for event in (name, ref):
+                    if event not in Cycles.KINDS and event not in Cycles.EDGES:
+                        raise RuntimeError(f"case line {number}: unknown event {event}")
+                self.pins.append((number, name, ref, len(self.events(name)), len(self.events(ref)), int(words[3])))
+            elif kind == "G":
                 levels = m.unpack_levels(int(words[3], 16))
                 group = Group(self.group_count, int(words[2], 16), len(m.binarize(levels)))
                 self.group_count += 1
@@ -1548,4 +1581,5 @@ class Run:
                                    f"groups {self.group_head} of {self.group_count}, rates {self.rate_next}, "
                                    f"commits {self.commits_done}, AXI {self.axi_done}")
             self.drive_clk()
+        self.check_pins()
         return self.cycles

@@ -72,6 +72,24 @@ def model_cycle(project, target, move=0):
     return test, kind, index, cycle
 
 
+def move_pin(project, target):
+    # Move one pinned distance of the copy's case file by a cycle
+    test, number = target.split(":")
+    path = os.path.join(project, "tests", "cases", f"{test}.txt")
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    found = [index for index, line in enumerate(lines) if line.startswith("B ")]
+    if int(number) >= len(found):
+        fail(f"cannot find pin {number}: tests/cases/{test}.txt has {len(found)} pin lines")
+    words = lines[found[int(number)]].split()
+    words[3] = str(int(words[3]) + 1)
+    lines[found[int(number)]] = " ".join(words)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"{NAME}: pin {number} of {test} moved to '{lines[found[int(number)]]}' in the copy", flush=True)
+    return test
+
+
 def list_miss(project, test, kind, index, model, rtl, reason):
     # Add a miss to the copy's list
     path = os.path.join(project, "tests", "cases", "cycle_misses.txt")
@@ -111,14 +129,15 @@ def main():
     parser.add_argument("--shift", help="TEST:KIND:INDEX, a transfer whose model cycle moves one cycle later")
     parser.add_argument("--list-shifted", action="store_true", help="list the shifted transfer as a miss")
     parser.add_argument("--stale-miss", help="TEST:KIND:INDEX, listed as a miss one cycle after the model's")
+    parser.add_argument("--pin", help="TEST:NUMBER, a pin line whose distance moves one cycle longer")
     parser.add_argument("--cores", type=int, default=int(os.environ.get("BENCH_CORES", "3")))
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     if not shutil.which("signoff"):
         fail("signoff is not on PATH")
-    if not args.plant and not args.test and not args.shift and not args.stale_miss:
-        fail("nothing to run: give --plant, --shift, --stale-miss or --test")
+    if not args.plant and not args.test and not args.shift and not args.stale_miss and not args.pin:
+        fail("nothing to run: give --plant, --shift, --stale-miss, --pin or --test")
     work = os.path.abspath(args.work)
     project = os.path.join(work, "project")
     out = os.path.join(work, "signoff")
@@ -134,6 +153,8 @@ def main():
         test, kind, index, cycle = model_cycle(project, args.stale_miss)
         args.test.append(test)
         list_miss(project, test, kind, index, cycle, cycle + 1, "listed in the copy but never seen")
+    if args.pin:
+        args.test.append(move_pin(project, args.pin))
     if args.test:
         set_tests(project, args.test)
 

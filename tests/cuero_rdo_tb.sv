@@ -105,6 +105,23 @@ module cuero_rdo_tb;
   int transfers_seen[KINDS];
   int transfers_matched = 0;
 
+  // Events that a case line can pin against each other: the transfer kinds, then the reset edges
+  localparam int EVENTS = KINDS + 4;
+  localparam int EVENT_RST_LOW = KINDS;
+  localparam int EVENT_RST_HIGH = KINDS + 1;
+  localparam int EVENT_ARST_LOW = KINDS + 2;
+  localparam int EVENT_ARST_HIGH = KINDS + 3;
+  string event_name[EVENTS] = '{"coef", "rate", "commit", "aw", "b", "ar", "r", "rst_n_low", "rst_n_high",
+                                "aresetn_low", "aresetn_high"};
+  longint event_at[longint];
+  int event_count[EVENTS];
+  int pin_event[$];
+  int pin_index[$];
+  int pin_ref[$];
+  int pin_ref_index[$];
+  int pin_cycles[$];
+  int pin_line[$];
+
   // Listed misses of this test
   int miss_kind[$];
   int miss_index[$];
@@ -233,6 +250,42 @@ module cuero_rdo_tb;
     return longint'(kind) * 64'd1000000 + longint'(index);
   endfunction
 
+  function automatic int event_number(string name);
+    for (int number = 0; number < EVENTS; number++)
+      if (event_name[number] == name)
+        return number;
+    return -1;
+  endfunction
+
+  task automatic note_event(int number, longint cycle);
+    event_at[transfer_key(number, event_count[number])] = cycle;
+    event_count[number]++;
+  endtask
+
+  // Every pinned pair of events came, the given number of cycles apart
+  task automatic check_pins();
+    longint at;
+    longint ref_at;
+    for (int pin = 0; pin < pin_event.size(); pin++) begin
+      if (!event_at.exists(transfer_key(pin_event[pin], pin_index[pin])) ||
+          !event_at.exists(transfer_key(pin_ref[pin], pin_ref_index[pin]))) begin
+        errors++;
+        $display("ERROR case line %0d: no %s or no %s after the line", pin_line[pin], event_name[pin_event[pin]],
+                 event_name[pin_ref[pin]]);
+        continue;
+      end
+      at = event_at[transfer_key(pin_event[pin], pin_index[pin])];
+      ref_at = event_at[transfer_key(pin_ref[pin], pin_ref_index[pin])];
+      if (at - ref_at != pin_cycles[pin]) begin
+        errors++;
+        $display("ERROR case line %0d: %s %0d at cycle %0d is %0d cycles after %s %0d at cycle %0d, the case gives %0d",
+                 pin_line[pin], event_name[pin_event[pin]], pin_index[pin], at, at - ref_at,
+                 event_name[pin_ref[pin]], pin_ref_index[pin], ref_at, pin_cycles[pin]);
+      end
+    end
+    $display("pinned events: %0d pairs", pin_event.size());
+  endtask
+
   // Hold a transfer to the model's cycle, or to a listed miss
   task automatic check_transfer(int kind, longint cycle);
     int index;
@@ -240,6 +293,7 @@ module cuero_rdo_tb;
     bit listed;
     index = transfers_seen[kind];
     transfers_seen[kind]++;
+    note_event(kind, cycle);
     if (index >= model_count[kind]) begin
       fail($sformatf("%s transfer %0d at cycle %0d, the model has no such transfer", kind_name[kind], index, cycle));
       return;
@@ -298,11 +352,15 @@ module cuero_rdo_tb;
 
     // Reset windows
     if (!rst_n) begin
+      if (rst_low_run == 0)
+        note_event(EVENT_RST_LOW, edge_count);
       rst_low_run++;
       rst_high_run = 0;
     end else begin
-      if (rst_low_run > 0)
+      if (rst_low_run > 0) begin
         rst_high_run = 0;
+        note_event(EVENT_RST_HIGH, edge_count);
+      end
       rst_low_run = 0;
       rst_high_run++;
     end
@@ -601,9 +659,13 @@ module cuero_rdo_tb;
   always @(posedge aclk) begin
     aedge_count++;
     if (!aresetn) begin
+      if (arst_low_run == 0)
+        note_event(EVENT_ARST_LOW, 2 * aedge_count - 1);
       arst_low_run++;
       arst_high_run = 0;
     end else begin
+      if (arst_low_run > 0)
+        note_event(EVENT_ARST_HIGH, 2 * aedge_count - 1);
       arst_low_run = 0;
       arst_high_run++;
     end
@@ -828,6 +890,7 @@ module cuero_rdo_tb;
     string kind;
     string word;
     string figure;
+    string reference;
     int count;
     int a;
     int b;
@@ -949,6 +1012,21 @@ module cuero_rdo_tb;
         else if (group_edge[a] - axi_clk_edge[b] != c)
           fail($sformatf("group %0d transferred %0d cycles after AXI write %0d, expected %0d", a,
                          group_edge[a] - axi_clk_edge[b], b, c));
+      end
+      "B": begin
+        count = $sscanf(line, "%s %s %s %d", kind, word, reference, a);
+        b = event_number(word);
+        c = event_number(reference);
+        if (count != 4 || b < 0 || c < 0)
+          fail($sformatf("cannot read the pin line '%s'", line));
+        else begin
+          pin_event.push_back(b);
+          pin_index.push_back(event_count[b]);
+          pin_ref.push_back(c);
+          pin_ref_index.push_back(event_count[c]);
+          pin_cycles.push_back(a);
+          pin_line.push_back(line_number + 1);
+        end
       end
       "E", "H", "U", "S", "#": ;
       default: fail($sformatf("unknown case line '%s'", line));
@@ -1171,6 +1249,7 @@ module cuero_rdo_tb;
     check_idle_stores();
     repeat (4) @(posedge clk);
     check_transfer_totals();
+    check_pins();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -428,3 +428,25 @@ def test_cycle_table_of_an_init():
     assert after(events, "command at pins", armed) - armed == 4
     assert after(events, "retire at pins", armed) - armed == 36
     assert after(events, "retire at pins", written) - written == 43
+
+
+def test_cycle_model_holds_pinned_events():
+    import gen_cases
+    import rdo_cycles
+
+    case = gen_cases.Case("pin", 4, 1, 5000)
+    case.prologue()
+    gen_cases.anchor(case)
+    case.emit("X c 8")
+    case.wait("cycles", 1)
+    case.pin("commit", "rst_n_high", 1 + m.Timing.COMMIT_TO_READY)
+    case.release(0)
+    case.wait("reset")
+    case.wait("commits", case.commands)
+    rdo_cycles.Run(case.lines, 4).run()
+
+    # Move the pin by one cycle, which the model must refuse
+    moved = [line.replace("rst_n_high 5", "rst_n_high 6") for line in case.lines]
+    assert moved != case.lines
+    with pytest.raises(RuntimeError, match="commit 0 at cycle [0-9]+ is 5 cycles after rst_n_high 1 .*gives 6"):
+        rdo_cycles.Run(moved, 4).run()
