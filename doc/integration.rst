@@ -214,7 +214,8 @@ The table lists the reset tests against the requirement. Each test is a
 testbench run ``+test=NAME`` and the phase that it prints, and the third
 column gives what a waveform of that run shows (RTL of commit fc5c98c,
 testbench and cases of commit 011d8af, cycles numbered as the testbench
-numbers them). Throughout every run the testbench checks that
+numbers them). The rows that name the run ``edges`` come from the testbench
+and cases of commit ba3aa3e. Throughout every run the testbench checks that
 ``coef_ready``, ``commit_ready`` and ``rate_valid`` stay low while the core
 is in reset, and that no AXI ready or response valid is high while
 ``aresetn`` holds the slave in reset. The outcome of each reset that meets a
@@ -242,23 +243,45 @@ Resets in mid-transfer).
        and no AXI access was in flight. In ``handshake``, an ``INIT_CMD``
        write was in flight.
    * - an access in the first cycle after ``rst_n``
-     - ``resets``, *rst_n alone in mid-traffic, a group waiting through it*
-     - The group that waited through the reset was transferred in cycle
-       744, the first cycle in which ``coef_ready`` can be high (two cycles
-       after ``rst_n`` is first high). A commit or an AXI access to the
-       ``clk`` domain in that cycle: missing.
+     - ``resets``, *rst_n alone in mid-traffic, a group waiting through it*;
+       ``edges``, *a commit and an INIT_CMD access in the first cycle after
+       rst_n*
+     - In ``resets`` the group that waited through the reset was
+       transferred in cycle 744, the first cycle in which ``coef_ready`` can
+       be high (two cycles after ``rst_n`` is first high). In ``edges`` a
+       release held valid through each of four resets was transferred 5
+       cycles after ``rst_n`` was first high (cycles 299 and 304 in the
+       first), the first cycle in which ``commit_ready`` can be high. An
+       ``INIT_CMD`` write with a read of ``INIT_CMD`` was accepted at the
+       first ``aclk`` edge that sees the top's registered ``rst_n`` high,
+       2 or 1 cycles after ``rst_n`` was first high by the phase of
+       ``aclk``. The write returned ``OKAY`` and started its init, and the
+       read showed bit 30 clear. At the ``aclk`` edge before it the write
+       returned ``SLVERR`` and the read showed bit 30 set.
    * - an access in the first cycle after ``aresetn``
      - ``resets``, *aresetn alone in mid-traffic, an access in the first
+       cycle after it*; ``edges``, *aresetn alone, a write in the first
        cycle after it*
      - A read of ``ID`` whose ``s_axi_arvalid`` was first sampled at the
        second ``aclk`` edge after ``aresetn`` rose, the earliest edge at
-       which an AXI master may present a valid. A write in that cycle:
-       missing.
+       which an AXI master may present a valid. In ``edges`` a write of
+       ``CTRL`` with a read of ``CTRL``, and later a write of ``INIT_CMD``
+       with a read of ``INIT_CMD``, had their valids first sampled at that
+       edge and were accepted 4 cycles after ``aresetn`` was first high
+       (cycles 827 and 831 for ``CTRL``). Each read returned the reset
+       value, a waiting group was transferred 2 cycles after the ``CTRL``
+       write, and the init wrote the reset value of ``INIT_WORD``.
    * - an access in the first cycle after both resets together
-     - missing
-     - After both resets the testbench resumes only once both have been
-       high for more than one cycle, so the first access came two ``aclk``
-       cycles after the earliest edge.
+     - ``edges``, *a commit and an INIT_CMD access in the first cycle after
+       both resets*
+     - Both resets from one script line at their minimum lengths, twice,
+       with ``rst_n`` starting on either phase of ``aclk``. An ``INIT_CMD``
+       write with a read of ``INIT_CMD`` was accepted 4 cycles after
+       ``aresetn`` was first high, the earliest edge, which was also 2 and
+       1 cycles after ``rst_n`` was first high (cycles 1111, 1113 and 1115
+       in the first). The write started its init and the read returned 0.
+       A release held through the resets was transferred 5 cycles after
+       ``rst_n`` was first high.
    * - minimum length of ``rst_n`` alone
      - ``resets``, *rst_n alone in mid-traffic, a group waiting through it*
        and *rst_n in each cycle of a CTRL write crossing to clk*;
@@ -299,17 +322,41 @@ Resets in mid-transfer).
      - ``aresetn`` first low in every ``aclk`` cycle from 1 to 56 ``clk``
        cycles after the accepting edge.
    * - ``aresetn`` in each cycle of a ``CTRL`` write crossing
-     - missing
-     -
+     - ``edges``, *aresetn in each cycle of a CTRL write crossing to clk*
+     - ``aresetn`` first low at the ``aclk`` edge that first sampled the
+       write's valids, at the edge that would accept the write and at each
+       of the three ``aclk`` edges after that, with a group waiting on a
+       low ``coef_ready``. In the first two the write was dropped and the
+       group waited for the next ``CTRL`` write. In the other three the
+       group was transferred 2 cycles after the write, which in the first
+       of them was the edge at which ``aresetn`` was first low (cycle
+       1799). ``CTRL`` read 0 after every reset.
    * - either reset in each cycle of a ``STATUS`` clear crossing to ``clk``
-     - missing
-     -
+     - ``edges``, *aresetn in each cycle of a STATUS clear crossing to clk*
+       and *rst_n in each cycle of a STATUS clear crossing to clk*
+     - A write that clears ``COMMIT_ROUND``. With ``aresetn`` first low at
+       the same five ``aclk`` edges as for ``CTRL``, the flag stayed set
+       where the write was dropped and was clear where it was accepted.
+       With ``rst_n`` first low in each of the 10 ``clk`` cycles from 4
+       before to 5 after the accepting edge, ``STATUS`` read 0 after every
+       reset.
    * - either reset in each cycle of a read of ``clk``-domain state
        (``STATUS`` bits 0 to 7, ``INIT_CMD``, ``ROUNDS``, ``RATES``,
        ``COMMITS``)
-     - missing
-     - ``resets``, *INIT_CMD refused while the core is in reset*, reads
-       ``INIT_CMD`` once during a 40-cycle ``rst_n``.
+     - ``edges``, *aresetn in each cycle of a read of clk-domain state* and
+       *rst_n in each cycle of a read of clk-domain state*; ``resets``,
+       *INIT_CMD refused while the core is in reset*
+     - Each of the five registers was read with a flag set, a rate and an
+       init counted and a round undecided. With ``rst_n`` first low in each
+       of the 8 cycles from 4 before to 3 after the ``aclk`` edge that
+       accepted the read, the read returned the values before the reset
+       when it was accepted at most one cycle after ``rst_n`` was first
+       low, and the reset values from two cycles after. ``INIT_CMD`` bit 30
+       was set from one cycle after. With ``aresetn`` first low at the edge
+       that first sampled ``s_axi_arvalid``, at the accepting edge or at
+       the response edge, the read was dropped without a response, and one
+       ``aclk`` cycle later it completed with the unchanged value. In
+       ``resets`` ``INIT_CMD`` is read once during a 40-cycle ``rst_n``.
 
 Port budgets
 ------------

@@ -562,7 +562,12 @@ Set operations and order
        next table entry is free.
      - ``second``, *a commit and an init of one set, in both orders* and
        *an init and four commits, one more than the operation table holds*.
-       The same cycle: no test.
+       The same cycle: ``edges``, *a commit taken in the cycle of an init
+       marker, and one cycle either side*, where a commit onto the init's
+       set was taken with the init request, in the marker's cycle and one
+       cycle after it. The set held the init's rows after the first two
+       and the winner's page after the third, which also set
+       ``SET_HAZARD``.
    * - a release and a commit of one round
      - The first that the dispatcher takes decides the round. The second is
        flagged ``COMMIT_ROUND`` and has no effect.
@@ -616,20 +621,27 @@ AXI4-Lite
        in either ``clk`` cycle of the same ``aclk`` cycle
      - The bit stays set, because the clear acts in the first ``clk`` cycle
        only and a bit set in that cycle wins.
-     - no test
+     - ``edges``, *a STATUS clear while the core sets the bit, in each clk
+       cycle around it*, with ``COMMIT_ROUND`` set at the edge that
+       accepted the write (cleared) and at each of the three edges after
+       it (kept)
    * - an ``INIT_CMD`` write while an init is requested, acknowledged or
        running, or while the core is in reset
      - The write returns ``SLVERR``, sets ``INIT_REFUSED`` and starts
        nothing.
      - ``axi``, *INIT_CMD refused while an init is pending*; ``resets``,
        *INIT_CMD refused while the core is in reset*; ``handshake``, *DR-5
-       INIT_CMD refused after aresetn until the core is idle*
+       INIT_CMD refused after aresetn until the core is idle*; ``edges``,
+       *a commit and an INIT_CMD access in the first cycle after rst_n*
+       (at the last ``aclk`` edge that sees the core in reset)
    * - a change of ``INIT_WORD`` while an init runs
      - The init writes the value latched when its ``INIT_CMD`` write was
        accepted.
      - ``handshake``, *DR-5 every set still holds its own word*, where
        ``aresetn`` returns ``INIT_WORD`` to its reset value during each
-       init. A write to ``INIT_WORD``: no test.
+       init. A write to ``INIT_WORD``: ``edges``, *INIT_WORD written while
+       an init runs*, 8 and 32 cycles after the ``INIT_CMD`` write, with
+       ``INIT_CMD`` read busy in the same cycle.
 
 Resets in mid-transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -652,7 +664,8 @@ The reset tests against the requirement are listed in the integration notes
    * - a commit transfer in the cycle in which ``rst_n`` is first sampled
        low
      - The command is taken and discarded in the same way.
-     - no test
+     - ``edges``, *a commit transfer in the cycle in which rst_n is first
+       sampled low* (the target page kept its rows and ``COMMITS`` read 0)
    * - a rate waiting or leaving when ``rst_n`` falls
      - A rate whose transfer completes before ``rate_valid`` falls is
        delivered. The rates behind it are discarded.
@@ -663,8 +676,10 @@ The reset tests against the requirement are listed in the integration notes
        again.
      - a commit: ``resets``, *both resets in mid-traffic with a commit
        running* (with ``aresetn``). An init: ``handshake``, *rst_n in each
-       cycle of an init handshake*. A commit with ``rst_n`` alone: no
-       test.
+       cycle of an init handshake*. A commit with ``rst_n`` alone:
+       ``edges``, *rst_n alone during a commit's stream into the stores*,
+       12, 40 and 70 cycles after ``commit_valid`` of a commit onto
+       another set, which was then initialized again.
    * - ``rst_n`` during an init handshake
      - The core drops its acknowledge and busy, and the AXI side drops its
        request when it sees the core in reset. An init not yet taken is
@@ -677,7 +692,10 @@ The reset tests against the requirement are listed in the integration notes
    * - ``aresetn`` during an AXI transfer
      - The transfer is dropped without a response and the registers return
        to their reset values.
-     - ``handshake``, *DR-5 aresetn in each cycle of an init handshake*
+     - ``handshake``, *DR-5 aresetn in each cycle of an init handshake*;
+       ``edges``, *aresetn in each cycle of a CTRL write crossing to clk*,
+       *aresetn in each cycle of a STATUS clear crossing to clk* and
+       *aresetn in each cycle of a read of clk-domain state*
    * - ``aresetn`` during an init that the core has acknowledged
      - The init completes, and ``INIT_CMD`` refuses writes until it has.
      - ``handshake``, *DR-5 aresetn in each cycle of an init handshake* and
