@@ -215,7 +215,7 @@ testbench run ``+test=NAME`` and the phase that it prints, and the third
 column gives what a waveform of that run shows (RTL of commit fc5c98c,
 testbench and cases of commit 011d8af, cycles numbered as the testbench
 numbers them). The rows that name the run ``edges`` come from the testbench
-and cases of commit ba3aa3e. Throughout every run the testbench checks that
+and cases of commit 4392694. Throughout every run the testbench checks that
 ``coef_ready``, ``commit_ready`` and ``rate_valid`` stay low while the core
 is in reset, and that no AXI ready or response valid is high while
 ``aresetn`` holds the slave in reset. The outcome of each reset that meets a
