@@ -652,10 +652,10 @@ of cycles, so the lockup latches in the lanes add no cycle. Lane chains 2 and
 3 invert at the lane's own ports, and the eight lanes in series cancel that.
 One load of the longest chain takes 23,632 cycles, or 236.3 us at 10 ns.
 
-In top_be_15 the wires to ``scan_out[0]`` to ``scan_out[3]`` run down the
-middle channel without a repeater and reach the pins with up to 511 ps of
-slew at SS, over the 320 ps limit. The flow now repeats them halfway down the
-channel, and no top with that change has been routed yet.
+The wires to ``scan_out[0]`` to ``scan_out[3]`` leave the spine through a
+launch buffer each and pass a repeater fixed halfway down the middle channel.
+In top_be_15, without them, they reached the pins with up to 511 ps of slew
+at SS, and in top_be_16 every scan output is under the 320 ps limit.
 
 Estimates
 ---------
@@ -665,3 +665,82 @@ place of 5%. Every figure that rests on it is an estimate. These are the
 slacks of both levels, the power of the lane and of the top, and the IR drops
 that follow from that power. The outlines, pins, layers, supply shapes, clock
 insertion and chain lengths do not rest on it.
+
+Flow scripts
+------------
+
+Both levels are built by OpenROAD-flow-scripts with the project's hook
+scripts, which the level's ``config.mk`` names. The tables give what each
+does, so that you can rebuild or change a level.
+
+.. list-table:: Lane hooks (``flow/lane``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Work
+   * - ``synth_keep.tcl``
+     - keeps the engine hierarchy through synthesis
+   * - ``floorplan.tcl``
+     - sizes the lane, places the SRAMs and the pins by edge and layer
+   * - ``flow/scan_swap.tcl``
+     - swaps the flops for scan flops after the floorplan
+   * - ``pdn.tcl``
+     - builds the grid up to M6 with the straps over the SRAMs
+   * - ``flow/scan_stitch.tcl``
+     - stitches the chains by location after global placement
+   * - ``flow/connect_supplies.tcl``
+     - joins new cells to the supplies after repair and legalization
+   * - ``cts.tcl``, ``cts_taps.tcl``, ``post_cts.tcl``
+     - set up the tree, hang the SRAM clock pins on the register tree, and
+       repair timing against the port budgets after the tree
+   * - ``final.tcl``
+     - reports the final timing at each corner from the routed parasitics
+   * - ``write_views.tcl``, ``flow/views/lane_views.tcl``
+     - write the abstract and the timing views, one corner a session,
+       without the clock port's driving cell
+   * - ``ir_sources.tcl``, ``picture.tcl``
+     - write the supply landing points and the layout picture
+
+.. list-table:: Top hooks (``flow/top``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Work
+   * - ``synth_keep.tcl``
+     - keeps the unit hierarchy through synthesis
+   * - ``floorplan.tcl``, ``regions.tcl``
+     - place the eight lanes, the pins and the unit regions in the strips
+       and the spine
+   * - ``pdn.tcl``
+     - builds the grid to M9 with the strip straps and the lanes' landings
+   * - ``pre_global_place.tcl``
+     - places the reset pin registers and the port buffers, and the scan
+       outputs' launch buffers and channel repeaters
+   * - ``global_place.tcl``, ``blockages.tcl``
+     - block the lane rows and channels, keep the repeater islands, and
+       stitch the top's chains
+   * - ``lane_drops.tcl``, ``resize.tcl``, ``repair.tcl``
+     - buffer the lane pins at the channel ends, and repair the placement
+   * - ``cts.tcl``, ``clock_trunk.tcl``, ``clock_balance.tcl``, ``post_cts.tcl``
+     - build the clock trunk to the lanes, balance the strips against the
+       lanes' insertion, and repair after the tree
+   * - ``pre_global_route.tcl``, ``displacement.tcl``
+     - set the layer reserves and the legalizer's reach
+   * - ``post_global_route.tcl``, ``islands.tcl``
+     - open the islands and repair slew, setup and hold on global route in
+       rounds, with the buffers placed off the lanes
+   * - ``eco.tcl``, ``eco_extract.tcl``, ``eco_apply.tcl``
+     - repair the routed top by Vt swaps on extracted wires
+   * - ``pre_final.tcl``, ``final.tcl``, ``net_names.tcl``
+     - set the upper layers' resistance, report the final timing and
+       rename nets that share an instance's name
+   * - ``write_views.tcl``, ``picture.tcl``
+     - write the top's views and the layout picture
+
+The macro list, ``flow/macros/macro_list.py``, writes the SRAMs' LEF,
+Liberty and GDS paths for both levels from the installed kit. It refuses the
+withdrawn ``fakeram_256x128``, and the lane's checks run it once on a list
+that holds that shape, which it must refuse. ``flow/macros/check_withdrawn.py``
+fails on any netlist that instantiates the withdrawn shape.

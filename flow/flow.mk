@@ -111,8 +111,8 @@ lane-ci: lane-floorplan
 	  $(OPENROAD) flow/ci_check.tcl
 
 # Checks on the lane's netlist and layout, and on bad inputs that they must
-# fail: a turned SRAM, a routing layer above M6, a scan flop with an open SI
-# and a constraint that matches nothing. $(1) is the placed database that the
+# fail: a macro list with the withdrawn shape, a turned SRAM, a routing layer
+# above M6, a scan flop with an open SI and a constraint that matches nothing. $(1) is the placed database that the
 # checks read, and $(2) sets CHECK_LEGAL where its cells are legalized.
 LANE_BAD := $(LANE_BUILD)/bad_inputs
 define lane_checks
@@ -123,6 +123,10 @@ define lane_checks
 	CHECK_FLOORPLAN_ODB=$(LANE_BUILD)/floorplan.odb CHECK_ODB=$(1) $(2) \
 	  CHECK_SETTINGS=flow/lane/config.mk $(OPENROAD) flow/check_floorplan.tcl
 	mkdir -p $(LANE_BAD)
+	@if $(PYTHON) flow/macros/macro_list.py --platform $(PLATFORM_DIR) --use fakeram_256x64 fakeram_256x128 \
+	  --out $(LANE_BAD)/macro_list.mk > $(LANE_BAD)/macro_list.log 2>&1; \
+	  then echo "macro_list passed a list with the withdrawn 256x128 shape"; exit 1; fi
+	grep "fakeram_256x128 is withdrawn" $(LANE_BAD)/macro_list.log
 	BAD_INPUT_ODB=$(1) BAD_OUTPUT_ODB=$(LANE_BAD)/turned_sram.odb $(OPENROAD) flow/bad_floorplan.tcl
 	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/lane/config.mk > $(LANE_BAD)/config.mk
 	@if CHECK_FLOORPLAN_ODB=$(LANE_BUILD)/floorplan.odb CHECK_ODB=$(LANE_BAD)/turned_sram.odb $(2) \

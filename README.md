@@ -78,6 +78,30 @@ the run table in `runs/README.rst`.
 | `signoff/`, `designs/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, sign-off figures, layout pictures |
 
+## Flow scripts
+
+OpenROAD-flow-scripts builds both levels with the project's hooks, which each
+level's `config.mk` names. The integration notes (section Flow scripts) give
+each script's work in more detail.
+
+| Stage | Lane (`flow/lane`) | Top (`flow/top`) |
+|---|---|---|
+| synthesis | `synth_keep.tcl`: engine hierarchy | `synth_keep.tcl`: unit hierarchy |
+| floorplan | `floorplan.tcl`: SRAMs, rows and pins; `flow/scan_swap.tcl`: scan flops | `floorplan.tcl`: lanes, rows and pins; `regions.tcl`: unit regions and scan flops |
+| power grid | `pdn.tcl`: rails, M5 and M6 straps | `pdn.tcl`: rails, M7 straps, M8 and M9 mesh |
+| global placement | `flow/scan_stitch.tcl`: chains by location | `pre_global_place.tcl`: port buffers, reset pin registers, scan launch buffers and channel repeaters; `global_place.tcl` with `blockages.tcl`: lane blockages and repeater islands, chains |
+| repair of the placement | `flow/connect_supplies.tcl`: supplies of new cells | `lane_drops.tcl`: buffers at the channel ends; `resize.tcl`, `repair.tcl` |
+| clock tree | `cts.tcl`, `cts_taps.tcl`: SRAM clock taps, repair | `cts.tcl`, `clock_trunk.tcl`, `clock_balance.tcl`, `post_cts.tcl`: trunk, balance, repair |
+| global route | | `pre_global_route.tcl`: layer reserves; `post_global_route.tcl` with `islands.tcl`: repair rounds with the islands open |
+| routed repair | | `eco.tcl`, `eco_extract.tcl`, `eco_apply.tcl`: Vt swaps on extracted wires |
+| final | `final.tcl`: timing at each corner | `pre_final.tcl`, `final.tcl`, `net_names.tcl` |
+| views | `write_views.tcl`, `flow/views/lane_views.tcl`: one corner a session | `write_views.tcl` |
+
+`flow/macros/macro_list.py` writes the SRAM paths from the installed kit and
+refuses the withdrawn `fakeram_256x128`; the lane's checks show it refusing a
+list that holds that shape. `flow/macros/check_withdrawn.py` fails on a
+netlist that instantiates it.
+
 ## Use
 
 The project needs the installed `signoff` command, which is its sign-off:
