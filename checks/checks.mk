@@ -142,6 +142,9 @@ SIGNOFF_LANE_TARGETS ?= backend backend-views lane-handoff
 SIGNOFF_TOP_TARGETS ?= top-place top-backend top-views
 SIGNOFF_LANE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 7
+# Extra arguments of both sign-off runs, such as --release --record for a
+# release, which also writes the run's figures to runs/signoff.csv
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_AREAS := build/macros build/rdo_lane build/rdo_lane_be build/cuero_rdo build/signoff/rdo_lane \
   build/signoff/cuero_rdo $(CHECKS_WORK)
 
@@ -160,7 +163,7 @@ endef
 define signoff_verdict
 	@mkdir -p $(CHECKS_LOGS) $(CHECKS_RESULTS)
 	@echo "signoff: signoff_$(1)"
-	-@$(SIGNOFF) run signoff/$(1).toml -j $(2) --out build/signoff/$(1) > $(CHECKS_LOGS)/signoff_$(1).log 2>&1
+	-@$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RUN_ARGS) --out build/signoff/$(1) > $(CHECKS_LOGS)/signoff_$(1).log 2>&1
 	@verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(CHECKS_LOGS)/signoff_$(1).log | tail -1); \
 	  case "$$verdict" in "SIGNOFF PASS $(1):"*) echo "signoff_$(1) PASS";; \
 	  *) echo "signoff_$(1) FAIL: $${verdict:-no verdict}";; esac | tee $(CHECKS_RESULTS)/signoff_$(1)
