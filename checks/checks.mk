@@ -142,8 +142,8 @@ SIGNOFF_LANE_TARGETS ?= backend backend-views lane-handoff
 SIGNOFF_TOP_TARGETS ?= top-place top-backend top-views
 SIGNOFF_LANE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 7
-# Extra arguments of both sign-off runs, such as --release --record for a
-# release, which also writes the run's figures to runs/signoff.csv
+# Extra arguments of both sign-off runs, such as --release. The command
+# writes the figures (--record) only in a run of its own.
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_AREAS := build/macros build/rdo_lane build/rdo_lane_be build/cuero_rdo build/signoff/rdo_lane \
   build/signoff/cuero_rdo $(CHECKS_WORK)
