@@ -394,3 +394,13 @@ is the placer's estimate of overflowed tiles.
      - 0 router violations, LVS clean, DRC passes, IR 1.71% and 1.64%; 3 slew pins at SS; SIGNOFF FAIL with 26 passed (``levels`` failed, ``electrical`` and ``record`` open)
      - 8,440.5 (cells)
      - `top fixes <top_fixes.rst>`_
+   * - top_be_17
+     - ``cuero_rdo``
+     - placement to global route with the repeater islands in the channels, repair's buffers placed off the lanes, and five repair rounds, 4 threads (commit d68dde8)
+     - +3.5 at global route after five rounds (-142.2 at the start of the first), flow constraints
+     - 0.0
+     - +6.1 at global route
+     - 
+     - 1 pin over the slew limit at global route; 68 cells in the islands
+     - 8,425.6 at global route (logic)
+     - `top fixes <top_fixes.rst>`_

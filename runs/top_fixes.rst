@@ -465,3 +465,95 @@ runs both in one folder, as in ``release_5``. The worst setup path at SS
 in func now runs from lane 7's last scan flop to ``scan_out[0]`` (+3.8 ps),
 through the launch buffer, the spine's wire buffers and the channel
 repeater, against the port's 625 ps output delay.
+
+Slew pins of top_be_16 (diagnosis)
+----------------------------------
+
+Sign-off read three pins over 320 ps at SS. Each is the input of a repair
+buffer at the end of a long hop, read from top_be_16's final database and
+its SS extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slew at SS
+     - Driver, load and wire
+   * - ``u_axi_regs/wire5251/A``
+     - 414 ps
+     - from (29.3, 331.3) in the west strip to (178.3, 397.2) in the north
+       strip, 4.3 kohm and 54 fF
+   * - ``wire6959/A``
+     - 331 ps
+     - from the spine at (353.4, 207.4) up the channel between lanes 5 and
+       6 to (329.3, 396.9), 2.9 kohm and 56 fF
+   * - ``u_axi_regs/wire5540/A``
+     - 324 ps
+     - from (546.2, 399.4) in the north strip to (688.6, 381.8) in the
+       east strip
+
+A list of every top net whose driver lies more than 100 um from a load
+gave 2,188 such pairs, among them nine parallel hops of 212 to 218 um from
+the west strip round the north-west corner, and about 30 hops of 190 um up
+a channel. Repair places a wire buffer on the straight line between its
+pins, which here runs over a lane. The legalizer then takes it to the
+nearest free site. For the corner hops that was beside the driver in the
+west strip, not at the corner, and for the channel hops it was one end of
+the channel, which holds no rows. Another repair round meets the same
+legalization, so the hop stays.
+
+The fix has two parts. Each lane row keeps eight channel rows at its middle
+as repeater islands (``blockages.tcl``), blocked through placement and the
+tree so that no other cell lands there, and opened before the repair after
+global route (``islands.tcl``). In each repair round, every cell that
+repair leaves off the rows goes to the row point with the least longest
+Manhattan distance to the other pins of its nets, and the legalizer moves it
+only from there. The repair gets up to five rounds, and stops early once
+setup and slew are met.
+
+The swap ECO had a fault of its own. It passed its margin and room in
+seconds to calls that take ps, so its margin was zero and every room check
+passed: on top_be_16 its hold pass saw no endpoint under 5 ps, although the
+worst stood at +4.2 ps. With the units in ps, the same pass on top_be_16's
+routed database and extraction found 4 endpoints and swapped 4 cells to
+slower flavours, which took the worst hold at FF from +4.2 ps to +5.0 ps
+with setup unchanged at +13.4 ps (a trial run; the database was not
+written).
+
+top_be_17 to global route
+-------------------------
+
+top_be_17 is top_be_16's synthesis and floorplan with the repeater islands
+and the placement off the lanes, built to global route with 4 threads. The
+islands took 68 cells: the 4 scan repeaters, 23 BUFx16f and 41 BUFx6f
+repair buffers, in all six channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top_be_16
+     - top_be_17
+   * - placement, worst setup at SS
+     - -127.5 ps
+     - -130.3 ps
+   * - after the tree, worst setup at SS
+     - -67.9 ps
+     - -67.6 ps, hold +9.8 ps at FF
+   * - global route, start of round 1
+     - -65.5 ps, 188 pins over the slew limit
+     - -142.2 ps, 185 pins
+   * - start of rounds 2 and 3
+     - -17.4 ps and 14 pins, +11.7 ps and 5 pins (three rounds in all)
+     - -31.1 ps and 3 pins, -33.5 ps and 1 pin
+   * - start of rounds 4 and 5
+     - none
+     - -11.2 ps and 1 pin, -32.9 ps and 2 pins
+   * - after the last round
+     - -6.1 ps, 2 pins, hold +8.8 ps
+     - +3.5 ps, 1 pin, hold +6.1 ps
+
+Cells moved off the lanes in each round: 439 (23.6 um on average), 34, 26,
+20 and 18. Setup swung between rounds by up to 22 ps while slew stayed at
+one to three pins. The worst paths of the rounds were not compared.
+top_be_17 was not routed: the same flow builds the top in the release run.
