@@ -340,3 +340,16 @@ Known weaknesses
   them on scan inputs alone and 1,262 behind a lane input, whose minimum
   input delay is 0 (lane back end record). They are the first area and
   power to recover.
+- The swap ECO passed its hold margin and its room checks in seconds to
+  timer calls that take ps, so it repaired only negative slack and never
+  kept a path's room on the other side. The units are now in ps, and a
+  trial on top_be_16 then swapped 4 cells (hold at FF +4.2 to +5.0 ps), but
+  no routed top built with the fix had been signed off when this was
+  written.
+- The top's repair after global route now places the buffers it leaves off
+  the rows by the longest distance to their nets' pins, which ignores how
+  full the chosen strip is. The legalizer then moves such a buffer to the
+  nearest free site, which can lengthen the hop again. In top_be_17 one pin
+  was left over the slew limit at global route.
+- Two pairs of flow messages share a number (FLW 920 and 921, in the top's
+  floorplan and in the scan stitching).
