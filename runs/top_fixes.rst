@@ -557,3 +557,97 @@ Cells moved off the lanes in each round: 439 (23.6 um on average), 34, 26,
 20 and 18. Setup swung between rounds by up to 22 ps while slew stayed at
 one to three pins. The worst paths of the rounds were not compared.
 top_be_17 was not routed: the same flow builds the top in the release run.
+
+Testbench on the layout netlists
+--------------------------------
+
+The project's testbench, with its cycle comparisons against the model's
+transfer lines, ran on top_be_16's final netlist with each of the eight
+lanes as lane_be_5's final netlist (``checks/netlist_bench.py``). The cells
+are the kit's RVT Liberty functions read through Yosys, at zero delay, with
+the project's clock gate model and the testbench's own SRAM model. Every
+flop starts at a random value (seed 1) until the case's resets set it.
+``scan_en`` and ``test_mode`` stay low. Each case ran twice, once with
+``scan_in`` held at 0 and once with the testbench's random value at every
+falling edge.
+
+Every case of the RTL bench ran, because the longest (handshake) took 16 s
+on the netlists. All 22 runs passed, with every transfer at the model's
+cycle and no listed miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+     - Transfers at the model's cycle
+     - Result, ``scan_in`` at 0 and random
+   * - workload
+     - 1,180
+     - 1,145
+     - PASS, PASS
+   * - backpressure
+     - 6,706
+     - 1,450
+     - PASS, PASS
+   * - review
+     - 5,552
+     - 904
+     - PASS, PASS
+   * - second
+     - 11,522
+     - 2,561
+     - PASS, PASS
+   * - axi
+     - 1,608
+     - 313
+     - PASS, PASS
+   * - resets
+     - 2,700
+     - 457
+     - PASS, PASS
+   * - handshake
+     - 20,506
+     - 2,809
+     - PASS, PASS
+   * - replay
+     - 2,088
+     - 394
+     - PASS, PASS
+   * - rules
+     - 10,812
+     - 1,721
+     - PASS, PASS
+   * - order
+     - 4,158
+     - 2,946
+     - PASS, PASS
+   * - edges
+     - 12,812
+     - 2,044
+     - PASS, PASS
+
+The build took 353 s in Verilator and 134 s for the C++ on 4 threads, and
+the 22 runs about 2 min. The peak was 6.3 GB, in Verilator.
+
+The script was seen failing on two bad inputs, each built from the same
+netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Verdict
+   * - lane 3's ``lrate_valid`` cut from the top and held at 0
+       (``--tie 'g_lane[3].u_lane/lrate_valid' --test workload``)
+     - FAIL, ``ERROR watchdog: no verdict after 3000 cycles, case line 285:
+       W rates 33``
+   * - transfer 3 of ``aw`` in axi moved from cycle 143 to 144
+       (``--shift axi:aw:3 --test axi``)
+     - FAIL, ``aw transfer 3 at cycle 143, the model gives 144``
+
+The runs say nothing about timing, since the cells have no delay, nor about
+X propagation, since Verilator is two-state. Other seeds, the all-ones start
+and shift mode were not run. The random ``scan_in`` runs show that these
+netlists ignore ``scan_in`` in functional mode. A netlist in which a scan
+input does reach functional state still has not been tried.

@@ -74,7 +74,7 @@ the run table in `runs/README.rst`.
 | `tests/` | self-checking testbench, generated cases, model tests, landing checks |
 | `model/` | Python reference model, case generator, Murphi models |
 | `flow/` | constraints by mode and the OpenROAD-flow-scripts hooks of both levels |
-| `checks/` | the project's own sign-off scripts: four-state, scan shift, flat timing, Vt mix, outline |
+| `checks/` | the project's own sign-off scripts: four-state, scan shift, flat timing, Vt mix, outline, and the testbench on the layout netlists |
 | `signoff/`, `designs/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, sign-off figures, layout pictures |
 
