@@ -38,8 +38,8 @@ define checks_run
 	  > $(CHECKS_RESULTS)/$(1); [ $(CHECKS_KEEP_GOING) = 1 ] || exit $$status
 endef
 
-CHECKS_ALL := check-four-state check-scan-shift check-flat-timing check-vt-mix check-outline
-.PHONY: check-four-state check-scan-shift check-flat-timing check-vt-mix check-outline checks
+CHECKS_ALL := check-four-state check-scan-shift check-flat-timing check-vt-mix check-outline check-netlist-bench
+.PHONY: check-four-state check-scan-shift check-flat-timing check-vt-mix check-outline check-netlist-bench checks
 check-four-state:
 	$(call checks_run,four_state,7200,$(PYTHON) checks/four_state.py --top-netlist $(CHECKS_SYNTH_TOP) \
 	  --lane-netlist $(CHECKS_SYNTH_LANE))
@@ -62,10 +62,15 @@ check-outline:
 	$(call checks_run,outline,900,env OUTLINE_LANE_ODB=$(CHECKS_LANE_FLOORPLAN) OUTLINE_TOP_ODB=$(CHECKS_TOP_ODB) \
 	  $(CHECKS_OPENROAD) checks/outline.tcl)
 
+check-netlist-bench:
+	$(call checks_run,netlist_bench,10800,$(PYTHON) checks/netlist_bench.py --threads $(CHECKS_THREADS) \
+	  --work $(CHECKS_WORK)/netlist_bench --top-netlist $(CHECKS_TOP_NETLIST) --lane-netlist $(CHECKS_LANE_NETLIST) \
+	  --scan-in zero --scan-in random)
+
 .NOTPARALLEL: checks
 checks: CHECKS_KEEP_GOING = 1
 checks: $(CHECKS_ALL)
-	@checks/summary.sh $(CHECKS_RESULTS) four_state scan_shift flat_timing vt_mix outline
+	@checks/summary.sh $(CHECKS_RESULTS) four_state scan_shift flat_timing vt_mix outline netlist_bench
 
 # Every script must fail on its bad input, for the reason given. $(4)
 # names the log where a script has more than one bad input.
@@ -128,6 +133,11 @@ check-bad-inputs: check-bench-bad-inputs
 	  OUTLINE_TOP_ODB=$(CHECKS_BAD)/cases/check_outline_top.def \
 	  OUTLINE_TECH_LEF=$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef OUTLINE_LANE_LEF=build/rdo_lane/views/rdo_lane.lef \
 	  $(CHECKS_OPENROAD) checks/outline.tcl)
+	@if $(CHECKS_RUN) netlist_bench 3600 $(CHECKS_BAD)/netlist_bench.log $(PYTHON) checks/netlist_bench.py \
+	  --work $(CHECKS_BAD)/netlist_bench --threads $(CHECKS_THREADS) --top-netlist $(CHECKS_TOP_NETLIST) \
+	  --lane-netlist $(CHECKS_LANE_NETLIST) --test workload --tie 'g_lane[3].u_lane/lrate_valid' > /dev/null; \
+	  then echo "netlist_bench passed its bad input"; exit 1; fi
+	@grep "^CHECK netlist_bench FAIL: .*workload (zero): ERROR watchdog" $(CHECKS_BAD)/netlist_bench.log
 	@echo "check-bad-inputs: every check failed on its bad input"
 
 # Whole sign-off: every level rebuilt to GDS from nothing, both sign-off
@@ -190,11 +200,11 @@ signoff-top: signoff-build-top signoff-lane
 signoff-checks: signoff-build-top
 	@$(MAKE) --no-print-directory -j1 CHECKS_KEEP_GOING=1 $(CHECKS_ALL) > $(CHECKS_LOGS)/checks.log 2>&1; \
 	  cat $(CHECKS_RESULTS)/four_state $(CHECKS_RESULTS)/scan_shift $(CHECKS_RESULTS)/flat_timing \
-	    $(CHECKS_RESULTS)/vt_mix $(CHECKS_RESULTS)/outline 2>/dev/null || true
+	    $(CHECKS_RESULTS)/vt_mix $(CHECKS_RESULTS)/outline $(CHECKS_RESULTS)/netlist_bench 2>/dev/null || true
 
 signoff-steps: signoff-top signoff-checks
 
 signoff:
 	@$(MAKE) --no-print-directory -j3 signoff-steps
 	@checks/summary.sh $(CHECKS_RESULTS) build_rdo_lane build_cuero_rdo signoff_rdo_lane signoff_cuero_rdo \
-	  four_state scan_shift flat_timing vt_mix outline
+	  four_state scan_shift flat_timing vt_mix outline netlist_bench
