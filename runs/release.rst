@@ -120,3 +120,36 @@ functional constraints declare false since commit ``09ef0bb``, and the
 flat timing's setup miss is the same path (top fixes record). The
 ``make signoff`` target itself ran as written: 2 of 9 steps failed, and it
 ended with status 1, as it must while a step fails.
+
+release_6
+---------
+
+``make signoff FLOW_THREADS=8`` started at 21:04 in a fresh clone of
+commit ``64b6985`` with its own empty ``build/``, pinned to 11 cores. Once
+the lane's build had passed (83 minutes), it was stopped, and the same
+clone was moved on to a newer top flow and started again with
+``SIGNOFF_FRESH=0``, so that the lane's stages were kept by their input
+stamps. The lane's files are the same at all three commits.
+
+- The second start (commit ``aa82d1a``) passed ``--release --record`` to
+  both sign-off runs. The command refused it at once (``SIGNOFF ERROR: CI
+  and releases compare figures with the record; write it in a run of your
+  own``), and the start was stopped during the top's placement.
+- The third start (commit ``9095a4b``, 22:30) ran the plain target on 15
+  cores, with 10 for the top's sign-off. Its top flow has the repeater
+  islands, the placement of repair's buffers off the lanes, five repair
+  rounds and the swap ECO's units in ps. The top's global placement, made
+  by the second start from the same inputs, was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_rdo_lane``
+     - PASS
+   * - ``build_cuero_rdo``
+     - PASS: 0 router violations after 13 iterations, 11 ECO swaps, GDS
+       and views
+   * - ``signoff_rdo_lane``
+     - SIGNOFF PASS rdo_lane: 28 passed

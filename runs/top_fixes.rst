@@ -651,3 +651,47 @@ X propagation, since Verilator is two-state. Other seeds, the all-ones start
 and shift mode were not run. The random ``scan_in`` runs show that these
 netlists ignore ``scan_in`` in functional mode. A netlist in which a scan
 input does reach functional state still has not been tried.
+
+The top of release_6
+--------------------
+
+``make signoff`` in release_6 built the top with the flow of top_be_17 and
+the ECO's units in ps (commit 9095a4b). Its placement, tree and global
+route equal top_be_17's figure for figure (-130.3 ps placed, -67.6 ps after
+the tree, +3.5 ps and one slew pin after the five rounds), so at a fixed
+flow those stages repeat at 4 and at 8 threads. The detailed router ended
+with 0 violations after iteration 12:
+
+.. code-block:: text
+
+   20334 5064 3606 939 323 223 155 80 31 7 6 6 0
+
+The swap ECO, now with its margin in ps, found 26 hold endpoints under
+5 ps at FF and swapped 11 cells to slower flavours: hold at FF went from
++1.7 ps to +5.0 ps, with setup at SS unchanged at +5.7 ps on its own
+extraction. Its slew report named two pins over 320 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slew at SS
+     - Cause
+   * - ``g_lane[0].u_lane/scan_in[1]``
+     - 524 ps
+     - the port buffer of ``scan_in[1]`` drives the lane pin through 446 um
+       of wire, along the south strip, up the channel between lanes 0 and
+       1 and along the spine, without a repeater
+   * - ``u_axi_regs/wire5785/A``
+     - 328 ps
+     - a hop of 159 um from the east strip round the north-east corner, the
+       same net as top_be_16's ``wire5540``
+
+After the tree the lane pin was driven by a wire buffer at the foot of the
+channel. After global route the port buffer drove it directly, so repair
+had removed the whole buffer chain. Setup repair can remove buffers, and
+each round runs it after the slew repair, so a removal in the last round
+stands. The repair
+after global route now keeps every buffer (``repair_timing
+-skip_buffer_removal``). The corner hop was placed on a row by repair
+itself, so the off-lane placement never moved it.

@@ -28,8 +28,11 @@ for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
   }
 
   # Repair slew, setup and hold, legalize the new cells and route again
+# Setup repair may not remove buffers: in release_6 its last round took
+# out the whole wire buffer chain of scan_in[1] to lane 0, and the port
+# buffer then drove 446 um of wire with 524 ps of slew.
   repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
   cuero_place_off_lanes
   detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
   global_connect
