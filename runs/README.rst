@@ -404,3 +404,13 @@ is the placer's estimate of overflowed tiles.
      - 1 pin over the slew limit at global route; 68 cells in the islands
      - 8,425.6 at global route (logic)
      - `top fixes <top_fixes.rst>`_
+   * - release_6
+     - both
+     - ``make signoff`` from a clean clone (lane at commit 64b6985, top at 9095a4b): both levels to GDS and sign-off, the own scripts, and the lane's ``--release`` run
+     - top +8.6 at SS (sign-off); lane +74.3
+     - 0
+     - top +5.0, lane +6.5 at FF
+     - 
+     - top: 0 router violations, LVS and DRC pass, IR 1.71% and 1.64%, 2 slew pins, SIGNOFF OPEN with 27 passed; lane SIGNOFF PASS, also with ``--release``; flat_timing -16.1 ps
+     - 8,425.6 (top cells)
+     - `release <release.rst>`_

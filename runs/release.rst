@@ -153,3 +153,33 @@ stamps. The lane's files are the same at all three commits.
        and views
    * - ``signoff_rdo_lane``
      - SIGNOFF PASS rdo_lane: 28 passed
+   * - ``signoff_cuero_rdo``
+     - SIGNOFF OPEN cuero_rdo: 27 passed; open: electrical, record
+       (recorded as FAIL by the target, which passes only SIGNOFF PASS)
+   * - ``four_state``, ``scan_shift``, ``vt_mix``, ``outline``
+     - PASS
+   * - ``flat_timing``
+     - FAIL: setup -16.1 ps at SS in ``func``, from ``scan_in[4]`` to the
+       dispatcher's chain head (SI)
+
+The lane's figures equal lane_be_5's but for power, 53.2 mW against 54.2
+mW, within the record's 2%. A run of the lane's sign-off with ``--record``
+in a clone of the same commit over the same build folder wrote the new
+power to ``runs/signoff.csv``, and ``signoff run signoff/rdo_lane.toml
+--release`` on release_6's lane gave SIGNOFF PASS rdo_lane with 28 passed
+(excerpt in ``runs/excerpts``). That is release 1.0 of the lane.
+
+The top's sign-off figures: setup +8.6 ps at SS and hold +5.0 ps at FF in
+both modes, 0 router violations, LVS clean, DRC passed, IR drop 1.71% on
+VDD and 1.64% on VSS, 451.16 mW, 8,425.6 um2 of cells and 1,156,748 um of
+wire (estimates, on the SRAM's typical-only view). ``levels`` passed with
+the lane's run beside it. ``electrical`` is open on two pins
+(``signoff/pending``, top fixes record), and ``record`` has no row for the
+top, so the top is not signed off, and release 1.0 of the top was not made:
+``--release`` allows nothing open. Its figures were not recorded, because
+the next build changes the top's repair. The project's flat timing script
+failed on a path that the sign-off run passes with the lane views, and its
+cause was not analysed.
+
+The target ended with ``summary: 2 of 9 steps failed`` and status 1, at
+02:39, 5 h 35 min after the first start.

@@ -8,7 +8,7 @@ rdo_lane,excepted_endpoints,0
 rdo_lane,exceptions,4
 rdo_lane,hold_slack_ns,0.006472
 rdo_lane,period_ns,1.25
-rdo_lane,power_mw,54.2127
+rdo_lane,power_mw,53.2152
 rdo_lane,setup_slack_ns,0.074306
 rdo_lane,synth_cells,64195
 rdo_lane,timed_endpoints,50910

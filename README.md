@@ -12,25 +12,23 @@ two 256x64 macros on one address, so every store keeps its capacity, its
 128-bit read and its one-cycle read, and the cycle counts equal the reference
 model's.
 
-![cuero_rdo routed, top_be_16](runs/images/cuero_rdo_routed.png)
+![cuero_rdo routed, release_6](runs/images/cuero_rdo_routed.png)
 
 **Status: the lane is signed off, the top is not.** The lane, `rdo_lane`,
-passes the whole `signoff` command (SIGNOFF PASS, run `lane_be_5`), and
-`make signoff` from a clean checkout gave the same pass and the same figures
-(run `release_5`). The top, `cuero_rdo`, was rebuilt as `top_be_16` with
-narrower via stacks under the strip straps, the scan outputs launched from
-the spine through a repeater fixed halfway down the middle channel, and the
-test ports' buffers under their ports. It routed with 0 router violations.
-Its whole `signoff` run ended SIGNOFF FAIL with 26 checks passed: setup
-+3.8 ps at SS and hold +4.2 ps at FF in both modes, LVS clean, the
-routing checks and the IR drop (1.71% on VDD, 1.64% on VSS) passed, and DRC
-passed. It is open on three pins over the slew limit at SS (long wires
-that no row can break) and on `record`, and it failed `levels`, which
-needs the lane's own sign-off run in the same build folder, as `make
-signoff` runs it; this run read the lane from another build.
-`signoff/pending` lists each open item with its figure, and
-`runs/top_fixes.rst` has the runs. `top_be_16` is a development run: no
-`make signoff` from a clean checkout has run on the current flow.
+passes the whole `signoff` command, and `make signoff` rebuilt it from a
+clean checkout to the same pass and figures (runs `lane_be_5`, `release_5`
+and `release_6`). In `release_6` it also passed `signoff run --release`,
+which applies the release bars and allows nothing open. The top,
+`cuero_rdo`, was rebuilt by `make signoff` in `release_6` with repeater
+islands in the channels and repair's buffers placed off the lanes. It
+routed with 0 router violations, and its whole `signoff` run ended
+SIGNOFF OPEN with 27 checks passed: setup +8.6 ps at SS, hold +5.0 ps at
+FF, LVS, DRC, routing and IR drop (1.71% and 1.64%). It is open on two pins
+over the slew limit and on `record` (`signoff/pending`). One of the two
+pins comes from a repair step that the flow now leaves out, which no build
+has tried yet. The project's flat timing script failed on it at -16.1 ps
+(listed in `signoff/pending`), and the other own scripts passed. `runs/release.rst` has
+the run and `runs/top_fixes.rst` the causes.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
@@ -48,18 +46,18 @@ review or a failing test, and is recorded with it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | +3.8 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]` | top_be_16 (flow of commit 7c4371d, final stage of c60e1eb) |
+| core clock at SS 0.63 V 100 C, top | as above | +8.6 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]`; the flat timing script reads -16.1 ps | release_6, commit 9095a4b |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| hold at FF, top | met, 8 ps uncertainty | +4.2 ps in both modes, routed, sign-off (estimate) | top_be_16 (flow of commit 7c4371d, final stage of c60e1eb) |
+| hold at FF, top | met, 8 ps uncertainty | +5.0 ps in both modes, routed, sign-off (estimate) | release_6, commit 9095a4b |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
-| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.2% (both routed) | lane_be_5, top_be_16 |
+| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.3% (both routed) | lane_be_5, release_6 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
 | top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on top_be_14 |
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
-| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 1.71% on VDD and 1.64% on VSS with each lane at 54.2 mW (sign-off, estimate) | lane_be_5, top_be_16 |
-| sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS (`runs/signoff.csv`) | lane_be_5, commit fc5c98c |
-| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 26 checks passed; open: 3 slew pins at SS and `record` (`signoff/pending`); failed: `levels` | top_be_16 (flow of commit 7c4371d, final stage of c60e1eb) |
+| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 1.71% on VDD and 1.64% on VSS with each lane at 54.2 mW (sign-off, estimate) | lane_be_5, release_6 |
+| sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` (`runs/signoff.csv`) | lane_be_5; release_6 |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: SIGNOFF OPEN, 27 checks passed; open: 2 slew pins and `record` (`signoff/pending`) | release_6, commit 9095a4b |
 
 Figures that rest on the SRAM's timing view are estimates, because its
 Liberty is typical-only (sign-off derates it by 10%). The run names refer to
