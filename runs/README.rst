@@ -404,6 +404,16 @@ is the placer's estimate of overflowed tiles.
      - 1 pin over the slew limit at global route; 68 cells in the islands
      - 8,425.6 at global route (logic)
      - `top fixes <top_fixes.rst>`_
+   * - top_be_18
+     - ``cuero_rdo``
+     - top_be_17's tree to global route with repair keeping its buffers, 4 threads (commit 640f854)
+     - +4.3 at global route after four rounds
+     - 0.0
+     - +4.7 at global route
+     - 
+     - 0 pins over the slew limit at global route
+     - 
+     - `top fixes <top_fixes.rst>`_
    * - release_6
      - both
      - ``make signoff`` from a clean clone (lane at commit 64b6985, top at 9095a4b): both levels to GDS and sign-off, the own scripts, and the lane's ``--release`` run

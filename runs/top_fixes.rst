@@ -695,3 +695,39 @@ stands. The repair
 after global route now keeps every buffer (``repair_timing
 -skip_buffer_removal``). The corner hop was placed on a row by repair
 itself, so the off-lane placement never moved it.
+
+top_be_18 to global route
+-------------------------
+
+top_be_18 is top_be_17's tree (equal to release_6's) routed globally again
+with the repair keeping its buffers (commit 640f854), on 4 threads beside
+release_6's sign-off. Its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start of round
+     - Worst setup at SS
+     - Pins over the slew limit
+   * - 1
+     - -142.2 ps
+     - 185
+   * - 2
+     - -31.1 ps
+     - 3
+   * - 3
+     - -48.6 ps
+     - 0
+   * - 4
+     - -15.8 ps
+     - 3
+   * - 5
+     - +4.3 ps
+     - 0
+
+The fifth round found setup met and no slew pin, so it repaired nothing:
+global route ended at +4.3 ps, hold +4.7 ps at FF and 0 pins, against
+top_be_17's +3.5 ps and 1 pin. top_be_18 was not routed or signed off.
+Whether the corner hop of release_6 (``wire5785``) stays under the limit
+after detailed routing is not known from global route, where it was not
+over.
