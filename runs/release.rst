@@ -183,3 +183,13 @@ cause was not analysed.
 
 The target ended with ``summary: 2 of 9 steps failed`` and status 1, at
 02:39, 5 h 35 min after the first start.
+
+After the target, ``make handoff HANDOFF_LANE_RUN=release_6
+HANDOFF_TOP_RUN=release_6`` ran end to end in the same clone. It kept the
+lane's stages and views by their stamps, wrote the top's views again (LEF
+and one Liberty view a corner, each in a session of its own), and listed 11
+views a level in each level's ``MANIFEST.txt``: GDS, LEF, netlist, Liberty
+and SPEF at the slow, typical and fast corners, and the constraints of both
+modes. Each corner's SPEF is the one extraction, since the kit's rules hold
+one RC corner. The top's views are those of a design that is not signed
+off.
