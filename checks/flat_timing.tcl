@@ -45,9 +45,92 @@ if { $::env(FLAT_TOP_SPEF) == "none" } {
 # lanes' clock pins only, as a balanced top tree would see them.
 set top_tree [expr { $::env(FLAT_CLOCKS) == "propagated" }]
 set ::clock_tree_built $top_tree
+
+# Port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival, from the sign-off command's SDC library). Sign-off
+# measures that mean on the top with the lanes as blocks, so over the top's
+# own registers. Read flat, the lanes' registers would count too, and their
+# deeper trees moved the reference 48.6 ps later in release_6 (705.9 ps
+# against sign-off's 657.3 ps at SS), which took that much from every input
+# budget and gave it to every output. The flat session takes the reference
+# as sign-off does: the top register nearest the mean of the top's own
+# registers, ranked as at_mean_arrival ranks them.
+set ::flat_lane_names {}
+foreach cell $lanes {
+  lappend ::flat_lane_names [get_full_name $cell]
+}
+proc flat_in_lane { name } {
+  foreach lane $::flat_lane_names {
+    if { [string first "$lane/" $name] == 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+proc flat_mean { pins } {
+  set times {}
+  dict for { pin corners } $pins {
+    dict for { corner time } $corners {
+      dict lappend times $corner $time
+    }
+  }
+  return [dict map { corner values } $times { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
+}
+proc flat_at_top_arrival { clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict size $means] } {
+    return [list -clock $name]
+  }
+  set top_pins [dict create]
+  dict for { pin corners } $pins {
+    if { ![flat_in_lane [get_full_name $pin]] } {
+      dict set top_pins $pin $corners
+    }
+  }
+  if { ![dict size $top_pins] } {
+    error "flat_timing: $name reaches no register of the top"
+  }
+  set top_means [flat_mean $top_pins]
+  set ranked {}
+  dict for { pin corners } $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $rising $name] } {
+      continue
+    }
+    set off 0
+    dict for { corner time } [dict get $rising $name] {
+      set off [expr { max($off, abs($time - [dict get $top_means $corner])) }]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if { ![llength $ranked] } {
+    error "flat_timing: $name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for { corner time } $top_means {
+    puts [format "flat_timing: note: %s port budgets count from %s, nearest the mean of the top's %d registers\
+ (%.1f ps at %s; %.1f ps over all %d registers)" $name $label [dict size $top_pins] [expr { $time * 1e12 }] \
+      $corner [expr { [dict get $means $corner] * 1e12 }] [dict size $pins]]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
 foreach sdc $::env(FLAT_SDC) {
-  puts "flat_timing: reading $sdc"
-  source $sdc
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  set count [regsub -all {\mat_mean_arrival\M} $text flat_at_top_arrival text]
+  if { $count } {
+    set copy [file join [file dirname $::env(FLAT_ANNOTATION)] "[file rootname [file tail $sdc]]_flat.sdc"]
+    set stream [open $copy w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "flat_timing: reading $sdc, with $count port references from the top's registers ($copy)"
+    source $copy
+  } else {
+    puts "flat_timing: reading $sdc"
+    source $sdc
+  }
 }
 if { $top_tree } {
   set_propagated_clock [all_clocks]

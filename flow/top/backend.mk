@@ -37,12 +37,18 @@ TOP_ECO_END_ITERATION ?= 3
 # swap: Vt flavours only, on the routed wires; route: repair with buffers
 # and sizing, then route the changed nets again
 TOP_ECO_MODE ?= swap
+# Setup uncertainty at the lanes' clock pins in the ECO, in ps: the clock's
+# 40 ps and 60 ps for the lane views' scalar input arcs, which flat timing
+# of release_6 read up to 55 ps late on a slow edge (eco.tcl). Empty leaves
+# the clock's own.
+TOP_ECO_LANE_SETUP_UNCERTAINTY ?= 100
 TOP_ECO_EXTRACT = ECO_EXTRACT_IN=$(1) ECO_EXTRACT_SPEF=$(2) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   $(TOP_BE_PIN) $(OPENROAD) flow/top/eco_extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 TOP_ECO_RUN = ECO_SWAPS=$(TOP_BUILD)/eco_swaps.txt \
   ECO_SDC=flow/top/cuero_rdo_flow.sdc ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_slow.lib" \
   ECO_FAST_LIBS="$(FAST_LIBS) $(TOP_LANE_VIEWS)/rdo_lane_fast.lib" ECO_DONT_USE="$(LANE_DONT_USE)" \
   ECO_DRC_REPORT=$(TOP_BUILD)/eco_drc.rpt ECO_THREADS=$(TOP_ECO_THREADS) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \
+  ECO_LANE_SETUP_UNCERTAINTY=$(TOP_ECO_LANE_SETUP_UNCERTAINTY) \
   ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_PASSES=10 ECO_HOLD_MARGIN=5 ECO_HOLD_PASSES=5 ECO_HOLD_SETUP_ROOM=30 ECO_SETUP_HOLD_ROOM=15 \
   TOP_MAX_DISPLACEMENT="3000 400" TOP_M2_ADJUSTMENT=0.20 TOP_UPPER_LAYER_ADJUSTMENT=0.05 PLATFORM_DIR=$(PLATFORM_DIR) \
   ECO_FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \

@@ -16,6 +16,25 @@ set_dont_use $::env(ECO_DONT_USE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Room at the lanes' inputs. The lanes' Liberty views give each input a
+# scalar setup arc, written with an ideal edge at the pin, while the top's
+# wires reach lane pins with up to 174 ps of slew (release_6 at SS). A slow
+# edge slows the lane's first cells behind the pin, so flat timing of
+# release_6 read the reset path into lane 3 at -2.8 ps where the views gave
+# +52.4 ps. Setup checks at the lanes' clock pins take the uncertainty
+# given here in place of the clock's, so that the setup swaps below leave
+# paths into the lanes that much room. In release_6 only the two reset
+# paths into lanes 3 and 7 had less than 80 ps; every other lane input had
+# more.
+if { [info exists ::env(ECO_LANE_SETUP_UNCERTAINTY)] && $::env(ECO_LANE_SETUP_UNCERTAINTY) != "" } {
+  set lane_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == rdo_lane" *] -filter "name == clk"]
+  if { [llength $lane_clocks] != 8 } {
+    utl::error FLW 978 "eco: found [llength $lane_clocks] lane clock pins, expected 8"
+  }
+  set_clock_uncertainty -setup $::env(ECO_LANE_SETUP_UNCERTAINTY) $lane_clocks
+  puts "eco: setup at the [llength $lane_clocks] lane clock pins with $::env(ECO_LANE_SETUP_UNCERTAINTY) ps of uncertainty"
+}
+
 proc eco_report { label } {
   foreach corner {slow fast} {
     foreach delay {max min} {
