@@ -127,6 +127,13 @@ check-bad-inputs: check-bench-bad-inputs
 	  --top-spef $(CHECKS_BAD)/cases/check_flat_timing_full_top.spef --lane-netlist tests/cases/check_scan_lane.v \
 	  --lane-spef $(CHECKS_BAD)/cases/check_flat_timing_cut_lane.spef \
 	  --mode func=tests/cases/check_flat_timing_met.sdc,flat_timing_cut)
+	$(call checks_bad,flat_timing,setup -[0-9.]* ps in func slow$$,$(PYTHON) checks/flat_timing.py \
+	  --work $(CHECKS_BAD)/flat_timing_reference --top tests/cases/check_scan_top.v \
+	  --top-spef $(CHECKS_BAD)/cases/check_flat_timing_full_top.spef --lane-netlist tests/cases/check_scan_lane.v \
+	  --lane-spef $(CHECKS_BAD)/cases/check_flat_timing_full_lane.spef \
+	  --mode func=tests/cases/check_flat_timing_reference.sdc,flat_timing_reference)
+	@grep "^flat_timing: worst path, setup func slow: -[0-9.]* ps from chain4_flop2/QN to scan_out\[4\]$$" \
+	  $(CHECKS_BAD)/flat_timing_reference.log
 	$(call checks_bad,vt_mix,check_vt_mix 40.0%,env VT_LEVELS="check_vt_mix tests/cases/check_vt_mix.v" \
 	  $(CHECKS_OPENROAD) checks/vt_mix.tcl)
 	$(call checks_bad,outline,14.000 um,env OUTLINE_LANE_ODB=$(CHECKS_LANE_FLOORPLAN) \
