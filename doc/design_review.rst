@@ -342,10 +342,21 @@ Known weaknesses
   power to recover.
 - The swap ECO passed its hold margin and its room checks in seconds to
   timer calls that take ps, so it repaired only negative slack and never
-  kept a path's room on the other side. The units are now in ps, and a
-  trial on top_be_16 then swapped 4 cells (hold at FF +4.2 to +5.0 ps), but
-  no routed top built with the fix had been signed off when this was
-  written.
+  kept a path's room on the other side. The units are now in ps; in
+  release_6 it swapped 11 cells (hold at FF +1.7 to +5.0 ps).
+- The lanes' Liberty views give each input and output a scalar arc,
+  written with an ideal edge at the pin. The top's wires reach 2,420 of the
+  2,944 lane input pins with an edge slower than 60 ps (up to 174 ps in
+  release_6), and the views cannot show what that costs inside the lane:
+  flat timing read the reset path into lane 3 55 ps later than the views.
+  The top's placement and global-route repair see only the views; the
+  routed ECO alone keeps 60 ps more at the lanes' inputs. A slew limit at
+  the lane pins, or views with tables in the input slew, would fix it at
+  the cause.
+- ``scan_out[0]`` leaves lane 7 through the lane's ``BUFx2`` output
+  buffer into 25.7 fF of top wire, and kept only +0.9 ps in flat timing of
+  release_6 (+8.6 ps with the views). Every top cell on the path is SLVT
+  already, so the swap ECO cannot add to it.
 - The top's repair after global route now places the buffers it leaves off
   the rows by the longest distance to their nets' pins, which ignores how
   full the chosen strip is. The legalizer then moves such a buffer to the

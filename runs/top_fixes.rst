@@ -731,3 +731,67 @@ top_be_17's +3.5 ps and 1 pin. top_be_18 was not routed or signed off.
 Whether the corner hop of release_6 (``wire5785``) stays under the limit
 after detailed routing is not known from global route, where it was not
 over.
+
+Flat timing of release_6 (diagnosis)
+------------------------------------
+
+``checks/flat_timing.py`` failed release_6 at -16.1 ps (func, SS) from
+``scan_in[4]`` to the dispatcher's chain head, where sign-off timed the
+same top with the lanes' views at +32.5 ps on that path. Read from release_6's
+sign-off reports (``timing/func/SS``) and from sessions of
+``checks/flat_timing.tcl`` and of OpenSTA on release_6's final netlist and
+sign-off SPEF, it had two causes.
+
+1. **Port reference.** The constraints count every port budget from the
+   register nearest the mean clock arrival (``at_mean_arrival``). Sign-off
+   reads the top with the lanes as blocks, so that mean is over the top's
+   7,909 registers (618.6 ps at SS, ``u_collect/g_order[2].entry[32]``).
+   Read flat, the mean was over all 102,509 registers (665.4 ps), and the
+   register chosen sat 48.6 ps later on the path, which took that much from
+   every input budget. The flat check now takes the reference as sign-off
+   does, from the top's own registers (commit bc8d2b7), and picks sign-off's
+   register. On release_6's func SS session, ``scan_in[4]`` then passes and
+   the worst path is -2.8 ps. A small top whose output budget holds only
+   with the old reference is among the check's bad inputs (commit 0308135).
+2. **Lane views at a slow edge.** The rest is the reset path from
+   ``rst_q`` into lanes 3 and 7 (-2.8 and -2.0 ps flat, +52.4 and +53.0 ps
+   with the views). The lanes' Liberty views give each input a scalar setup
+   arc, written with an ideal edge at the pin. The reset net reaches lane
+   3's ``rst_n`` with a 149 ps edge after ten wire buffers, and the slow
+   edge slows the lane's first buffers behind the pin, which the views
+   cannot show. Of the 2,944 lane input pins, 2,420 see an edge slower than
+   60 ps (up to 174 ps), but only the two reset pins had less than 80 ps of
+   setup slack with the views.
+
+The swap ECO on the routed top now gives setup at the lanes' clock pins
+100 ps of uncertainty, the clock's 40 ps and 60 ps for the views' scalar
+arcs (commit bc8d2b7). Run on release_6's final database in swap mode
+alone, it swapped 11 cells on the two reset paths, which went from -7.6 ps
+to +5.7 ps against that uncertainty, about +10 ps flat by the 55 ps gap.
+The swaps were not applied to release_6; the next build carries them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (func, SS)
+     - Sign-off, views
+     - Flat, before
+     - Flat, top's reference
+   * - ``scan_in[4]`` to ``u_dispatch/g_skid[1].level[79]/SI``
+     - +32.5 ps
+     - -16.1 ps
+     - +0.9 ps or more (not among the three worst)
+   * - ``rst_q`` to ``g_lane[3].u_lane/reset_n``
+     - +52.4 ps
+     - -2.8 ps
+     - -2.8 ps
+   * - lane 7 to ``scan_out[0]``
+     - +8.6 ps
+     - +49.5 ps
+     - +0.9 ps
+
+The scan output ``scan_out[0]`` keeps only +0.9 ps flat: it starts in lane
+7 behind the lane's own ``BUFx2`` output buffer, which drives 25.7 fF of top
+wire with a 128 ps edge. Every top cell on it is already SLVT, so the swap
+ECO cannot help it; a larger output buffer in the lane or the top's launch
+buffer nearer the lane pin would.
