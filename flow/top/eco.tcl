@@ -158,6 +158,47 @@ proc eco_swap { delay corner margin room passes } {
   puts "eco: $swapped cells swapped to $step flavours"
 }
 
+# Give the drivers of pins near the slew limit a faster flavour, which
+# sharpens the edge a little on the routed wires. On release_6's final top
+# the driver of u_axi_regs/wire5785/A, swapped from RVT to SLVT, took that
+# pin from 327.6 ps to 321.1 ps at SS: it serves a pin just over the limit,
+# not a long wire. A driver is swapped only where its pin keeps the given
+# room for hold. The limit is in ps.
+proc eco_slew_swap { limit room } {
+  set picks [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] != "input" } {
+      continue
+    }
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew <= $limit } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [dict exists $picks [$inst getName]] } {
+        continue
+      }
+      set swap [eco_flavour $master faster]
+      if { $swap != "NULL" && [eco_flavour $swap faster] != "NULL" } {
+        set swap [eco_flavour $swap faster]
+      }
+      if { $swap == "NULL" || [get_property $driver slack_min] < $room } {
+        continue
+      }
+      puts [format "eco: slew %.1f ps at %s, driver %s to %s" $slew [get_full_name $pin] [$inst getName] [$swap getName]]
+      dict set picks [$inst getName] [list $inst $swap]
+    }
+  }
+  dict for { name pick } $picks {
+    lassign $pick inst swap
+    $inst swapMaster $swap
+    lappend ::eco_swaps [list $name [$swap getName]]
+  }
+  puts "eco: [dict size $picks] drivers of pins over [format %.0f $limit] ps swapped to faster flavours"
+}
+
 # Read the routed wires into each corner from one SPEF, as sign-off does:
 # one extraction in a two-corner session read the lane's hold at FF 14 ps
 # worse than sign-off. The SPEF comes from a session of its own
@@ -180,6 +221,9 @@ if { $::env(ECO_MODE) == "swap" } {
   set unrouted [eco_unrouted]
   eco_swap max slow 0 $::env(ECO_SETUP_HOLD_ROOM) $::env(ECO_SETUP_PASSES)
   eco_swap min fast $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_ROOM) $::env(ECO_HOLD_PASSES)
+  if { [info exists ::env(ECO_SLEW_SWAP_LIMIT)] && $::env(ECO_SLEW_SWAP_LIMIT) != "" } {
+    eco_slew_swap $::env(ECO_SLEW_SWAP_LIMIT) $::env(ECO_SETUP_HOLD_ROOM)
+  }
   if { [eco_unrouted] != $unrouted } {
     utl::error FLW 972 "eco: the swaps left [eco_unrouted] signal nets without wires, against $unrouted before"
   }
