@@ -732,7 +732,9 @@ does, so that you can rebuild or change a level.
      - open the islands and repair slew, setup and hold on global route in
        rounds, with the buffers placed off the lanes
    * - ``eco.tcl``, ``eco_extract.tcl``, ``eco_apply.tcl``
-     - repair the routed top by Vt swaps on extracted wires
+     - repair the routed top by Vt swaps on extracted wires: setup with
+       60 ps more room at the lanes' inputs, hold, and the drivers of pins
+       over 300 ps of slew
    * - ``pre_final.tcl``, ``final.tcl``, ``net_names.tcl``
      - set the upper layers' resistance, report the final timing and
        rename nets that share an instance's name
