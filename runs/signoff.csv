@@ -1,4 +1,18 @@
 name,figure,value
+cuero_rdo,bench_rate_latency_cycles,5
+cuero_rdo,bench_sustained_pct,97.9
+cuero_rdo,cell_area_um2,8417.3
+cuero_rdo,core_area_um2,293927
+cuero_rdo,die_area_um2,298989
+cuero_rdo,excepted_endpoints,4
+cuero_rdo,exceptions,5
+cuero_rdo,hold_slack_ns,0.005546
+cuero_rdo,period_ns,1.25
+cuero_rdo,power_mw,451.144
+cuero_rdo,setup_slack_ns,0.026233
+cuero_rdo,synth_cells,30151
+cuero_rdo,timed_endpoints,38894
+cuero_rdo,wire_length_um,1.16449e+06
 rdo_lane,bench_rate_latency_cycles,5
 rdo_lane,bench_sustained_pct,97.9
 rdo_lane,cell_area_um2,9900.3
