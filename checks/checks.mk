@@ -134,6 +134,13 @@ check-bad-inputs: check-bench-bad-inputs
 	  --mode func=tests/cases/check_flat_timing_reference.sdc,flat_timing_reference)
 	@grep "^flat_timing: worst path, setup func slow: -[0-9.]* ps from chain4_flop2/QN to scan_out\[4\]$$" \
 	  $(CHECKS_BAD)/flat_timing_reference.log
+	@mkdir -p $(CHECKS_BAD)/summary
+	@echo "outline PASS" > $(CHECKS_BAD)/summary/outline
+	@echo "netlist_bench PASS: 22 runs" > $(CHECKS_BAD)/summary/netlist_bench
+	checks/summary.sh $(CHECKS_BAD)/summary outline netlist_bench
+	@echo "netlist_bench PASSED" > $(CHECKS_BAD)/summary/netlist_bench
+	@if checks/summary.sh $(CHECKS_BAD)/summary outline netlist_bench; then \
+	  echo "summary passed a step whose verdict is not PASS"; exit 1; fi
 	$(call checks_bad,vt_mix,check_vt_mix 40.0%,env VT_LEVELS="check_vt_mix tests/cases/check_vt_mix.v" \
 	  $(CHECKS_OPENROAD) checks/vt_mix.tcl)
 	$(call checks_bad,outline,14.000 um,env OUTLINE_LANE_ODB=$(CHECKS_LANE_FLOORPLAN) \

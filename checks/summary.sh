@@ -15,7 +15,11 @@ for step in "$@"; do
     verdict="FAIL: not run"
   fi
   printf "%-20s %s\n" "$step" "$verdict"
-  [ "$verdict" = PASS ] || failed=$((failed + 1))
+  # A step passes on PASS alone or on PASS followed by its figures
+  case "$verdict" in
+    PASS | "PASS: "*) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
 done
 
 if [ $failed -gt 0 ]; then
