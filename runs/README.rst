@@ -424,3 +424,13 @@ is the placer's estimate of overflowed tiles.
      - top: 0 router violations, LVS and DRC pass, IR 1.71% and 1.64%, 2 slew pins, SIGNOFF OPEN with 27 passed; lane SIGNOFF PASS, also with ``--release``; flat_timing -16.1 ps
      - 8,425.6 (top cells)
      - `release <release.rst>`_
+   * - release_7
+     - both
+     - ``make signoff`` in release_6's clone with unchanged stages kept (the lane and the top to placement), the top from its tree on with repair keeping its buffers and the swap ECO's lane-input room and slew swaps (commits edad049 to 03bf736), recording the figures
+     - top +26.2 at SS (sign-off); lane +74.3
+     - 0
+     - top +5.5, lane +6.5 at FF
+     - 
+     - top: 0 router violations, LVS and DRC pass, IR 1.71% and 1.64%, no slew pin (worst 299.8 ps), 27 passed and failed only on two stale pending rows; lane SIGNOFF PASS; every own script passes, flat_timing +17.5 ps
+     - 8,417.3 (top cells)
+     - `release <release.rst>`_

@@ -193,3 +193,65 @@ and SPEF at the slow, typical and fast corners, and the constraints of both
 modes. Each corner's SPEF is the one extraction, since the kit's rules hold
 one RC corner. The top's views are those of a design that is not signed
 off.
+
+release_7
+---------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_FRESH=0 SIGNOFF_TOP_CORES=10
+SIGNOFF_RUN_ARGS=--record`` started at 03:31 in release_6's clone, moved on
+to commit ``edad049``, pinned to 15 cores. Every stage whose inputs were
+unchanged was kept by its stamp: the whole lane, and the top's synthesis,
+floorplan, global placement and placement. The top's tree, global route
+(with repair keeping its buffers, commit ``640f854``), detailed route, ECO,
+final stages and views ran again. The clone was moved on to commit
+``03bf736`` before the ECO ran, so that the ECO gave setup at the lanes'
+clock pins 100 ps of uncertainty and swapped the drivers of pins over 300
+ps of slew (top fixes record), and the own scripts ran with flat timing's
+port reference from the top's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_rdo_lane``
+     - PASS (kept)
+   * - ``build_cuero_rdo``
+     - PASS: global route +4.3 ps and 0 slew pins after five rounds, equal
+       to top_be_18; 0 router violations after 6 iterations; 32 ECO swaps
+   * - ``signoff_rdo_lane``
+     - SIGNOFF PASS rdo_lane: 27 passed (``record`` not applicable in a
+       recording run; the figures equalled the record, so the file did not
+       change)
+   * - ``signoff_cuero_rdo``
+     - SIGNOFF FAIL cuero_rdo: 27 passed; failed: electrical, record. Both
+       failed only on their pending rows, under which nothing failed any
+       more ("remove the row"). The run wrote the top's 14 figures to
+       ``runs/signoff.csv``.
+   * - ``four_state``, ``scan_shift``, ``vt_mix``, ``outline``
+     - PASS
+   * - ``flat_timing``
+     - PASS: func SS setup +17.5 ps (lane 7 to ``scan_out[1]``), func FF
+       hold +5.5 ps, shift SS hold +23.7 ps
+   * - ``netlist_bench``
+     - PASS: 22 runs, 33,488 transfers at the model's cycle, on the top's
+       final netlist with the lane's
+
+The target printed ``summary: 2 of 10 steps failed``: the top's sign-off,
+and ``netlist_bench``, whose verdict ``PASS: 22 runs ...`` the summary
+script counted as a failure. The script now counts it as a pass (commit
+``60f476d``).
+
+The top's sign-off figures: setup +26.2 ps at SS and hold +5.5 ps at FF in
+both modes, no pin over the slew limit (the worst, ``u_dispatch/wire5903/A``,
+299.8 ps at SS), 0 router violations, LVS and DRC passed (614 of 3,066
+windows), IR drop 1.71% on VDD and 1.64% on VSS, 451.1 mW, 8,417.3 um2 of top
+cells and 1,164,490 um of wire (estimates, on the SRAM's typical-only
+view). The ECO swapped 31 cells to faster flavours, on the reset paths into
+the lanes and on the scan input chains into lane 0 (which the flow's
+constraints time in both modes), and 1 to a slower one for hold; no pin was
+over 300 ps.
+
+The pending rows ``cuero_rdo:electrical``, ``cuero_rdo:record`` and
+``flat_timing`` were removed and the figures committed (commit
+``93ccfd7``), which leaves ``signoff/pending`` empty.

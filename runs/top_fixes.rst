@@ -795,3 +795,51 @@ The scan output ``scan_out[0]`` keeps only +0.9 ps flat: it starts in lane
 wire with a 128 ps edge. Every top cell on it is already SLVT, so the swap
 ECO cannot help it; a larger output buffer in the lane or the top's launch
 buffer nearer the lane pin would.
+
+release_7
+---------
+
+release_7 built the top from its tree on with the repair keeping its
+buffers and the swap ECO of commit 03bf736 (release record). Global route
+repeated top_be_18 exactly (five rounds, +4.3 ps, 0 pins), and detailed
+route ended with 0 violations after 6 iterations. The ECO's lines::
+
+    eco: setup at the 8 lane clock pins with 100 ps of uncertainty
+    eco: before worst max slack at slow -63.2 ps
+    eco: 31 cells swapped to faster flavours
+    eco: 1 cells swapped to slower flavours
+    eco: 0 drivers of pins over 300 ps swapped to faster flavours
+    eco: after worst max slack at slow -22.0 ps
+    eco: after worst min slack at fast 5.5 ps
+
+Both worst setup figures are against the 100 ps at the lanes' clock pins
+and come from the scan input chains into lane 0, which the flow's
+constraints time in the functional mode too; sign-off's functional mode
+declares ``scan_in[3:0]`` false and its shift mode has a 7 ns budget on
+them. The reset paths into the lanes were swapped as in the trial on
+release_6. Sign-off's electrical check then read, in both modes::
+
+    slew/func/SS  pass  0 pins over; worst u_dispatch/wire5903/A 0.2998 ns (at most 0.32)
+    slew/func/FF  pass  0 pins over; worst u_dispatch/wire5903/A 0.2886 ns (at most 0.32)
+
+and flat timing passed at both corners in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Pins over the slew limit at SS (sign-off)
+     - Flat timing, worst setup at SS
+   * - top_be_14
+     - 106
+     - -110.4 ps (annotation unfinished)
+   * - top_be_16
+     - 3
+     - +13.4 ps (reference over every register)
+   * - release_6
+     - 2
+     - -16.1 ps (reference over every register); -2.8 ps with the top's
+   * - release_7
+     - 0 (worst 299.8 ps)
+     - +17.5 ps (lane 7 to ``scan_out[1]``), reference from the top's
+       registers
