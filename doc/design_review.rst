@@ -353,10 +353,12 @@ Known weaknesses
   routed ECO alone keeps 60 ps more at the lanes' inputs. A slew limit at
   the lane pins, or views with tables in the input slew, would fix it at
   the cause.
-- ``scan_out[0]`` leaves lane 7 through the lane's ``BUFx2`` output
-  buffer into 25.7 fF of top wire, and kept only +0.9 ps in flat timing of
-  release_6 (+8.6 ps with the views). Every top cell on the path is SLVT
-  already, so the swap ECO cannot add to it.
+- The scan outputs leave lane 7 through the lane's ``BUFx2`` output
+  buffers into up to 25.7 fF of top wire. ``scan_out[0]`` kept only +0.9 ps
+  in flat timing of release_6 (+8.6 ps with the views); in release_7 the
+  worst, ``scan_out[1]``, kept +17.5 ps flat and +26.2 ps with the views.
+  Every top cell on these paths is SLVT already, so the swap ECO cannot add
+  to them, and their margin moves with each route.
 - The top's repair after global route now places the buffers it leaves off
   the rows by the longest distance to their nets' pins, which ignores how
   full the chosen strip is. The legalizer then moves such a buffer to the
