@@ -255,3 +255,32 @@ over 300 ps.
 The pending rows ``cuero_rdo:electrical``, ``cuero_rdo:record`` and
 ``flat_timing`` were removed and the figures committed (commit
 ``93ccfd7``), which leaves ``signoff/pending`` empty.
+
+Release runs and release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit ``93ccfd7``, in the same clone and build folder, ``signoff run
+--release`` ran on each level side by side (4 jobs for the lane, 10 for the
+top, 07:18 to 08:29)::
+
+    SIGNOFF PASS rdo_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cuero_rdo: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's ``record`` passed on its 16 items against the figures that
+release_7 wrote, and every figure equals release_7's. The one-line-a-check
+excerpts are in ``runs/excerpts``. This is **release 1.0** of both levels:
+the databases of release_7 (the lane as built at commit ``64b6985``, whose
+inputs are unchanged at ``93ccfd7``; the top as built at ``03bf736``), judged
+at commit ``93ccfd7``.
+
+Then ``make handoff FLOW_THREADS=8 HANDOFF_LANE_RUN=release_7
+HANDOFF_TOP_RUN=release_7`` kept every lane stage by its stamp, wrote the
+top's views again, and listed 11 views a level in each ``MANIFEST.txt``
+(run release_7, commit ``93ccfd7``).
+
+What release 1.0 does not yet have: one ``make signoff`` from an empty
+build folder at the release commit that gives SIGNOFF PASS at both levels
+in one run. release_7 kept release_6's lane and the top's stages up to
+placement by their stamps, and its own verdict on the top still counted the
+two stale pending rows. Such a run takes about five and a half hours (the
+lane 83 minutes, the top about 2 h 45 min, its sign-off about an hour).

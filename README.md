@@ -12,23 +12,27 @@ two 256x64 macros on one address, so every store keeps its capacity, its
 128-bit read and its one-cycle read, and the cycle counts equal the reference
 model's.
 
-![cuero_rdo routed, release_6](runs/images/cuero_rdo_routed.png)
+![cuero_rdo routed, release_7](runs/images/cuero_rdo_routed.png)
 
-**Status: the lane is signed off, the top is not.** The lane, `rdo_lane`,
-passes the whole `signoff` command, and `make signoff` rebuilt it from a
-clean checkout to the same pass and figures (runs `lane_be_5`, `release_5`
-and `release_6`). In `release_6` it also passed `signoff run --release`,
-which applies the release bars and allows nothing open. The top,
-`cuero_rdo`, was rebuilt by `make signoff` in `release_6` with repeater
-islands in the channels and repair's buffers placed off the lanes. It
-routed with 0 router violations, and its whole `signoff` run ended
-SIGNOFF OPEN with 27 checks passed: setup +8.6 ps at SS, hold +5.0 ps at
-FF, LVS, DRC, routing and IR drop (1.71% and 1.64%). It is open on two pins
-over the slew limit and on `record` (`signoff/pending`). One of the two
-pins comes from a repair step that the flow now leaves out, which no build
-has tried yet. The project's flat timing script failed on it at -16.1 ps
-(listed in `signoff/pending`), and the other own scripts passed. `runs/release.rst` has
-the run and `runs/top_fixes.rst` the causes.
+**Status: both levels pass the sign-off command.** The lane, `rdo_lane`,
+passes the whole `signoff` run, and `make signoff` rebuilt it from a clean
+checkout to the same pass and figures (runs `lane_be_5`, `release_5` and
+`release_6`); in `release_6` it also passed `signoff run --release`. The
+top, `cuero_rdo`, was built again by `make signoff` in `release_7`, in
+`release_6`'s clone with the stages whose inputs were unchanged kept (the
+lane, and the top up to placement). Its whole `signoff` run passed 27
+checks: setup +26.2 ps at SS, hold +5.5 ps at FF, no pin over the slew
+limit, 0 router violations, LVS, DRC and IR drop (1.71% and 1.64%). It
+failed only on the two pending rows of the last build, under which nothing
+failed any more; they are removed, its figures are in `runs/signoff.csv`,
+and `signoff/pending` is empty. Every own script passed, flat timing
+included (+17.5 ps at SS). On those databases `signoff run --release`
+gave SIGNOFF PASS at both levels at commit 93ccfd7 (29 checks passed on
+the top, 28 on the lane): that is release 1.0. `runs/release.rst` has the
+runs and `runs/top_fixes.rst` the causes of each fix. No single `make signoff` from
+an empty build folder has yet given SIGNOFF PASS at both levels in one
+run: `release_7` reused `release_6`'s lane and top placement, and its top
+verdict still counted the stale pending rows.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
@@ -46,18 +50,18 @@ review or a failing test, and is recorded with it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | +8.6 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]`; the flat timing script reads -16.1 ps | release_6, commit 9095a4b |
+| core clock at SS 0.63 V 100 C, top | as above | +26.2 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]`; flat timing +17.5 ps | release_7, commit 03bf736 |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| hold at FF, top | met, 8 ps uncertainty | +5.0 ps in both modes, routed, sign-off (estimate) | release_6, commit 9095a4b |
+| hold at FF, top | met, 8 ps uncertainty | +5.5 ps in both modes, routed, sign-off (estimate); flat timing +5.5 ps | release_7, commit 03bf736 |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
-| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.3% (both routed) | lane_be_5, release_6 |
+| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.4% (both routed) | lane_be_5, release_7 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
-| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on top_be_14 |
+| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on release_7 |
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
-| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 1.71% on VDD and 1.64% on VSS with each lane at 54.2 mW (sign-off, estimate) | lane_be_5, release_6 |
-| sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` (`runs/signoff.csv`) | lane_be_5; release_6 |
-| sign-off, `cuero_rdo` | SIGNOFF PASS | not passed: SIGNOFF OPEN, 27 checks passed; open: 2 slew pins and `record` (`signoff/pending`) | release_6, commit 9095a4b |
+| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 1.71% on VDD and 1.64% on VSS with each lane at 54.2 mW (sign-off, estimate) | lane_be_5, release_7 |
+| sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS, and with `--release`, 28 passed (`runs/signoff.csv`) | lane_be_5; release_6; release_7, commit 93ccfd7 |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | 27 checks passed, failed only on two stale pending rows, since removed; figures recorded (`runs/signoff.csv`); then SIGNOFF PASS with `--release`, 29 passed | release_7, commits 03bf736 and 93ccfd7 |
 
 Figures that rest on the SRAM's timing view are estimates, because its
 Liberty is typical-only (sign-off derates it by 10%). The run names refer to
