@@ -7,19 +7,26 @@ on the west, its rate and commit ports on the east and its AXI4-Lite port on
 the north. The encoder chip carries two copies, one per encoding pipeline,
 and nothing is shared between them.
 
-The lane views are those of lane_be_5, which passes its sign-off. The top's
-figures come from top_be_15, whose sign-off did not pass. It left hold at
--0.4 ps at FF on 3 endpoints, five pins over the slew limit, six router
-markers and the two shorts that they make.
+The lane views are those of lane_be_5, which passes its sign-off; release_7
+reused that lane unchanged. The top's figures come from release_7, which
+passes the whole run of the sign-off command: setup +26.2 ps at SS and
+hold +5.5 ps at FF in both modes, no pin over the slew limit, 0 router
+violations, and LVS and DRC passed. Its verdict was SIGNOFF FAIL only on
+two pending rows under which nothing failed any more, and those rows have
+since been removed. The kit has no LVS deck, so LVS traced the metal and vias
+to the cells' pins and extracted no device, and the DRC deck ran on 614 of
+the die's 3,066 windows. ``signoff run --release`` then passed both levels
+at commit 93ccfd7 (release 1.0, release record).
 
 Floorplan
 ---------
 
 The top holds two rows of four lanes. The south row is placed R0 and the
-north row MX, so that every lane's spine edge faces the 12 um horizontal spine
-between the rows and every lane keeps its data input on the west and its rate
-output on the east. Lanes are 11.664 um apart. The dispatcher sits in a west
-strip, the collector in an east strip and the AXI block in a north strip.
+north row MX, so that every lane's spine edge faces the horizontal spine
+between the rows (11.976 um high in release_7) and every lane keeps its data
+input on the west and its rate output on the east. Lanes are 11.664 um
+apart. The dispatcher sits in a west strip, the collector in an east strip
+and the AXI block in a north strip.
 
 .. list-table::
    :header-rows: 1
@@ -32,20 +39,21 @@ strip, the collector in an east strip and the AXI block in a north strip.
      - 53.0% at floorplan, lane_be_5
    * - top die
      - 728.176 x 410.6 um, core inset 2.16 um
-     - top_be_2
+     - release_7
    * - channels between lanes
      - 11.664 um (27 placement sites)
-     - the specification's limit of at most 12 um, rounded down to the site grid
+     - release_7; the specification's limit of at most 12 um, rounded down
+       to the site grid
    * - spine
-     - 12 um
-     - the specification's limit
+     - 11.976 um between the lane rows
+     - release_7; the specification's limit of at most 12 um
    * - west and east strips
-     - 30.24 um and 40 um
-     - top run 8
+     - 30.24 um and 39.96 um, core edge to lanes
+     - release_7
    * - south and north strips
-     - 12 um and 14 um
-     - the group broadcast copies at their west ends, the AXI block in the
-       north strip
+     - 12.048 um and 13.776 um, core edge to lanes
+     - release_7; the group broadcast copies at their west ends, the AXI
+       block in the north strip
 
 The lane's core is derived from the synthesized area: scan-sized cells plus
 SRAMs over 53% of the core (less 0.29% for taps), with the height fixed by
@@ -78,7 +86,7 @@ of the corners. The clocks and resets lie within 4 um of the middle of the
 north edge, the AXI slave between 6 and 100 um west of that middle, and the
 test ports within 20 um of the middle of the south edge.
 
-.. list-table:: ``cuero_rdo`` pins (top_be_15, routed)
+.. list-table:: ``cuero_rdo`` pins (release_7 abstract)
    :header-rows: 1
    :widths: 10 14 26 50
 
@@ -192,20 +200,22 @@ are not reset.
    * - ``clk``
      - 1.25 ns (800 MHz)
      - 10 ns
-     - 665, 520, 437 ps
+     - 605, 470, 392 ps
    * - ``aclk``
      - 2.50 ns (400 MHz)
      - 10 ns
-     - 716, 523, 409 ps
+     - 661, 483, 378 ps
 
 The constraints of both modes start each clock with a rising edge at time 0
 at its pin, so ``aclk`` rises with every second rising edge of ``clk``, and
 sign-off times the two as related clocks. An offset between the two pins was
 not analysed, so your clock tree must deliver them aligned. The insertion is
-the mean arrival of each clock at the top's own registers in top_be_15's
-sign-off. The port budgets below are measured from that arrival and not from
-the pin. Your registers at the far end of a port must therefore be clocked at
-about the same time as the block's, or the difference comes out of the budget.
+the mean arrival of each clock at the top's own registers in release_7's
+sign-off, as its timing reports give it beside each clock's reference
+register at SS, TT and FF. Both modes give the same values. The port
+budgets below are measured from that arrival and not from the pin. Your
+registers at the far end of a port must therefore be clocked at about the
+same time as the block's, or the difference comes out of the budget.
 
 Reset tests
 ~~~~~~~~~~~
@@ -495,13 +505,13 @@ lane's are its M6 straps, which the top's M7 straps cross.
      - M9
      - 34 vertical straps, 1.6 um wide, at x = 7.76 + 21.6k um (k = 0 to 33), from
        y 2.151 to 408.249 um
-     - top_be_15, routed
+     - release_7 abstract
    * - ``cuero_rdo``
      - ``VSS``
      - M9
      - 34 vertical straps, 1.6 um wide, at x = 5.36 + 21.6k um (k = 0 to 33), from
        y 2.151 to 408.249 um
-     - top_be_15, routed
+     - release_7 abstract
    * - ``rdo_lane``
      - ``VDD``, ``VSS``
      - M6
@@ -533,7 +543,7 @@ the level below it, so the two shares add.
      - 1.71% (12.0 mV)
      - 1.64% (11.5 mV)
      - the 34 M9 pin shapes of each net, held ideal
-     - top_be_15, with each lane at 54.2 mW
+     - release_7, with each lane at 54.2 mW
    * - both
      - 3%
      - 2.25%
@@ -552,10 +562,10 @@ on top of the block's.
 Power
 -----
 
-Each instance draws an estimated 453.83 mW at TT in top_be_15's sign-off,
+Each instance draws an estimated 451.1 mW at TT in release_7's sign-off,
 from the activity of the testbench's ``workload`` run at 1.25 ns. That is
-about 650 mA from 0.70 V, and two instances draw about 908 mW. Glitch power
-is left out.
+about 644 mA from 0.70 V, and two instances draw about twice that. Glitch
+power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -568,27 +578,33 @@ is left out.
      - lane_be_5
    * - eight lanes
      - 433.6 mW (estimate)
-     - top_be_15, each lane counted at lane_be_5's figure
+     - release_7, each lane counted at lane_be_5's 54.2 mW
    * - the top's own cells
-     - 20.2 mW (estimate)
-     - top_be_15
+     - 17.5 mW (estimate), the remainder
+     - release_7
    * - ``cuero_rdo``
-     - 453.83 mW (estimate)
-     - top_be_15
+     - 451.1 mW (estimate)
+     - release_7
 
 All of these are estimates. The SRAM has only a typical Liberty view, and the
 lane's sign-off adds 3 mW to the power of each SRAM. The lanes are counted at
-that fixed figure and not from the top's own activity.
+a fixed figure and not from the top's own activity: release_7's power report
+notes that the power of ``rdo_lane`` is only what Liberty and
+``power.macro_mw`` state, so that power and IR drop are estimates. The lane's
+Liberty view carries no power, and the fixed figure is lane_be_5's sign-off
+figure, 54.2 mW a lane. The lane's own run has since recorded 53.2 mW
+(release_6, its other figures equal to lane_be_5's), but the top still counts
+each lane at 54.2 mW.
 
 Keep-outs
 ---------
 
 The outline is 728.176 x 410.6 um, and the core sits 2.16 um inside it. The
 top routes signals on M2 to M7 (``flow/top/config.mk``), and no signal wire
-in top_be_15 lies on M8 or M9. M8 and M9 carry the top's supply mesh over the
+in release_7 lies on M8 or M9. M8 and M9 carry the top's supply mesh over the
 whole core, and M7 also carries supply straps. The lanes use M1 to M6. The
-abstract that the flow writes (release_5's hand-off) obstructs the whole
-outline on every layer from M1 to M9.
+abstract that the flow writes (release_7's) obstructs the whole outline on
+every layer from M1 to M9.
 
 You must therefore route around the block, since no channel through it is
 kept. Routing over it was not checked on any layer, and no keep-out or halo
@@ -655,7 +671,8 @@ One load of the longest chain takes 23,632 cycles, or 236.3 us at 10 ns.
 The wires to ``scan_out[0]`` to ``scan_out[3]`` leave the spine through a
 launch buffer each and pass a repeater fixed halfway down the middle channel.
 In top_be_15, without them, they reached the pins with up to 511 ps of slew
-at SS, and in top_be_16 every scan output is under the 320 ps limit.
+at SS. In release_7 no pin of the top is over the 320 ps limit (the worst,
+inside the dispatcher, has 299.8 ps at SS).
 
 Estimates
 ---------
