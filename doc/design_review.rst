@@ -353,6 +353,11 @@ Known weaknesses
   routed ECO alone keeps 60 ps more at the lanes' inputs. A slew limit at
   the lane pins, or views with tables in the input slew, would fix it at
   the cause.
+- In shift mode the flat timing script finds only 2,788 of the top's 7,909
+  registers for the port reference, since OpenSTA passes no edge through a
+  clock gate held open by ``test_mode``, and so picks a register 6 ps
+  earlier than sign-off's (599.6 against 605.5 ps at SS in release_7).
+  Shift mode had 112.9 ps of output hold and over 7 ns of setup there.
 - The scan outputs leave lane 7 through the lane's ``BUFx2`` output
   buffers into up to 25.7 fF of top wire. ``scan_out[0]`` kept only +0.9 ps
   in flat timing of release_6 (+8.6 ps with the views); in release_7 the
