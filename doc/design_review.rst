@@ -355,8 +355,9 @@ Known weaknesses
   the cause.
 - In shift mode the flat timing script finds only 2,788 of the top's 7,909
   registers for the port reference, since OpenSTA passes no edge through a
-  clock gate held open by ``test_mode``, and so picks a register 6 ps
-  earlier than sign-off's (599.6 against 605.5 ps at SS in release_7).
+  clock gate held open by ``test_mode``, and so measures a mean 6 ps
+  earlier than sign-off's reference (599.6 against 605.5 ps at SS in
+  release_7) and picks another register.
   Shift mode had 112.9 ps of output hold and over 7 ns of setup there.
 - The scan outputs leave lane 7 through the lane's ``BUFx2`` output
   buffers into up to 25.7 fF of top wire. ``scan_out[0]`` kept only +0.9 ps
