@@ -192,7 +192,7 @@ lane-images:
 LANE_VIEWS := $(LANE_BUILD)/views
 TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-LANE_VIEW_RUN = VIEW_ODB=$(LANE_BUILD)/placed.odb VIEW_SDC=flow/lane/rdo_lane.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+LANE_VIEW_RUN = VIEW_ODB=$(LANE_BUILD)/placed.odb VIEW_SDC=$(LANE_VIEWS)/rdo_lane_views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
   $(OPENROAD) flow/lane/write_views.tcl
 
 .PHONY: lane-views
@@ -201,7 +201,8 @@ lane-views: lane-place
 	@$(STAGE) lane-views --stamp $(LANE_STAMPS)/views.stamp \
 	  --inputs $(LANE_STAMPS)/place.stamp flow/lane/write_views.tcl flow/lane/rdo_lane.sdc \
 	  --outputs $(LANE_VIEWS)/rdo_lane.lef $(LANE_VIEWS)/rdo_lane_fast.lib -- \
-	  'VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_LEF=$(LANE_VIEWS)/rdo_lane.lef \
+	  'grep -v "^set_driving_cell" flow/lane/rdo_lane.sdc > $(LANE_VIEWS)/rdo_lane_views.sdc && \
+	   VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_LEF=$(LANE_VIEWS)/rdo_lane.lef \
 	     VIEW_LIB=$(LANE_VIEWS)/rdo_lane_slow.lib $(LANE_VIEW_RUN) && \
 	   VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS)" VIEW_LEF= \
 	     VIEW_LIB=$(LANE_VIEWS)/rdo_lane_typical.lib $(LANE_VIEW_RUN) && \

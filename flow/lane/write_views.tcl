@@ -7,9 +7,10 @@ read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The top sees the lane's ports through its own drivers, so the view is
-# written with ideal input drive (a driving cell would be counted twice).
-set_drive 0 [all_inputs]
+# The constraints come without their driving cell (the make target strips
+# it): the top sees the lane's ports through its own drivers, and OpenSTA's
+# set_drive 0 would not clear a driving cell already set, which write_timing_model
+# then counts into every arc from the clock port.
 estimate_parasitics -placement
 
 # Write the abstract once, and one timing view per session
