@@ -16,7 +16,9 @@ two pending rows under which nothing failed any more, and those rows have
 since been removed. The kit has no LVS deck, so LVS traced the metal and vias
 to the cells' pins and extracted no device, and the DRC deck ran on 614 of
 the die's 3,066 windows. ``signoff run --release`` then passed both levels
-at commit 93ccfd7 (release 1.0, release record).
+at commit 93ccfd7. release_8, one ``make signoff`` from a clean checkout of
+commit 32fb272, rebuilt both levels to the same databases and figures and
+gave SIGNOFF PASS at both (release 1.0, release record).
 
 Floorplan
 ---------

@@ -434,3 +434,13 @@ is the placer's estimate of overflowed tiles.
      - top: 0 router violations, LVS and DRC pass, IR 1.71% and 1.64%, no slew pin (worst 299.8 ps), 27 passed and failed only on two stale pending rows; lane SIGNOFF PASS; every own script passes, flat_timing +17.5 ps
      - 8,417.3 (top cells)
      - `release <release.rst>`_
+   * - release_8
+     - both
+     - ``make signoff`` in a fresh clone of commit 32fb272 with an empty build folder: both levels from RTL to GDS, both sign-off runs and the own scripts
+     - top +26.2 at SS (sign-off); lane +74.3
+     - 0
+     - top +5.5, lane +6.5 at FF
+     - 
+     - top SIGNOFF PASS, 29 passed; lane SIGNOFF PASS, 28 passed; every own script passes, flat_timing +17.5 ps; every figure equals release_7's
+     - 8,417.3 (top cells)
+     - `release <release.rst>`_

@@ -278,9 +278,69 @@ HANDOFF_TOP_RUN=release_7`` kept every lane stage by its stamp, wrote the
 top's views again, and listed 11 views a level in each ``MANIFEST.txt``
 (run release_7, commit ``93ccfd7``).
 
-What release 1.0 does not yet have: one ``make signoff`` from an empty
-build folder at the release commit that gives SIGNOFF PASS at both levels
-in one run. release_7 kept release_6's lane and the top's stages up to
+What release 1.0 did not yet have then, and release_8 below gave it: one
+``make signoff`` from an empty build folder that gives SIGNOFF PASS at both
+levels in one run. release_7 kept release_6's lane and the top's stages up to
 placement by their stamps, and its own verdict on the top still counted the
 two stale pending rows. Such a run takes about five and a half hours (the
 lane 83 minutes, the top about 2 h 45 min, its sign-off about an hour).
+
+release_8
+---------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_TOP_CORES=10`` started at 09:19 in a
+fresh clone of commit ``32fb272`` with its own empty ``build/``, pinned to
+15 cores. It rebuilt both levels from RTL, with no stage kept and no
+argument added to the sign-off runs, and ended at 14:45 (5 h 27 min): the
+lane's build 102 minutes, the lane's sign-off beside the top's build, the
+top's build 2 h 46 min (11:01 to 13:47) and the top's sign-off 58 minutes with the own scripts
+beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_rdo_lane``
+     - PASS: 70,297 cells, 9,900.3 um2 of logic, 56.2% utilization, setup
+       +70.9 ps and hold +6.5 ps in the flow's final report, as in the
+       earlier builds of this lane
+   * - ``build_cuero_rdo``
+     - PASS: global route +4.3 ps and 0 slew pins after five rounds, its
+       log equal to release_7's but for the paths; 0 router violations;
+       the same 32 ECO swaps as release_7; 49,083 cells, 8,417.3 um2 of
+       logic, 12.4% SLVT
+   * - ``signoff_rdo_lane``
+     - SIGNOFF PASS rdo_lane: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults
+   * - ``signoff_cuero_rdo``
+     - SIGNOFF PASS cuero_rdo: 29 passed; not applicable: lock, frozen,
+       antenna, rebuilt, faults
+   * - ``four_state``, ``scan_shift``, ``vt_mix``, ``outline``
+     - PASS (scan_shift flushed every chain of both levels, the top's chains
+       4 and 5 included: 7,909 and 116 flops)
+   * - ``flat_timing``
+     - PASS: func SS setup +17.5 ps (lane 7 to ``scan_out[1]``), func FF
+       hold +5.5 ps, shift FF hold +7.9 ps; all eight worst paths equal
+       release_7's
+   * - ``netlist_bench``
+     - PASS: 22 runs, 33,488 transfers at the model's cycle, on the top's
+       final netlist with the lane's
+
+The target printed ``summary: every step passed`` and ended with status 0.
+The top's ``record`` check passed, so every recorded figure of both levels
+equals ``runs/signoff.csv``; the top's DRC ended 3,462 s into the sign-off's 58
+minutes. The lock check was not applicable, because the clone has no lock
+folder beside it; CI compares the lock. The step table and both verdicts are
+in ``runs/excerpts/release_8_make_signoff.txt``.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 of both levels is commit ``32fb272``: ``make signoff`` from a
+clean checkout of it gave SIGNOFF PASS at both levels with every own script
+passing (release_8), and its figures equal the README's. ``signoff run
+--release`` passed both levels at commit ``93ccfd7`` on release_7's
+databases, which release_8 rebuilt to the same figures; between the two
+commits only the summary script of ``make signoff``, its bad input and the
+docs changed.

@@ -14,25 +14,26 @@ model's.
 
 ![cuero_rdo routed, release_7](runs/images/cuero_rdo_routed.png)
 
-**Status: both levels pass the sign-off command.** The lane, `rdo_lane`,
-passes the whole `signoff` run, and `make signoff` rebuilt it from a clean
-checkout to the same pass and figures (runs `lane_be_5`, `release_5` and
-`release_6`); in `release_6` it also passed `signoff run --release`. The
-top, `cuero_rdo`, was built again by `make signoff` in `release_7`, in
-`release_6`'s clone with the stages whose inputs were unchanged kept (the
-lane, and the top up to placement). Its whole `signoff` run passed 27
-checks: setup +26.2 ps at SS, hold +5.5 ps at FF, no pin over the slew
-limit, 0 router violations, LVS, DRC and IR drop (1.71% and 1.64%). It
-failed only on the two pending rows of the last build, under which nothing
-failed any more; they are removed, its figures are in `runs/signoff.csv`,
-and `signoff/pending` is empty. Every own script passed, flat timing
-included (+17.5 ps at SS). On those databases `signoff run --release`
-gave SIGNOFF PASS at both levels at commit 93ccfd7 (29 checks passed on
-the top, 28 on the lane): that is release 1.0. `runs/release.rst` has the
-runs and `runs/top_fixes.rst` the causes of each fix. No single `make signoff` from
-an empty build folder has yet given SIGNOFF PASS at both levels in one
-run: `release_7` reused `release_6`'s lane and top placement, and its top
-verdict still counted the stale pending rows.
+**Status: both levels are signed off.** `make signoff` in a fresh clone of
+commit 32fb272 with an empty build folder (run `release_8`) rebuilt the lane
+and the top from RTL to GDS and gave `SIGNOFF PASS rdo_lane` (28 passed)
+and `SIGNOFF PASS cuero_rdo` (29 passed), with every own script
+passing, flat timing included (+17.5 ps at SS). Its figures equal the
+record in `runs/signoff.csv` and the table below. The top meets setup by
++26.2 ps at SS and hold by +5.5 ps at FF, has no pin over the slew limit
+and 0 router violations, and passes LVS, DRC and IR drop (1.71% and 1.64%).
+`signoff run --release` had passed both levels at commit 93ccfd7 on
+release_7's databases, whose figures release_8 repeated. Release 1.0 is commit 32fb272 (`runs/release.rst`); the commits
+after it change only the placed-stage lane views, which no later stage
+reads, and the docs. `signoff/pending` is empty.
+
+**Open.** No item is open in `signoff/pending`. The design review's
+known weaknesses list what stays: the lanes' views give each pin a scalar
+arc, so only the top's routed ECO keeps room for slow edges at the lane
+inputs; the scan outputs keep about 17 ps of flat margin, on cells that are
+SLVT already; and each lane's 6,116 hold buffers, mostly on scan paths, are
+the first area and power to recover. Timing and power figures on the
+SRAM's typical-only view are estimates.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
@@ -50,18 +51,18 @@ review or a failing test, and is recorded with it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, lane | 1.25 ns, 40 ps setup uncertainty, 5% OCV | +74.3 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| core clock at SS 0.63 V 100 C, top | as above | +26.2 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]`; flat timing +17.5 ps | release_7, commit 03bf736 |
+| core clock at SS 0.63 V 100 C, top | as above | +26.2 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]`; flat timing +17.5 ps | release_7 (03bf736) and release_8 (32fb272) |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
-| hold at FF, top | met, 8 ps uncertainty | +5.5 ps in both modes, routed, sign-off (estimate); flat timing +5.5 ps | release_7, commit 03bf736 |
+| hold at FF, top | met, 8 ps uncertainty | +5.5 ps in both modes, routed, sign-off (estimate); flat timing +5.5 ps | release_7 (03bf736) and release_8 (32fb272) |
 | sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
-| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.4% (both routed) | lane_be_5, release_7 |
+| SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.4% (both routed) | lane_be_5, release_7, release_8 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
-| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on release_7 |
+| top channels and spine | at most 12 um | 11.664 um channels (27 sites), 11.976 um spine between the lane rows | `checks/outline.tcl` on release_7 and release_8 |
 | withdrawn SRAM shape | in no netlist | none in the lane or top netlist | `flow/macros/check_withdrawn.py` |
-| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 1.71% on VDD and 1.64% on VSS with each lane at 54.2 mW (sign-off, estimate) | lane_be_5, release_7 |
-| sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS, and with `--release`, 28 passed (`runs/signoff.csv`) | lane_be_5; release_6; release_7, commit 93ccfd7 |
-| sign-off, `cuero_rdo` | SIGNOFF PASS | 27 checks passed, failed only on two stale pending rows, since removed; figures recorded (`runs/signoff.csv`); then SIGNOFF PASS with `--release`, 29 passed | release_7, commits 03bf736 and 93ccfd7 |
+| static IR drop | 3% per rail, 1.0% lane, 2.0% top | lane 0.54% at the top's strap landings; top 1.71% on VDD and 1.64% on VSS with each lane at 54.2 mW (sign-off, estimate) | lane_be_5, release_7, release_8 |
+| sign-off, `rdo_lane` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, rebuilt from a clean checkout; also with `--release` | release_8, commit 32fb272; `--release` at commit 93ccfd7 |
+| sign-off, `cuero_rdo` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, rebuilt from a clean checkout; also with `--release`, 29 passed | release_8, commit 32fb272; `--release` at commit 93ccfd7 |
 
 Figures that rest on the SRAM's timing view are estimates, because its
 Liberty is typical-only (sign-off derates it by 10%). The run names refer to
