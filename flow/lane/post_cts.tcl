@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 global_connect

@@ -91,6 +91,8 @@ export TOP_SCAN_STITCH ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # die between the dispatcher and the collector 11 times, against 43 times
 # at the lane's 2.16 um, for the least chain wire.
 export SCAN_DOMAINS = clk:4 aclk:5
+# The chains are stitched again once the tree is built (flow/scan_order.tcl)
+export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/scan_order.tcl
 # The reset pin registers sit in the north strip, this fraction of the way
 # from rst_n to their unit's strip (pre_global_place.tcl)
 export TOP_RESET_PIN_FRACTION ?= 0.9

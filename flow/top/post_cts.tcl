@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
 global_connect
 
+# Restitch the scan chains along the built tree
+if { [info exists ::env(SCAN_ORDER_TCL)] && $::env(SCAN_ORDER_TCL) != "" } {
+  source $::env(SCAN_ORDER_TCL)
+}
+
 # Re-read the port budgets and repair
 # The budgets follow the built tree, so the SDC is read again once it
 # exists. The flow's SDC leaves the test controls free, so that their nets
