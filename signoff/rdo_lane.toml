@@ -14,11 +14,12 @@ name = "fakeram_256x64"
 model = ["tests/fakeram_256x64.sv"]
 
 # Lane ports: each is registered at its pin, and the top keeps 875 ps of the
-# cycle for its own flop and up to 560 um of wire (derived in the flow notes).
+# cycle for its own flop and up to 560 um of wire. No input arrives sooner
+# than 20 ps after the lane's register mean (integration notes).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.875]
+input_ns = [0.02, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -27,7 +28,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.02, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -53,11 +54,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
-
-# A chain that starts behind a clock gate with a tree has a lockup latch
-# after its input buffer: that first flop is clocked well after the port's
-# data, and the latch holds the data until the falling edge.
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches at the start of the scan chains whose first flop is behind a clock gate with a tree"

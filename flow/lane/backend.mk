@@ -19,7 +19,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURD
 BACKEND_SETTINGS = $(LANE_SETTINGS) "width=$(BACKEND_WIDTH)"
 BACKEND_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) TIMING_SDC=flow/lane/rdo_lane.sdc TIMING_LIBS="$(SLOW_LIBS)" \
   TIMING_FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/timing_report.tcl
-BACKEND_CTS_KEYS := PRE_CTS|POST_CTS|CTS_|SKIP_CTS|LANE_WORD|LANE_SRAM|HOLD_SLACK|SETUP_SLACK
+BACKEND_CTS_KEYS := PRE_CTS|POST_CTS|CTS_|SKIP_CTS|LANE_WORD|LANE_SRAM|LANE_GATE|HOLD_SLACK|SETUP_SLACK|SCAN_
 BACKEND_ROUTE_KEYS := M[AI][XN]_ROUTING|SLEW_MARGIN|CAP_MARGIN|HOLD_SLACK|SETUP_SLACK
 BACKEND_FINAL_KEYS := FILL_CELLS|POST_FINAL_REPORT
 
@@ -73,6 +73,7 @@ backend-place: backend-floorplan
 backend-cts: backend-place
 	@$(STAGE) backend-cts --stamp $(BACKEND_STAMPS)/cts.stamp \
 	  --inputs $(BACKEND_STAMPS)/place.stamp flow/lane/cts.tcl flow/lane/cts_taps.tcl flow/lane/post_cts.tcl \
+	    flow/scan_order.tcl \
 	  --settings $(BACKEND_SETTINGS) $(call lane_config,$(BACKEND_CTS_KEYS)) \
 	  --outputs $(BACKEND_RESULTS)/4_cts.odb -- \
 	  '$(BACKEND_ORFS) do-4_1_cts do-4_cts && \

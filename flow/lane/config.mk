@@ -73,21 +73,23 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 
-# Scan chains, stitched after global placement: four on clk, each from
-# scan_in[n] to scan_out[n], one for each quarter of the lane from the west,
-# walked down and up in columns of 2.16 um. Each chain walks the flops
-# behind the cache word gates (no tree, clocked earliest) first, then, after
-# a lockup latch, those behind gates with trees, and last those on clk.
+# Scan chains: four on clk, each from scan_in[n] to scan_out[n]. They are
+# first stitched after global placement, one for each quarter of the lane
+# from the west, walked down and up in columns of 2.16 um, so that the placed design, which
+# the landing checks read, holds whole chains. Once the tree is built they are stitched again along it
+# (flow/scan_order.tcl): each chain steps from a leaf to a leaf clocked no
+# later wherever the tree allows, so that shift paths need no lockup latch
+# and few hold buffers.
 export SCAN_DOMAINS = clk:0,1,2,3
 export SCAN_CUT_AXIS = x
 export SCAN_EARLY_GATES = u_cache\.g_bank.*g_word
-export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_L
 export SCAN_IN_FORMAT = scan_in[%d]
 export SCAN_OUT_FORMAT = scan_out[%d]
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_TEST_PORT = test_mode
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_STRIP_UM = 2.16
+export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/scan_order.tcl
 
 # Clock tree and routing
 # The tree is built on M5 with BUFx12. Each cache word gate is split into
@@ -103,6 +105,8 @@ export LANE_WORD_GATE = ICGx5_ASAP7_75t_L
 export LANE_WORD_GATE_GROUPS = 4
 export LANE_SRAM_TAP ?= 1
 export CTS_SRAM_EARLY_PS ?= 60
+export LANE_GATE_TAP ?= 1
+export LANE_PORT_EARLY_PS ?= 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/cts_taps.tcl
 export SKIP_REPORT_METRICS ?= 0

@@ -29,13 +29,13 @@ proc sram_tap_tree { root } {
   return $nets
 }
 
-proc sram_tap_pick { taps wanted x y dbu } {
+proc sram_tap_pick { taps wanted x y dbu { weight 0.2 } } {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net tap_x tap_y fast slow
     set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
-    set cost [expr { abs($wanted - $fast) * 1e12 + 0.2 * $distance }]
+    set cost [expr { abs($wanted - $fast) * 1e12 + $weight * $distance }]
     if { $cost < $best_cost } {
       set best_cost $cost
       set best $tap
@@ -148,6 +148,182 @@ if { $::env(LANE_SRAM_TAP) } {
     puts [format "cts_taps: %s latency %.1f ps fast, %.1f ps slow" $pin_name \
       [expr { [sram_tap_arrival $pin_name fast] * 1e12 }] [expr { [sram_tap_arrival $pin_name slow] * 1e12 }]]
   }
+}
+
+# Hang gates and port registers on earlier taps
+# The tree builder takes a clock gate's input for a register pin, so the
+# registers behind a gate with a tree of its own are clocked later by the
+# gate and that tree, 30 to 57 ps at FF. Each such gate moves to the tap of
+# the ungated tree that brings the mean of its registers to the register
+# mean. The registers behind the input pins sit at the lane's edges, the
+# tree's latest leaves, and take the port's data after a minimum input delay
+# counted from that mean: their leaf buffers move to taps that clock them
+# LANE_PORT_EARLY_PS before it, which costs no setup, since an input path is
+# a wire and a buffer or two.
+proc tap_registers { net } {
+  set pins {}
+  set queue [list $net]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] } {
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif { [[$iterm getMTerm] getName] == "CLK" && [string match SDF* [[$inst getMaster] getName]] } {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc tap_mean { pins corner } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [sram_tap_arrival $pin $corner] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Find the flops whose D pin an input port drives through buffers
+proc port_registers { block } {
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "INPUT" || [regexp {^(clk|scan_|test_mode)} [$bterm getName]] } {
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    while { [llength $queue] } {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(BUF|HB)} $master] } {
+          lappend queue [[$inst findITerm Y] getNet]
+        } elseif { [string match SDF* $master] && [[$iterm getMTerm] getName] == "D" } {
+          lappend flops $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+if { $::env(LANE_GATE_TAP) || $::env(LANE_PORT_EARLY_PS) != "" } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] clock_name register_pins means
+  set mean [dict get $means fast]
+  puts [format "early_taps: register mean %.1f ps at fast" [expr { $mean * 1e12 }]]
+
+  # Each group: the input pin that moves, the registers that it clocks, and their target
+  set groups {}
+  if { $::env(LANE_GATE_TAP) } {
+    foreach inst [$block getInsts] {
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        set pins [tap_registers [[$inst findITerm GCLK] getNet]]
+        if { [llength $pins] && [tap_mean $pins fast] > $mean + 5e-12 } {
+          lappend groups [list [$inst findITerm CLK] $pins $mean]
+        }
+      }
+    }
+  }
+  if { $::env(LANE_PORT_EARLY_PS) != "" } {
+    set port_target [expr { $mean - $::env(LANE_PORT_EARLY_PS) * 1e-12 }]
+    set leaves [dict create]
+    foreach flop [port_registers $block] {
+      set net [[$flop findITerm CLK] getNet]
+      dict lappend leaves $net "[$flop getName]/CLK"
+    }
+    dict for {net pins} $leaves {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+        continue
+      }
+      if { [tap_mean $pins fast] > $port_target + 3e-12 } {
+        lappend groups [list [$driver findITerm A] $pins $port_target]
+      }
+    }
+    puts "early_taps: [dict size $leaves] leaf nets clock the input registers"
+  }
+
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set taps {}
+    foreach net [sram_tap_tree [[$block findBTerm clk] getNet]] {
+      if { [string match sram_clock_* [$net getName]] } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set inst [$iterm getInst]
+          set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+          lassign [$inst getLocation] x y
+          lappend taps [list $net $x $y [sram_tap_arrival $pin_name fast] [sram_tap_arrival $pin_name slow]]
+        }
+      }
+    }
+    set moved 0
+    foreach group $groups {
+      lassign $group input pins target
+      set error [expr { [tap_mean $pins fast] - $target }]
+      if { $error <= 3e-12 || $pass == 4 } {
+        continue
+      }
+      set inst [$input getInst]
+      set now [sram_tap_arrival "[$inst getName]/[[$input getMTerm] getName]" fast]
+      set own [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : "" } }]
+      lassign [$inst getLocation] x y
+      set tap [sram_tap_pick [lsearch -all -inline -not -regexp $taps "^([join [lsearch -all -inline -not $own {}] |]) "] \
+        [expr { $now - $error }] $x $y $dbu]
+      if { [lindex $tap 0] != [$input getNet] } {
+        $input disconnect
+        $input connect [lindex $tap 0]
+        incr moved
+      }
+    }
+    puts "early_taps: pass $pass moved $moved of [llength $groups] groups"
+    if { $moved == 0 } {
+      break
+    }
+  }
+
+  # Report each group against its target
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach group $groups {
+    lassign $group input pins target
+    puts [format "early_taps: %s on %s, %d registers at %.1f ps fast, target %.1f ps" [[$input getInst] getName] \
+      [[$input getNet] getName] [llength $pins] [expr { [tap_mean $pins fast] * 1e12 }] [expr { $target * 1e12 }]]
+  }
+}
+
+# Restitch the scan chains along the built tree
+if { [info exists ::env(SCAN_ORDER_TCL)] && $::env(SCAN_ORDER_TCL) != "" } {
+  source $::env(SCAN_ORDER_TCL)
 }
 
 # Re-read the port budgets and repair
