@@ -6,6 +6,7 @@ import os
 import re
 import shutil
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import runner  # noqa: E402
@@ -25,6 +26,7 @@ WORST = re.compile(r"^flat_timing: worst (\w+) (\w+) (max|min) slack_ps (\S+) fr
 ANNOTATION = re.compile(r"^flat_timing: annotation (\w+) (\w+) no_net (\d+) no_load (\d+) unread_input (\d+) "
                         r"unannotated (\d+) partial_crossing (\d+) partial_within (\d+)$", re.M)
 CLASSES = ("no_net", "no_load", "unread_input", "unannotated", "partial_crossing", "partial_within")
+LANE_INPUTS = re.compile(r"^flat_timing: lane_inputs (\w+) (\w+) earliest_ps (\S+) at (\S+) from (\S+)$", re.M)
 LACKING = re.compile(r"^flat_timing: lacking (\w+) (\w+) (\w+) (\S+)$", re.M)
 LANE_MODULE = "rdo_lane"
 SPEF_HEADER = ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT")
@@ -253,8 +255,23 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--clocks", choices=["propagated", "lanes"], default="propagated",
                         help="lanes: the top's clocks ideal, propagated from the lane clock pins")
+    parser.add_argument("--lane-config", default="signoff/rdo_lane.toml",
+                        help="the lane's sign-off configuration, whose minimum input delay in each mode the top "
+                             "must keep at every lane input")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
+
+    # Read the lane's minimum input delay in each mode
+    try:
+        with open(args.lane_config, "rb") as stream:
+            lane_ports = tomllib.load(stream).get("timing", {}).get("port", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {args.lane_config}: {error}")
+    input_minimum = {}
+    for port in lane_ports:
+        if port.get("name") == "*" and "input_ns" in port:
+            for mode in port.get("modes", []):
+                input_minimum[mode] = port["input_ns"][0] * 1000.0
 
     modes = dict(mode.split("=", 1) for mode in args.mode) or {
         "func": "flow/top/cuero_rdo.sdc", "shift": "flow/top/cuero_rdo_shift.sdc"}
@@ -299,6 +316,7 @@ def main():
 
     # Run one session for each mode and corner
     results, crossings, worst_paths, notes, misses_annotation, annotations = [], [], [], [], [], []
+    lane_inputs = []
     for mode, sdc in modes.items():
         for corner in args.corners.split():
             environment = {
@@ -318,6 +336,10 @@ def main():
                 fail(f"the {mode} {corner} session did not finish ({errors[:1] or session.returncode}, {log_path})")
             results.extend(found)
             crossings.extend(CROSSING.findall(session.stdout))
+            earliest = LANE_INPUTS.findall(session.stdout)
+            if len(earliest) != 1:
+                fail(f"the {mode} {corner} session measured no lane input arrival ({log_path})")
+            lane_inputs.extend(earliest)
             worst = WORST.findall(session.stdout)
             if len(worst) != 2:
                 fail(f"the {mode} {corner} session named {len(worst)} worst paths, not 2 ({log_path})")
@@ -342,6 +364,14 @@ def main():
     # Print the table of the sessions
     print(f"{NAME}: {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}  (ps)")
     misses = list(misses_annotation)
+    for mode, corner, earliest, pin, driver in lane_inputs:
+        if mode not in input_minimum:
+            fail(f"{args.lane_config} gives no minimum input delay for mode {mode}")
+        print(f"{NAME}: earliest lane input, {mode} {corner}: {earliest} ps after the lane's register mean "
+              f"at {pin} from {driver} (the lane is built for {input_minimum[mode]:.1f} ps)")
+        if float(earliest) < input_minimum[mode]:
+            misses.append(f"lane input {pin} {earliest} ps in {mode} {corner}, under the lane's "
+                          f"{input_minimum[mode]:.1f} ps")
     for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns in results:
         print(f"{NAME}: {mode:6} {corner:6} {setup_wns:>10} {setup_tns:>12} {hold_wns:>10} {hold_tns:>12}")
         for kind, slack in (("setup", setup_wns), ("hold", hold_wns)):

@@ -331,6 +331,70 @@ report_checks -through $lane_pins -path_delay max -group_path_count 5 -endpoint_
 report_checks -through $lane_pins -path_delay min -group_path_count 5 -endpoint_path_count 1 \
   -fields { fanout slew cap } -digits 1
 
+# Measure the earliest data arrival at the lane inputs against the mean
+# clock arrival at that lane's registers: the lanes were built with this as
+# their minimum input delay, so the top must keep it
+set lane_registers [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    foreach lane $::flat_lane_names {
+      if { [string first "$lane/" [get_full_name $pin]] == 0 } {
+        dict lappend lane_registers $lane {*}[dict values $corners]
+      }
+    }
+  }
+}
+proc earliest_arrival { pin } {
+  set earliest ""
+  foreach vertex [$pin vertices] {
+    foreach edge { rise fall } {
+      set paths [$vertex path_iterator $edge min]
+      while { [$paths has_next] } {
+        set arrival [[$paths next] arrival]
+        if { $earliest == "" || $arrival < $earliest } {
+          set earliest $arrival
+        }
+      }
+      $paths finish
+    }
+  }
+  return $earliest
+}
+set earliest ""
+foreach cell $lanes {
+  set lane [get_full_name $cell]
+  if { ![dict exists $lane_registers $lane] } {
+    error "flat_timing: no register latency found in $lane"
+  }
+  set times [dict get $lane_registers $lane]
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] == "clk" } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -leaf -filter "direction == output"]
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+      lappend drivers [find_pin [get_full_name $port]]
+    }
+    foreach driver $drivers {
+      set arrival [earliest_arrival $driver]
+      if { $arrival == "" } {
+        continue
+      }
+      set margin [expr { $arrival - $mean }]
+      if { $earliest == "" || $margin < [lindex $earliest 0] } {
+        set earliest [list $margin [get_full_name $pin] [get_full_name $driver]]
+      }
+    }
+  }
+}
+if { $earliest == "" } {
+  error "flat_timing: no arrival found at any lane input"
+}
+puts "flat_timing: lane_inputs $mode $corner earliest_ps [picoseconds [lindex $earliest 0]]\
+ at [lindex $earliest 1] from [lindex $earliest 2]"
+
 # Report the worst paths overall
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
