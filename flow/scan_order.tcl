@@ -331,8 +331,29 @@ dict for {clock entry} $scan_chains {
     utl::error FLW 944 "scan order: the walk of $clock reached [llength $order] of [llength $flops] flops"
   }
 
-  # Give each segment the port pair nearest its ends
+  # Start a lone chain where its ends lie nearest its pins
+  # The walk is cut open at the pair of neighbours nearest the input and
+  # output pins, so that neither pin has a long wire to its flop. Only the
+  # hop from the walk's end back to its start is out of the tree's order.
   set count [llength $numbers]
+  if { $count == 1 } {
+    set in_point [scan_order::port_location [format $in_format [lindex $numbers 0]]]
+    set out_point [scan_order::port_location [format $out_format [lindex $numbers 0]]]
+    set centres [lmap flop $order { scan_order::centre $flop }]
+    set best 0
+    set best_cost ""
+    for { set index 0 } { $index < [llength $order] } { incr index } {
+      set cost [expr { [scan_order::distance $in_point [lindex $centres $index]]
+        + [scan_order::distance [lindex $centres [expr { ($index + [llength $centres] - 1) % [llength $centres] }]] $out_point] }]
+      if { $best_cost == "" || $cost < $best_cost } {
+        set best $index
+        set best_cost $cost
+      }
+    }
+    set order [concat [lrange $order $best end] [lrange $order 0 [expr { $best - 1 }]]]
+  }
+
+  # Give each segment the port pair nearest its ends
   set segments {}
   set first 0
   for { set index 0 } { $index < $count } { incr index } {
