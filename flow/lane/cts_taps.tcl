@@ -29,13 +29,13 @@ proc sram_tap_tree { root } {
   return $nets
 }
 
-proc sram_tap_pick { taps wanted x y dbu { weight 0.2 } } {
+proc sram_tap_pick { taps wanted x y dbu } {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net tap_x tap_y fast slow
     set distance [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]
-    set cost [expr { abs($wanted - $fast) * 1e12 + $weight * $distance }]
+    set cost [expr { abs($wanted - $fast) * 1e12 + 0.2 * $distance }]
     if { $cost < $best_cost } {
       set best_cost $cost
       set best $tap
@@ -159,7 +159,10 @@ if { $::env(LANE_SRAM_TAP) } {
 # tree's latest leaves, and take the port's data after a minimum input delay
 # counted from that mean: their leaf buffers move to taps that clock them
 # LANE_PORT_EARLY_PS before it, which costs no setup, since an input path is
-# a wire and a buffer or two.
+# a wire and a buffer or two. A move goes only up the group's own branch:
+# a tap elsewhere in the tree gave the gates of one engine separate paths
+# from the root, and the timer's 5% derates then charged their paths to
+# each other in full.
 proc tap_registers { net } {
   set pins {}
   set queue [list $net]
@@ -191,6 +194,31 @@ proc tap_mean { pins corner } {
     set sum [expr { $sum + [sram_tap_arrival $pin $corner] }]
   }
   return [expr { $sum / [llength $pins] }]
+}
+
+proc tap_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# List the nets above a clock net, up to the root's first buffer
+proc tap_branch { net } {
+  set nets {}
+  while { 1 } {
+    set driver [tap_driver $net]
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return $nets
+    }
+    set net [[$driver findITerm A] getNet]
+    if { [tap_driver $net] == "" } {
+      return $nets
+    }
+    lappend nets $net
+  }
 }
 
 # Find the flops whose D pin an input port drives through buffers
@@ -269,39 +297,34 @@ if { $::env(LANE_GATE_TAP) || $::env(LANE_PORT_EARLY_PS) != "" } {
     puts "early_taps: [dict size $leaves] leaf nets clock the input registers"
   }
 
-  for { set pass 1 } { $pass <= 4 } { incr pass } {
+  # Move each group up its own branch, so that it keeps the clock path that
+  # it shares with its neighbours and the timer's credit for it
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set taps {}
-    foreach net [sram_tap_tree [[$block findBTerm clk] getNet]] {
-      if { [string match sram_clock_* [$net getName]] } {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set inst [$iterm getInst]
-          set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-          lassign [$inst getLocation] x y
-          lappend taps [list $net $x $y [sram_tap_arrival $pin_name fast] [sram_tap_arrival $pin_name slow]]
-        }
-      }
-    }
     set moved 0
     foreach group $groups {
       lassign $group input pins target
       set error [expr { [tap_mean $pins fast] - $target }]
-      if { $error <= 3e-12 || $pass == 4 } {
+      if { $error <= 3e-12 } {
         continue
       }
       set inst [$input getInst]
       set now [sram_tap_arrival "[$inst getName]/[[$input getMTerm] getName]" fast]
-      set own [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getNet] : "" } }]
-      lassign [$inst getLocation] x y
-      set tap [sram_tap_pick [lsearch -all -inline -not -regexp $taps "^([join [lsearch -all -inline -not $own {}] |]) "] \
-        [expr { $now - $error }] $x $y $dbu]
-      if { [lindex $tap 0] != [$input getNet] } {
+      set best ""
+      set best_error $error
+      foreach net [tap_branch [$input getNet]] {
+        set driver [tap_driver $net]
+        set arrival [sram_tap_arrival "[$driver getName]/Y" fast]
+        set left [expr { $error - ($now - $arrival) }]
+        if { abs($left) < abs($best_error) } {
+          set best $net
+          set best_error $left
+        }
+      }
+      if { $best != "" } {
         $input disconnect
-        $input connect [lindex $tap 0]
+        $input connect $best
         incr moved
       }
     }
