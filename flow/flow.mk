@@ -306,3 +306,12 @@ handoff: backend-views lane-handoff top-views
 	$(PYTHON) flow/handoff.py --level cuero_rdo --views $(TOP_VIEWS) --run $(HANDOFF_TOP_RUN) \
 	  --sdc func flow/top/cuero_rdo.sdc --sdc shift flow/top/cuero_rdo_shift.sdc
 
+# Hold buffers of the routed lane and top by class
+HOLD_LANE_ODB ?= $(BACKEND_RESULTS)/6_final.odb
+HOLD_TOP_ODB ?= $(TOP_BUILD)/final.odb
+HOLD_RUN = openroad -no_init -threads 1 -exit flow/hold_buffers.tcl
+
+.PHONY: hold-buffers
+hold-buffers:
+	HOLD_ODB=$(HOLD_LANE_ODB) HOLD_LEVEL=lane $(HOLD_RUN)
+	HOLD_ODB=$(HOLD_TOP_ODB) HOLD_LEVEL=top $(HOLD_RUN)
