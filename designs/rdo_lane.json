@@ -18,6 +18,7 @@
   "bench": {
     "top": "cuero_rdo_tb",
     "files": [
+      "rtl/rdo_source_merge.sv",
       "rtl/rdo_dispatch.sv",
       "rtl/rdo_collect.sv",
       "rtl/rdo_axi_regs.sv",
@@ -29,7 +30,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.g_lane[0].u_lane",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=review", "+test=second", "+test=axi", "+test=resets",
+                 "+test=handshake", "+test=replay", "+test=rules",
+                 "+test=order", "+test=edges"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdo_model.py",

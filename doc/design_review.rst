@@ -320,6 +320,35 @@ test can catch it:
 The third survivor of the earlier runs, ``request_valid`` held at 1
 (``rdo_engine``), is now caught (R-3).
 
+The lane's own sign-off draws 30 mutants in ``rdo_lane`` and runs the
+testbench's eleven tests on them, the same list as the top's. It catches 28
+of them and all 20 in control logic. The two survivors below change the
+timing at the ports and can be caught by a test, but no case of the present
+testbench reaches them. Each needs a test in the next testbench release:
+
+- ``want_younger`` held at 0 in engine 0 (``rdo_engine``). The younger of
+  the two buffered groups then gets its bank only after the head group is
+  loaded, and not as soon as the other bank is free. Its prefetch of eight
+  rows still ends before the head group's walk, which takes at least 16
+  cycles, unless store commands take the port in between. The test must
+  hold the last group of a long candidate in an engine with the next
+  round's first group behind it, and start a commit that copies pages
+  (target set differs from the source) as that last group is loaded. A
+  trial case of this shape, made with the case generator, failed the cycle
+  check on the mutant with the younger candidate's rate two to four cycles
+  late, and passed without it.
+- Bit 0 of ``unfinished & entry_before`` held at 0 for operation slot 3 in
+  engine 1 (``rdo_engine``). The engine then never reports that the
+  operation in slot 3 waits for the first group in entry 0 of its input
+  buffer, and that operation can start before the group's prefetch has
+  read the page it changes. Commits and inits take the four slots in turn.
+  The test must hold such a group, whose prefetch waits for an earlier
+  commit onto the same page, and take a second commit onto that page in
+  slot 3 with its winner on the same engine. The second commit's source
+  reads then take the engine's port at the first commit's retire, ahead of
+  the held prefetch. In a trial case of this shape the candidate's rate
+  left eight cycles late on the mutant, and the case passed without it.
+
 Known weaknesses
 ----------------
 
