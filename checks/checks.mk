@@ -67,6 +67,12 @@ check-netlist-bench:
 	  --work $(CHECKS_WORK)/netlist_bench --top-netlist $(CHECKS_TOP_NETLIST) --lane-netlist $(CHECKS_LANE_NETLIST) \
 	  --scan-in zero --scan-in random)
 
+# The top's sign-off counts each lane at a fixed figure, which must follow
+# the lane's own sign-off
+.PHONY: check-lane-power
+check-lane-power:
+	$(call checks_run,lane_power,300,$(PYTHON) checks/lane_power.py --lane-report build/signoff/rdo_lane/report.json)
+
 .NOTPARALLEL: checks
 checks: CHECKS_KEEP_GOING = 1
 checks: $(CHECKS_ALL)
@@ -147,6 +153,11 @@ check-bad-inputs: check-bench-bad-inputs
 	  OUTLINE_TOP_ODB=$(CHECKS_BAD)/cases/check_outline_top.def \
 	  OUTLINE_TECH_LEF=$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef OUTLINE_LANE_LEF=build/rdo_lane/views/rdo_lane.lef \
 	  $(CHECKS_OPENROAD) checks/outline.tcl)
+	$(call checks_bad,lane_power,over 0.5 mW above the lane's 40.00 mW,$(PYTHON) checks/lane_power.py \
+	  --lane-report tests/cases/check_lane_power_report.json)
+	@mkdir -p $(CHECKS_BAD) && : > $(CHECKS_BAD)/empty.odb
+	$(call checks_bad,hold_buffers,cannot read $(CHECKS_BAD)/empty.odb,env HOLD_ODB=$(CHECKS_BAD)/empty.odb \
+	  HOLD_LEVEL=lane $(CHECKS_OPENROAD) flow/hold_buffers.tcl)
 	@if $(CHECKS_RUN) netlist_bench 3600 $(CHECKS_BAD)/netlist_bench.log $(PYTHON) checks/netlist_bench.py \
 	  --work $(CHECKS_BAD)/netlist_bench --threads $(CHECKS_THREADS) --top-netlist $(CHECKS_TOP_NETLIST) \
 	  --lane-netlist $(CHECKS_LANE_NETLIST) --test workload --tie 'g_lane[3].u_lane/lrate_valid' > /dev/null; \
@@ -209,6 +220,8 @@ signoff-lane: signoff-build-lane
 
 # The top's levels check reads the lane's run, so the top waits for it
 signoff-top: signoff-build-top signoff-lane
+	@$(MAKE) --no-print-directory -j1 CHECKS_KEEP_GOING=1 check-lane-power > $(CHECKS_LOGS)/lane_power_step.log 2>&1; \
+	  cat $(CHECKS_RESULTS)/lane_power 2>/dev/null || true
 	$(call signoff_verdict,cuero_rdo,$(SIGNOFF_TOP_CORES))
 
 signoff-checks: signoff-build-top
@@ -220,5 +233,5 @@ signoff-steps: signoff-top signoff-checks
 
 signoff:
 	@$(MAKE) --no-print-directory -j3 signoff-steps
-	@checks/summary.sh $(CHECKS_RESULTS) build_rdo_lane build_cuero_rdo signoff_rdo_lane signoff_cuero_rdo \
-	  four_state scan_shift flat_timing vt_mix outline netlist_bench
+	@checks/summary.sh $(CHECKS_RESULTS) build_rdo_lane build_cuero_rdo signoff_rdo_lane lane_power \
+	  signoff_cuero_rdo four_state scan_shift flat_timing vt_mix outline netlist_bench
