@@ -334,6 +334,9 @@ report_checks -through $lane_pins -path_delay min -group_path_count 5 -endpoint_
 # Measure the earliest data arrival at the lane inputs against the mean
 # clock arrival at that lane's registers: the lanes were built with this as
 # their minimum input delay, so the top must keep it
+if { ![namespace exists ::clock_arrival] } {
+  source /opt/signoff/sdc.tcl
+}
 set lane_registers [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
@@ -373,7 +376,7 @@ foreach cell $lanes {
       continue
     }
     set net [get_nets -of_objects $pin]
-    set drivers [get_pins -quiet -of_objects $net -leaf -filter "direction == output"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
       lappend drivers [find_pin [get_full_name $port]]
     }
