@@ -7,7 +7,7 @@ import tomllib
 
 NAME = "lane_power"
 
-# The top may count a lane at most this far above the lane's own figure
+# The top counts a lane at its figure rounded up to the next half mW
 STALE_MW = 0.5
 
 

@@ -40,11 +40,12 @@ modes = ["func"]
 reason = "scan_en is low in functional mode, so every chain head takes its functional data and never samples scan_in; the functional testbench drives scan_in at random and checks every output"
 
 # The SRAMs sit inside the lanes, and a lane's Liberty view carries no power,
-# so each lane counts at its own sign-off's figure (lane_be_5, 54.2 mW with
-# 3 mW for each of its eight SRAMs).
+# so each lane counts at its own sign-off's figure rounded up to the next
+# half milliwatt (lane_be_6, 53.198 mW with 3 mW for each of its eight
+# SRAMs). checks/lane_power.py fails when a lane build leaves it stale.
 [power]
 mode = "func"
-macro_mw.rdo_lane = 54.2
+macro_mw.rdo_lane = 53.5
 
 # Scan flops replace the plain ones after synthesis, and the top's chains 4
 # (clk) and 5 (aclk) are stitched after placement; the lanes carry chains 0
