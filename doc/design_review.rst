@@ -365,10 +365,19 @@ Known weaknesses
 - The dispatcher's worst path at placement was a scan input at +51.1 ps in
   top_be_16, so it no longer limits the top. Whether its margin still moves
   by about 100 ps from one placement to the next was not measured again.
-- Each lane holds 6,116 hold buffers after routing (lane_be_5), 4,408 of
-  them on scan inputs alone and 1,262 behind a lane input, whose minimum
-  input delay is 0 (lane back end record). They are the first area and
-  power to recover.
+- Release 1.0's lane holds 6,719 hold buffers after routing and its top
+  holds 5,679 after the tree (rebuild_1), most of them on scan paths and,
+  in the lane, behind the lane inputs. The scan order along the tree, the
+  lane's earlier taps and a minimum input delay recover most of them in the
+  runs of the hold recovery record, but no release is built with them yet.
+- The lane's input registers and gates move only up their own branch of
+  the tree, so a leaf can go no earlier than its branch allows, and 58 of
+  the 71 moved groups end more than 5 ps from their target
+  (lane_order_10).
+- The top's remaining hold buffers sit mostly behind its own input ports
+  (``coef_level``, ``coef_tag``, ``commit_cmd``), whose minimum input delay
+  is 0. A minimum there would be a rule for the chip around the block and
+  was not set.
 - The swap ECO passed its hold margin and its room checks in seconds to
   timer calls that take ps, so it repaired only negative slack and never
   kept a path's room on the other side. The units are now in ps; in

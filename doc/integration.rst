@@ -483,6 +483,26 @@ input and output an external delay of 875 ps (70% of the cycle) against the
 mean clock arrival, which leaves 335 ps inside the lane after the 40 ps
 uncertainty. In shift mode every port has 2.0 ns.
 
+Every lane input also has a minimum input delay of 8 ps against the same
+mean, in both modes, and the lane is repaired for hold only beyond it. This
+is a rule that the top must keep: no data may reach a lane input sooner
+than 8 ps after the mean clock arrival at that lane's registers, at FF, in
+either mode. The figure comes from release 1.0's top (run rebuild_1, which
+rebuilt it). After its clock tree, timed at FF with the lane views and the
+placement's wire estimate, its earliest data arrival at a lane input (a top
+register's clock latency, its clock-to-output and the wire) came 11.1 ps
+after that lane's register mean in functional mode (``grp_level[24]`` of
+lane 4), and 17.0 ps after it in shift mode, where OpenSTA times only the
+152 lane inputs whose launching registers are not behind a gate held open.
+The mean is the lane's own register latency at FF (181.6 ps at the tree
+stage) added to the arrival at its clock pin. 8 ps keeps 3.1 ps below the
+earliest arrival, for the top's repair and routing after the tree, which
+were not measured for this figure. A top path that
+arrives sooner must be delayed at the top. The project's flat timing script reads the earliest arrival at
+every lane input in each mode and corner against that lane's register mean,
+and fails where one is under the minimum that it reads from the lane's
+sign-off configuration. Release 1.0's lanes were built with a minimum of 0.
+
 Supplies and IR drop
 --------------------
 
@@ -595,8 +615,11 @@ notes that the power of ``rdo_lane`` is only what Liberty and
 ``power.macro_mw`` state, so that power and IR drop are estimates. The lane's
 Liberty view carries no power, and the fixed figure is lane_be_5's sign-off
 figure, 54.2 mW a lane. The lane's own run has since recorded 53.2 mW
-(release_6, its other figures equal to lane_be_5's), but the top still counts
-each lane at 54.2 mW.
+(release_6, its other figures equal to lane_be_5's), and release 1.0's top
+still counts each lane at 54.2 mW. On main the top counts each lane at the
+lane's own sign-off figure rounded up to the next half milliwatt (53.5 mW,
+from lane_be_6's 53.198 mW), and ``make signoff`` checks it against the
+lane's sign-off of the same run before the top's.
 
 Keep-outs
 ---------

@@ -444,3 +444,143 @@ is the placer's estimate of overflowed tiles.
      - top SIGNOFF PASS, 29 passed; lane SIGNOFF PASS, 28 passed; every own script passes, flat_timing +17.5 ps; every figure equals release_7's
      - 8,417.3 (top cells)
      - `release <release.rst>`_
+   * - rebuild_1
+     - both
+     - back end of release 1.0 rebuilt from a clean checkout of commit 32fb272 on this machine, no sign-off, to count its hold buffers: lane 6,719 routed, top 5,679 after the tree and 5,800 after global routing
+     - lane +70.9, top +21.6 (final reports)
+     - 0
+     - lane +6.5, top +5.5 at FF
+     - 
+     - 0 router violations at both levels; the top's 32 ECO swaps as release_8's
+     - lane 9,900.3; top 8,417.3
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_1
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: chains stitched along the tree; 1,933 hold buffers
+     - +18.0
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,540.6
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_2
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: one leaf buffer's flops by distance, slew repair after the stitch; 2,065 hold buffers
+     - +42.0
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,558.5
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_3
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: and a 20 ps input minimum; 1,482 hold buffers
+     - +42.0
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,516.0
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_4
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: and the gates with trees on earlier taps; 1,702 hold buffers
+     - +41.3
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,532.3
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_5
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: and the input registers' leaves on earlier taps; 1,106 hold buffers
+     - +32.3
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,490.4
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_6
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: lane_order_5 with a 0 ps input minimum; 1,766 hold buffers
+     - +32.3
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,538.5
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_7
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: lane_order_5 with a quarter of the taps' distance weight; 1,610 hold buffers
+     - +33.5
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,528.0
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_8
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: lane_order_5 with a 10 ps input minimum; 1,432 hold buffers
+     - +32.3
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,514.2
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_9
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: lane_order_8 without the gates' taps; 1,628 hold buffers
+     - +1.4
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,528.0
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_10
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: lane_order_8 with moves only up each branch; 1,053 hold buffers
+     - +22.5
+     - 0
+     - +10.0
+     - 
+     - not run
+     - 9,487.4
+     - `hold recovery <hold_recovery.rst>`_
+   * - top_order_1
+     - ``cuero_rdo``
+     - clock tree stage from rebuild_1's placed top: chains 4 and 5 stitched along the tree; 1,257 hold buffers
+     - -114.6
+     - -463.4
+     - +10.0
+     - 
+     - not run
+     - 7,847.6
+     - `hold recovery <hold_recovery.rst>`_
+   * - top_order_2
+     - ``cuero_rdo``
+     - as top_order_1, chain 4 cut open nearest its pins; 1,257 hold buffers
+     - -67.6
+     - -277.6
+     - +10.0
+     - 
+     - not run
+     - 7,848.0
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_be_6
+     - ``rdo_lane``
+     - routed, GDS and sign-off, from a clean clone of commit 2aa1db1: scan order, taps anywhere in the tree, 20 ps input minimum; 1,162 hold buffers
+     - +46.7 (final report)
+     - 0
+     - +2.5 at FF
+     - 
+     - 0 router violations; SIGNOFF FAIL with 27 passed, only ``record`` failed (figures differ from release 1.0's record); DRC, LVS, IR 0.54%, power 53.198 mW pass
+     - 9,496.6
+     - `hold recovery <hold_recovery.rst>`_

@@ -344,3 +344,45 @@ passing (release_8), and its figures equal the README's. ``signoff run
 databases, which release_8 rebuilt to the same figures; between the two
 commits only the summary script of ``make signoff``, its bad input and the
 docs changed.
+
+Step times
+----------
+
+``make signoff`` takes the lane's build, then the top's build beside the
+lane's sign-off, then the top's sign-off beside the own scripts. release_8
+ran alone on its machine and took 5 h 27 min. rebuild_1 rebuilt release
+1.0's back end on 8 cores of this machine while other runs used the other
+seven, and its steps took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - rebuild_1
+   * - lane: synthesis, floorplan, placement
+     - 100 s, 104 s, 663 s
+   * - lane: clock tree, global route
+     - 412 s, 675 s
+   * - lane: detailed route, final report and GDS
+     - 3,904 s, 567 s
+   * - lane: views for the top
+     - 288 s
+   * - top: synthesis to placement
+     - 713 s
+   * - top: clock tree
+     - about 5 min
+   * - top: global route with its repair
+     - about 75 min
+   * - top: detailed route
+     - about 64 min
+   * - top: ECO, final report and GDS
+     - about 16 min
+   * - top: whole build, placement to GDS
+     - 2 h 51 min (release_8: 2 h 46 min)
+
+The detailed routes take most of the time, and they slow down when other jobs
+share the machine: lane_be_6's detailed route took 5,440 s beside rebuild_1's
+top, trial runs and the landing checks, against rebuild_1's 3,904 s with trial
+runs alone beside it. Start the release run alone on the machine, pinned with
+``taskset``, at the start of a session; its step times, and whether anything
+else ran beside it, go into its record.

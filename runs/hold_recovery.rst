@@ -1,0 +1,449 @@
+Hold buffer recovery
+====================
+
+Release 1.0 passes sign-off at both levels, but its repair leaves a hold
+buffer on most scan paths, on every path from a lane input and on the short
+paths into the registers that the lane's tree clocks late. This record
+counts those buffers by cause, and follows the fixes made in the scan order,
+the lane's tree and the lane's input budget, each judged at the clock tree
+stage before any detailed route. The RTL, the outlines, the clocks, the
+limits and the testbench are release 1.0's.
+
+Counting
+--------
+
+``flow/hold_buffers.tcl`` (``make hold-buffers``) reads a database without
+timing and follows every buffer that the repair named ``holdN`` through the
+buffers on either side, back to its first other driver and forward to every
+other load. A chain that loads only SI pins of scan flops (at the top also
+the lanes' ``scan_in`` pins) counts as scan only. One driven from a lane
+input port counts as partition input, and at the top so does one that loads
+an input pin of a lane. A chain with both counts as both, and every other
+as functional. The script fails on a database that it cannot read, and
+``check-bad-inputs`` shows it failing on an empty file.
+
+Run rebuild_1 rebuilt release 1.0's back end from a clean checkout of commit
+``32fb272`` on this machine (``make backend backend-views lane-handoff
+top-place top-backend top-views``, 8 threads), so that its databases could
+be counted. Its top ended with release_8's figures: +4.3 ps after the
+repair at global route, the same 32 ECO swaps, 0 router violations, and
+49,083 cells with 8,417.3 um2 of logic.
+
+.. list-table:: Release 1.0, rebuild_1
+   :header-rows: 1
+
+   * - Level and stage
+     - Scan only
+     - Partition input
+     - Both
+     - Functional
+     - Total
+   * - lane, after the tree
+     - 4,110
+     - 1,222
+     - 10
+     - 926
+     - 6,268
+   * - lane, routed
+     - 4,398
+     - 1,262
+     - 10
+     - 1,049
+     - 6,719
+   * - top, after the tree
+     - 4,719
+     - 0
+     - 0
+     - 960
+     - 5,679
+   * - top, after global routing
+     - 4,783
+     - 0
+     - 0
+     - 1,017
+     - 5,800
+   * - top, routed
+     - 4,783
+     - 0
+     - 0
+     - 1,017
+     - 5,800
+
+The lane's repair after global routing added 451 hold buffers to the 6,268
+of the tree stage (``RSZ-0032`` in ``5_1_grt.log``). The lane back end
+record counted 6,116 buffers in lane_be_5's routed lane with a script that
+was not kept; its scan and input classes agree within ten buffers, and the
+rest of its count is not known.
+
+Where the lane's skew comes from
+--------------------------------
+
+A probe script (not committed) read every register's clock arrival at FF in
+rebuild_1's lane after the tree, with the sign-off command's arrival
+procedures. The registers fall into three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Arrival at FF
+   * - cache words, behind the split word gates without trees
+     - 8,192
+     - 180 to 204 ps, mean 191 ps
+   * - on the ungated tree (three of them lockup latches)
+     - 1,485
+     - 195 to 212 ps, mean 203 ps
+   * - behind the 33 gates with trees of their own
+     - 2,143
+     - 218 to 258 ps, mean 235 ps
+
+The tree builder takes each gate's clock input for a register pin and
+balances it with the ungated leaves, so every register behind such a gate
+is clocked later by the gate and its own tree. Engine 3's data gate, for
+example, sees the clock at 180.6 ps and clocks its 128 registers at 254.9
+to 258.0 ps. Nothing in the design asks for that, and it put 55 ps of skew
+on the short paths from the cache words and the SRAM outputs into the
+engines' request registers. The SRAMs' clock pins sit 60 ps ahead of the
+register mean by design, to cover their 50 ps input hold.
+
+The registers behind the input pins sit on the ungated tree's leaves at the
+lane's west and north edges, far from the clock pin, up to 29 ps after the
+register mean that the input delays count from.
+
+Fixes
+-----
+
+Scan order (``flow/scan_order.tcl``)
+  The chains are first stitched after global placement as before, so that
+  the placed design, which the landing checks read, holds whole chains.
+  Once the tree is built, every chain is stitched again along the tree:
+  the walk enters each subtree at its latest leaf and leaves it at its
+  earliest, so that a hop goes to a flop clocked no later than the last
+  wherever the tree allows. The flops of one leaf buffer and the word gates
+  below it, which are clocked within 5 ps of each other, are walked by
+  distance. The walk is then cut into the chains, each given the pins
+  nearest its ends, and a lone chain (the top's) is cut open at the pair of
+  neighbours nearest its pins. No lockup latch is needed any more.
+Gates with trees on earlier taps (``flow/lane/cts_taps.tcl``)
+  Each gate whose registers arrive more than 5 ps after the register mean
+  moves up its own branch of the ungated tree, to the net whose arrival
+  brings them nearest the mean, in up to three passes.
+Input registers on earlier taps (``flow/lane/cts_taps.tcl``)
+  The leaf buffers that clock the registers behind the input pins move up
+  their branches in the same way, to clock those registers 15 ps before the
+  mean (``LANE_PORT_EARLY_PS``). An input path is a wire and a buffer or two, so
+  this costs no setup, and the registers stay well inside the sign-off
+  command's 62.5 ps bar for port registers.
+Lane input budget
+  The lanes' minimum input delay was 0. It now follows the released top
+  (Lane input budget, below).
+
+Judged at the clock tree stage
+------------------------------
+
+Each run took rebuild_1's placed lane through the tree stage (``do-4_1_cts``)
+with the scripts of the commit under test, at 4 threads unless the table
+gives 3.
+Setup is the worst at SS and hold the worst at FF from the stage's own
+report. Chain wire is the Manhattan distance from flop to flop along the
+chains, read by a probe script from the tree stage's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Scan only
+     - Partition input
+     - Both
+     - Functional
+     - Total
+     - Setup ps
+     - Chain wire
+   * - rebuild_1
+     - release 1.0
+     - 4,110
+     - 1,222
+     - 10
+     - 926
+     - 6,268
+     - +68.2
+     - 17.4 mm
+   * - lane_order_1
+     - chains stitched again leaf by leaf along the tree
+     - 61
+     - 1,217
+     - 9
+     - 646
+     - 1,933
+     - +18.0
+     - 71.4 mm
+   * - lane_order_2
+     - one leaf buffer's flops walked by distance, slew and load repair after
+       the stitch
+     - 86
+     - 1,217
+     - 9
+     - 753
+     - 2,065
+     - +42.0
+     - 38.1 mm
+   * - lane_order_3
+     - and a 20 ps minimum input delay
+     - 86
+     - 637
+     - 7
+     - 752
+     - 1,482
+     - +42.0
+     - 38.1 mm
+   * - lane_order_4
+     - and the gates with trees on earlier taps
+     - 68
+     - 971
+     - 1
+     - 662
+     - 1,702
+     - +41.3
+     - 37.7 mm
+   * - lane_order_5
+     - and the input registers' leaves on earlier taps
+     - 75
+     - 423
+     - 1
+     - 607
+     - 1,106
+     - +32.3
+     - 38.1 mm
+   * - lane_order_6
+     - lane_order_5 with a minimum input delay of 0
+     - 75
+     - 1,079
+     - 4
+     - 608
+     - 1,766
+     - +32.3
+     - 38.1 mm
+   * - lane_order_7
+     - lane_order_5 with a quarter of the taps' distance weight
+     - 71
+     - 922
+     - 0
+     - 617
+     - 1,610
+     - +33.5
+     - 38.4 mm
+   * - lane_order_8
+     - lane_order_5 with a 10 ps minimum input delay (3 threads)
+     - 75
+     - 748
+     - 2
+     - 607
+     - 1,432
+     - +32.3
+     - 38.1 mm
+   * - lane_order_9
+     - lane_order_8 without the gates' taps (3 threads)
+     - 91
+     - 681
+     - 9
+     - 847
+     - 1,628
+     - +1.4
+     - 38.5 mm
+   * - lane_order_10
+     - lane_order_8 with every move only up the group's own branch
+       (3 threads)
+     - 78
+     - 821
+     - 3
+     - 151
+     - 1,053
+     - +22.5
+     - 38.2 mm
+
+Every run held hold at FF to +10.0 ps, the repair's margin. The strict leaf
+walk of lane_order_1 spread the cache words' chains over their banks
+(7.1 um a hop against 1.5 um before), and the long wire from the last flop
+of chain 3 to ``scan_out[3]`` cost 50 ps of setup, most of which the slew
+and load repair of lane_order_2 took back. Moving the gates alone (lane_order_4)
+moved the register mean 3 to 4 ps earlier, so the input paths lost that
+much and 334 more input buffers came; moving the input registers' leaves
+as well (lane_order_5) more than made it up. A lower distance weight in the
+tap choice (lane_order_7) hung several leaves on one upper net, whose load
+then delayed its own subtree, and was dropped.
+
+lane_order_5 to lane_order_8 chose each gate's tap anywhere in the tree,
+by its arrival and its distance. Their remaining functional buffers sit
+mostly on the direct paths from each engine's entry registers into its
+binarizer registers (a probe traced the worst path through each buffer).
+In lane_be_6 (below), built with those taps, the entry gates of engine 0
+hung on ``clknet_5_4__leaf_clk`` and its flag gate on
+``clknet_1_0_0_clk_regs``, so the two shared no clock path below the root,
+and the timer's 5% derates charged the whole of both paths to each other:
+the report of the path from ``entry[11]`` to ``bypass_pairs[11]`` shows
+0.0 ps of clock reconvergence pessimism removed, with the launch clock at
+192.5 ps and the capture clock at 233.3 ps. lane_order_10 moves every group only up
+its own branch, which keeps the path that it shares with its neighbours,
+and the functional buffers fell from 607 to 151. Its input buffers rose
+from 748 to 821, because a leaf can then go no earlier than its branch
+allows.
+
+The top's chains
+----------------
+
+The same order at the top, judged on rebuild_1's placed top (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Scan only
+     - Functional
+     - Total
+     - Setup ps
+   * - rebuild_1
+     - release 1.0
+     - 4,719
+     - 960
+     - 5,679
+     - -67.6
+   * - top_order_1
+     - chains 4 and 5 stitched again along the tree
+     - 300
+     - 957
+     - 1,257
+     - -114.6
+   * - top_order_2
+     - and chain 4 cut open at the neighbours nearest its pins
+     - 300
+     - 957
+     - 1,257
+     - -67.6
+
+In top_order_1 chain 4 ended about 700 ps of wire from ``scan_out[4]``,
+which its functional output budget cannot take. The top's setup miss at the
+tree stage is release 1.0's own, which its repair after global routing
+closes (+4.3 ps in release_8). The top's functional buffers sit mostly on
+the paths from its own input ports (``coef_level`` 773, ``coef_tag`` 115,
+``commit_cmd`` 46), whose minimum input delay is 0; a probe script traced
+them.
+
+Lane input budget
+-----------------
+
+A probe script (not committed) timed rebuild_1's top after its tree at FF,
+with the lane views and the placement's wire estimate, and read the earliest
+data arrival at every lane input against that lane's clock pin plus the
+lane's own mean register latency at FF (181.6 ps). In functional mode the
+earliest was 11.1 ps (``grp_level[24]`` of lane 4); 82 of the 2,884 timed
+lane inputs came sooner than 20 ps and 350 sooner than 30 ps. In shift mode
+it was 17.0 ps, over the 152 inputs that OpenSTA times there. The lanes'
+minimum input delay is 8 ps, which keeps 3.1 ps below the earliest arrival
+for the top's later repair and routing. The rule is written in the
+integration notes. ``flat_timing`` now reads the earliest arrival at every
+lane input in each mode and corner against that lane's register mean and
+fails under the minimum of the lane's sign-off configuration; it has not yet
+run on a routed top, and its crossing paths, which it already reported,
+prove hold across every lane boundary.
+
+lane_order_3 to lane_order_5 and lane_be_6 used 20 ps, before this
+measurement, and lane_order_8 to lane_order_10 used 10 ps. An input path in the
+lane pays the 5% derates on both the reference register's clock and its own
+register's clock, about 19 ps at FF with no credit for a shared path, so each
+ps of minimum takes about 33 input buffers out of a lane (lane_order_5
+against lane_order_6, and lane_order_8).
+
+Repair margins
+--------------
+
+Both levels repair hold to 10 ps (``HOLD_SLACK_MARGIN``), at the tree stage
+and after global routing, against the estimated and global-route wires; the
+top's routed ECO keeps 5 ps on the extracted wires. Sign-off times hold at
+FF in both modes with the 8 ps hold uncertainty and 5% derates, early and
+late, which the flow's constraints carry too. In rebuild_1 the lane lost
+3.5 ps from global route to its final extracted report (+10.0 to +6.5 ps,
+equal to release 1.0's sign-off), and flat timing reads hold inside a block
+4 to 6 ps worse than alone (release_8's flat worst hold was +5.5 ps). The
+10 ps margin covers both, so it stays. lane_be_6 ended at +2.5 ps in its
+final report on a shift path between two engines' entry registers, whose
+gates its taps had hung on separate branches.
+
+A whole lane: lane_be_6
+-----------------------
+
+lane_be_6 rebuilt the lane from synthesis in a clean clone of commit
+``2aa1db1`` (``make backend backend-views``, 8 threads), with the scan
+order, the earlier taps chosen anywhere in the tree and a 20 ps input
+minimum, that is, lane_order_5's settings. Its figures against release
+1.0's lane, both from the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (rebuild_1)
+     - lane_be_6
+   * - hold buffers after the tree
+     - 6,268
+     - 1,063
+   * - hold buffers routed: scan only, input, both, functional
+     - 4,398, 1,262, 10, 1,049 (6,719)
+     - 80, 550, 4, 528 (1,162)
+   * - cells routed
+     - 70,297
+     - 64,749
+   * - cell area routed
+     - 9,900.3 um2, 56.2% of the core
+     - 9,496.6 um2, 54.8%
+   * - SLVT share
+     - 7.2%
+     - 7.9%
+   * - setup at SS, final report
+     - +70.9 ps
+     - +46.7 ps
+   * - hold at FF, final report
+     - +6.5 ps
+     - +2.5 ps
+   * - repair after global routing
+     - 451 hold buffers inserted
+     - 99 hold buffers inserted
+   * - routed wire, router violations
+     - 465,548 um, 0
+     - 475,342 um, 0
+
+lane_be_6's worst hold is a shift path from ``entry[101]`` of engine 3 to
+``entry[100]`` of engine 1, whose gates its taps had hung on separate
+branches; the branch-bound taps of lane_order_10 came after it.
+``signoff run signoff/rdo_lane.toml`` on lane_be_6 (4 jobs) ended SIGNOFF
+FAIL with 27 checks passed and only ``record`` failed, as it must for a lane
+whose figures differ from release 1.0's record: setup slack 45.8 ps against
+the recorded 74.3 ps (within 25 ps), and 475,342 um of wire against
+465,549 um (within 9,310 um). DRC (0 violations), LVS, IR drop (0.54%),
+power, slack in both modes, clocks, gatesim and the mutants passed.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (recorded)
+     - lane_be_6
+   * - power at the sustained workload
+     - 53.215 mW
+     - 53.198 mW (42.382 mW of it the SRAMs, 5.335 mW the clock)
+   * - setup at SS, hold at FF
+     - +74.3 ps, +6.5 ps
+     - +45.8 ps, +2.5 ps
+   * - clock skew, clock latency
+     - 114 ps (lane back end record), not recorded
+     - 68.7 ps, 314.7 ps
+   * - port skew, clock slew
+     - 41.5 ps, 35.8 ps
+     - 40.9 ps, 34.6 ps
+
+The power fell by 0.017 mW only. Most of the 5,557 hold buffers that went
+sat on shift paths from the cache words, which the workload seldom writes,
+and the chains' longer wires load the same flops' outputs in functional
+mode. The power was not broken down further.

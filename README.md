@@ -27,13 +27,23 @@ release_7's databases, whose figures release_8 repeated. Release 1.0 is commit 3
 after it change only the placed-stage lane views, which no later stage
 reads, and the docs. `signoff/pending` is empty.
 
-**Open.** No item is open in `signoff/pending`. The design review's
-known weaknesses list what stays: the lanes' views give each pin a scalar
-arc, so only the top's routed ECO keeps room for slow edges at the lane
-inputs; the scan outputs keep about 17 ps of flat margin, on cells that are
-SLVT already; and each lane's 6,116 hold buffers, mostly on scan paths, are
-the first area and power to recover. Timing and power figures on the
-SRAM's typical-only view are estimates.
+**Open.** Release 1.1, which recovers the hold buffers, is under way and
+has not yet been built by `make signoff`. On main the scan chains of both
+levels are stitched again along the built tree, the lane's gates with trees
+and its input registers move up their own branches of the tree, and the
+lane inputs carry an 8 ps minimum input delay that the top must keep
+(integration notes). At the clock tree stage of release 1.0's placed
+databases these take the lane from 6,268 hold buffers to 1,053
+(lane_order_10) and the top from 5,679 to 1,257 (top_order_2); a whole lane
+built with an earlier set of them (lane_be_6) routed with 1,162 against
+release 1.0's 6,719 and passed every sign-off check but the record of
+release 1.0's figures (`runs/hold_recovery.rst`). No item is
+open in `signoff/pending`. The design review's known weaknesses list what
+stays: the lanes' views give each pin a scalar arc, so only the top's
+routed ECO keeps room for slow edges at the lane inputs; the scan outputs
+keep about 17 ps of flat margin, on cells that are SLVT already; and the
+top's remaining hold buffers sit behind its own input ports. Timing and
+power figures on the SRAM's typical-only view are estimates.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
@@ -125,6 +135,8 @@ Verilator, Icarus Verilog and Python 3.11. `make model` also needs Debian's
 | `make top-signoff` | the whole `signoff` run on the routed top |
 | `make handoff` | both levels' hand-off views (GDS, LEF, netlist, Liberty and SPEF for each corner, constraints for each mode) with a manifest of each, `HANDOFF_LANE_RUN` and `HANDOFF_TOP_RUN` naming the runs |
 | `make checks` | the project's own sign-off scripts on both final levels |
+| `make hold-buffers` | the hold buffers of the routed lane and top by class (`HOLD_LANE_ODB`, `HOLD_TOP_ODB` name other databases) |
+| `make check-lane-power` | the lane power that the top's sign-off counts, against the lane's own sign-off |
 | `make check-bad-inputs` | each own script on an input that it must fail, and the testbenches on theirs |
 | `make check-bench-bad-inputs` | the testbenches alone on their bad inputs: test controls that change too soon, and a chain head planted to take `scan_in` in functional mode |
 | `make signoff` | every level rebuilt from nothing to GDS, both `signoff` runs and the own scripts, the lane's sign-off beside the top's build and the scripts beside the top's sign-off (hours, outside CI; `SIGNOFF_LANE_CORES`, `SIGNOFF_TOP_CORES` and `FLOW_THREADS` set the cores) |
