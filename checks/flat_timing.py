@@ -364,12 +364,14 @@ def main():
     # Print the table of the sessions
     print(f"{NAME}: {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}  (ps)")
     misses = list(misses_annotation)
+    # The lanes' minimum input delay is a rule at FF, where hold binds; the
+    # slow corner's figure is printed, and its hold is judged with the rest
     for mode, corner, earliest, pin, driver in lane_inputs:
         if mode not in input_minimum:
             fail(f"{args.lane_config} gives no minimum input delay for mode {mode}")
         print(f"{NAME}: earliest lane input, {mode} {corner}: {earliest} ps after the lane's register mean "
-              f"at {pin} from {driver} (the lane is built for {input_minimum[mode]:.1f} ps)")
-        if float(earliest) < input_minimum[mode]:
+              f"at {pin} from {driver} (the lane is built for {input_minimum[mode]:.1f} ps at FF)")
+        if corner == "fast" and float(earliest) < input_minimum[mode]:
             misses.append(f"lane input {pin} {earliest} ps in {mode} {corner}, under the lane's "
                           f"{input_minimum[mode]:.1f} ps")
     for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns in results:
