@@ -70,10 +70,16 @@ repair at global route, the same 32 ECO swaps, 0 router violations, and
      - 5,800
 
 The lane's repair after global routing added 451 hold buffers to the 6,268
-of the tree stage (``RSZ-0032`` in ``5_1_grt.log``). The lane back end
-record counted 6,116 buffers in lane_be_5's routed lane with a script that
-was not kept; its scan and input classes agree within ten buffers, and the
-rest of its count is not known.
+of the tree stage (``RSZ-0032`` in ``5_1_grt.log``), and no buffer of the
+tree stage was removed later. The lane back end record's count of 6,116,
+made with a script that was not kept, matches names at the top of the
+hierarchy only: 603 more hold buffers are named inside the engines (such as
+``g_engine[3].u_engine/hold13279``), all functional, and 6,719 less 603 is
+6,116. Its class of 270 buffers that load scan and functional inputs is
+functional here, and its 4,408 on scan inputs are the 4,398 scan-only
+buffers and the 10 behind ``scan_in``. Every hold buffer of both levels is a
+``BUFx2_ASAP7_75t_R``; the top's ECO ran in swap mode and added none, and
+no hold buffer of the top lies on a path into a lane.
 
 Where the lane's skew comes from
 --------------------------------
