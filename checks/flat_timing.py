@@ -369,8 +369,8 @@ def main():
     for mode, corner, earliest, pin, driver in lane_inputs:
         if mode not in input_minimum:
             fail(f"{args.lane_config} gives no minimum input delay for mode {mode}")
-        print(f"{NAME}: earliest lane input, {mode} {corner}: {earliest} ps after the lane's register mean "
-              f"at {pin} from {driver} (the lane is built for {input_minimum[mode]:.1f} ps at FF)")
+        print(f"{NAME}: least lane input delay, {mode} {corner}: {earliest} ps after the lane's reference register's "
+              f"early clock at {pin} from {driver} (the lane is built for {input_minimum[mode]:.1f} ps at FF)")
         if corner == "fast" and float(earliest) < input_minimum[mode]:
             misses.append(f"lane input {pin} {earliest} ps in {mode} {corner}, under the lane's "
                           f"{input_minimum[mode]:.1f} ps")

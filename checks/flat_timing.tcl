@@ -331,9 +331,11 @@ report_checks -through $lane_pins -path_delay max -group_path_count 5 -endpoint_
 report_checks -through $lane_pins -path_delay min -group_path_count 5 -endpoint_path_count 1 \
   -fields { fanout slew cap } -digits 1
 
-# Measure the earliest data arrival at the lane inputs against the mean
-# clock arrival at that lane's registers: the lanes were built with this as
-# their minimum input delay, so the top must keep it
+# Measure the minimum input delay that the top gives each lane
+# A lane's constraints count an input's delay from the early clock arrival
+# at its reference register, the one nearest the mean of its registers, as
+# at_mean_arrival picks it. The same difference is read here at every lane
+# input, from the earliest data arrival at the pin's driver.
 if { ![namespace exists ::clock_arrival] } {
   source /opt/signoff/sdc.tcl
 }
@@ -342,15 +344,15 @@ dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
     foreach lane $::flat_lane_names {
       if { [string first "$lane/" [get_full_name $pin]] == 0 } {
-        dict lappend lane_registers $lane {*}[dict values $corners]
+        dict lappend lane_registers $lane [list $pin [lindex [dict values $corners] 0]]
       }
     }
   }
 }
-proc earliest_arrival { pin } {
+proc earliest_arrival { pin { edges { rise fall } } } {
   set earliest ""
   foreach vertex [$pin vertices] {
-    foreach edge { rise fall } {
+    foreach edge $edges {
       set paths [$vertex path_iterator $edge min]
       while { [$paths has_next] } {
         set arrival [[$paths next] arrival]
@@ -369,8 +371,14 @@ foreach cell $lanes {
   if { ![dict exists $lane_registers $lane] } {
     error "flat_timing: no register latency found in $lane"
   }
-  set times [dict get $lane_registers $lane]
-  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set registers [dict get $lane_registers $lane]
+  set mean [expr { [tcl::mathop::+ {*}[lmap entry $registers { lindex $entry 1 }]] / [llength $registers] }]
+  set reference [lindex [lsort -real -index 0 [lmap entry $registers {
+    list [expr { abs([lindex $entry 1] - $mean) }] [lindex $entry 0] }]] 0 1]
+  set reference_early [earliest_arrival $reference rise]
+  if { $reference_early == "" } {
+    error "flat_timing: no early clock arrival at [get_full_name $reference]"
+  }
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if { [get_property $pin lib_pin_name] == "clk" } {
       continue
@@ -385,9 +393,9 @@ foreach cell $lanes {
       if { $arrival == "" } {
         continue
       }
-      set margin [expr { $arrival - $mean }]
-      if { $earliest == "" || $margin < [lindex $earliest 0] } {
-        set earliest [list $margin [get_full_name $pin] [get_full_name $driver]]
+      set delay [expr { $arrival - $reference_early }]
+      if { $earliest == "" || $delay < [lindex $earliest 0] } {
+        set earliest [list $delay [get_full_name $pin] [get_full_name $driver]]
       }
     }
   }

@@ -483,25 +483,22 @@ input and output an external delay of 875 ps (70% of the cycle) against the
 mean clock arrival, which leaves 335 ps inside the lane after the 40 ps
 uncertainty. In shift mode every port has 2.0 ns.
 
-Every lane input also has a minimum input delay of 8 ps against the same
-mean, in both modes, and the lane is repaired for hold only beyond it. This
-is a rule that the top must keep: no data may reach a lane input sooner
-than 8 ps after the mean clock arrival at that lane's registers, at FF, in
-either mode. The figure comes from release 1.0's top (run rebuild_1, which
-rebuilt it). After its clock tree, timed at FF with the lane views and the
-placement's wire estimate, its earliest data arrival at a lane input (a top
-register's clock latency, its clock-to-output and the wire) came 11.1 ps
-after that lane's register mean in functional mode (``grp_level[24]`` of
-lane 4), and 17.0 ps after it in shift mode, where OpenSTA times only the
-152 lane inputs whose launching registers are not behind a gate held open.
-The mean is the lane's own register latency at FF (181.6 ps at the tree
-stage) added to the arrival at its clock pin. 8 ps keeps 3.1 ps below the
-earliest arrival, for the top's repair and routing after the tree, which
-were not measured for this figure. A top path that
-arrives sooner must be delayed at the top. The project's flat timing script reads the earliest arrival at
-every lane input in each mode and corner against that lane's register mean,
-and fails where one is under the minimum that it reads from the lane's
-sign-off configuration. Release 1.0's lanes were built with a minimum of 0.
+Every lane input also has a minimum input delay of 17 ps in both modes, and
+the lane is repaired for hold only beyond it. Like the maximum, it counts from
+the register nearest the mean of the lane's registers, from that register's
+early clock arrival, as the lane's constraints time it. This is a rule that
+the top must keep: at FF, in either mode, no data may reach a lane input
+sooner than 17 ps after that clock arrival. The figure comes from release
+1.0's routed top (run rebuild_1, which rebuilt it). The project's flat timing
+script read the least such delay at 27.7 ps in functional mode
+(``grp_level[29]`` of lane 4) and at 33.1 ps in shift mode (``lrate_credit``
+of lane 7), so 17 ps keeps 10.7 ps for the changes of a rebuilt top. Flat
+timing of the same top proves hold across every lane boundary at FF with 52.8
+ps to spare in functional mode and 55.5 ps in shift mode. The script reads the
+least input delay of every lane in each mode and corner and fails where one is
+under the lane's minimum at FF, which it reads from the lane's sign-off
+configuration. A top path that arrives sooner must be delayed at the top.
+Release 1.0's lanes were built with a minimum of 0.
 
 Supplies and IR drop
 --------------------

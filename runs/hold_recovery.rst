@@ -150,8 +150,7 @@ Judged at the clock tree stage
 
 Each run took rebuild_1's placed lane through the tree stage (``do-4_1_cts``)
 with the scripts of the commit under test, at 4 threads unless the table
-gives 3.
-Setup is the worst at SS and hold the worst at FF from the stage's own
+gives 3. Setup is the worst at SS and hold the worst at FF from the stage's own
 report. Chain wire is the Manhattan distance from flop to flop along the
 chains, read by a probe script from the tree stage's placement.
 
@@ -273,8 +272,8 @@ Every run held hold at FF to +10.0 ps, the repair's margin. The strict leaf
 walk of lane_order_1 spread the cache words' chains over their banks
 (7.1 um a hop against 1.5 um before), and the long wire from the last flop
 of chain 3 to ``scan_out[3]`` cost 50 ps of setup, most of which the slew
-and load repair of lane_order_2 took back. Moving the gates alone (lane_order_4)
-moved the register mean 3 to 4 ps earlier, so the input paths lost that
+and load repair of lane_order_2 took back. Moving the gates alone
+(lane_order_4) moved the register mean 3 to 4 ps earlier, so the input paths lost that
 much and 334 more input buffers came; moving the input registers' leaves
 as well (lane_order_5) more than made it up. A lower distance weight in the
 tap choice (lane_order_7) hung several leaves on one upper net, whose load
@@ -290,8 +289,8 @@ hung on ``clknet_5_4__leaf_clk`` and its flag gate on
 and the timer's 5% derates charged the whole of both paths to each other:
 the report of the path from ``entry[11]`` to ``bypass_pairs[11]`` shows
 0.0 ps of clock reconvergence pessimism removed, with the launch clock at
-192.5 ps and the capture clock at 233.3 ps. lane_order_10 moves every group only up
-its own branch, which keeps the path that it shares with its neighbours,
+192.5 ps and the capture clock at 233.3 ps. lane_order_10 moves every group
+only up its own branch, which keeps the path that it shares with its neighbours,
 and the functional buffers fell from 607 to 151. Its input buffers rose
 from 748 to 821, because a leaf can then go no earlier than its branch
 allows.
@@ -340,27 +339,36 @@ them.
 Lane input budget
 -----------------
 
-A probe script (not committed) timed rebuild_1's top after its tree at FF,
-with the lane views and the placement's wire estimate, and read the earliest
-data arrival at every lane input against that lane's clock pin plus the
-lane's own mean register latency at FF (181.6 ps). In functional mode the
-earliest was 11.1 ps (``grp_level[24]`` of lane 4); 82 of the 2,884 timed
-lane inputs came sooner than 20 ps and 350 sooner than 30 ps. In shift mode
-it was 17.0 ps, over the 152 inputs that OpenSTA times there. The lanes'
-minimum input delay is 8 ps, which keeps 3.1 ps below the earliest arrival
-for the top's later repair and routing. The rule is written in the
-integration notes. ``flat_timing`` now reads the earliest arrival at every
-lane input in each mode and corner against that lane's register mean and
-fails under the minimum of the lane's sign-off configuration; it has not yet
-run on a routed top, and its crossing paths, which it already reported,
-prove hold across every lane boundary.
+A probe script (not committed) first timed rebuild_1's top after its tree at
+FF, with the lane views and the placement's wire estimate, against each lane's
+clock pin plus the lane's mean register latency at FF (181.6 ps). The earliest
+lane input came 11.1 ps after that mean in functional mode (``grp_level[24]``
+of lane 4) and 17.0 ps in shift mode, over the 152 inputs that OpenSTA times
+there; 82 of the 2,884 timed inputs came sooner than 20 ps.
 
-lane_order_3 to lane_order_5 and lane_be_6 used 20 ps, before this
-measurement, and lane_order_8 to lane_order_10 used 10 ps. An input path in the
-lane pays the 5% derates on both the reference register's clock and its own
-register's clock, about 19 ps at FF with no credit for a shared path, so each
-ps of minimum takes about 33 input buffers out of a lane (lane_order_5
-against lane_order_6, and lane_order_8).
+``flat_timing`` then read rebuild_1's routed top with its lanes at FF. Against
+the mean of each lane's registers the earliest arrival was 3.3 ps in
+functional mode. The lane's constraints, however, count an input's delay from
+the early clock arrival at the register nearest that mean, about 5% earlier
+than its mean arrival, so the script now reads the same quantity: the least input delay
+was 27.7 ps in functional mode (``grp_level[29]`` of lane 4, from
+``_0965_/Y``) and 33.1 ps in shift mode (``lrate_credit`` of lane 7). Hold
+across the lane boundaries had 52.8 ps and 55.5 ps to spare, and the run (fast
+corner only, both modes) passed. The lanes' minimum input delay is 17 ps,
+which keeps 10.7 ps for the changes of a rebuilt top. The rule is written in the integration notes, and the script fails
+where a lane's least input delay at FF is under it. At SS the figure is
+printed and not judged, because hold binds at FF and every path at SS is timed
+with the rest.
+
+lane_order_3 to lane_order_5 and lane_be_6 used 20 ps and lane_order_8 to
+lane_order_10 used 10 ps, before this measurement, and lane_order_11 took
+lane_order_10's settings with a minimum of 0 (3 threads): 1,376 hold buffers
+at the tree stage.
+
+An input path in the lane pays the 5% derates on both the reference register's
+clock and its own register's clock, about 19 ps at FF with no credit for a
+shared path, so each ps of minimum takes about 33 input buffers out of a lane
+(lane_order_5 against lane_order_6, and lane_order_8).
 
 Repair margins
 --------------

@@ -15,11 +15,11 @@ model = ["tests/fakeram_256x64.sv"]
 
 # Lane ports: each is registered at its pin, and the top keeps 875 ps of the
 # cycle for its own flop and up to 560 um of wire. No input arrives sooner
-# than 8 ps after the lane's register mean (integration notes).
+# than 17 ps after the lane's reference clock (integration notes).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.008, 0.875]
+input_ns = [0.017, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -28,7 +28,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.008, 2.0]
+input_ns = [0.017, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

@@ -23,13 +23,14 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the lane's registers
-# The top brings no input sooner than 8 ps after that mean at FF, in
-# either mode (Cuero-RDO integration notes, section Lane port budgets).
+# The top brings no input sooner than 17 ps after the early clock at the
+# register nearest that mean, at FF in either mode (Cuero-RDO integration
+# notes, section Lane port budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set lane_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 875 $lane_inputs
-set_input_delay {*}$outside -min 8 $lane_inputs
+set_input_delay {*}$outside -min 17 $lane_inputs
 set_output_delay {*}$outside -max 875 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

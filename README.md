@@ -31,7 +31,7 @@ reads, and the docs. `signoff/pending` is empty.
 has not yet been built by `make signoff`. On main the scan chains of both
 levels are stitched again along the built tree, the lane's gates with trees
 and its input registers move up their own branches of the tree, and the
-lane inputs carry an 8 ps minimum input delay that the top must keep
+lane inputs carry a 17 ps minimum input delay that the top must keep
 (integration notes). At the clock tree stage of release 1.0's placed
 databases these take the lane from 6,268 hold buffers to 1,053
 (lane_order_10) and the top from 5,679 to 1,257 (top_order_2); a whole lane
