@@ -584,3 +584,23 @@ is the placer's estimate of overflowed tiles.
      - 0 router violations; SIGNOFF FAIL with 27 passed, only ``record`` failed (figures differ from release 1.0's record); DRC, LVS, IR 0.54%, power 53.198 mW pass
      - 9,496.6
      - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_11
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane: lane_order_10 with a 0 ps input minimum (3 threads); 1,376 hold buffers
+     - +22.5
+     - 0
+     - +10.0
+     -
+     - not run
+     -
+     - `hold recovery <hold_recovery.rst>`_
+   * - rebuild_1 flat
+     - both
+     - ``checks/flat_timing.py`` on rebuild_1's routed top and lane, fast corner, both modes, with the script of commit 04c8f5a (then judging an 8 ps minimum)
+     -
+     - 0
+     - +5.5 func, +7.9 shift at FF; lane boundaries +52.8 and +55.5
+     -
+     - PASS; least lane input delay 27.7 ps (func) and 33.1 ps (shift)
+     -
+     - `hold recovery <hold_recovery.rst>`_

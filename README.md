@@ -34,7 +34,7 @@ and its input registers move up their own branches of the tree, and the
 lane inputs carry a 17 ps minimum input delay that the top must keep
 (integration notes). At the clock tree stage of release 1.0's placed
 databases these take the lane from 6,268 hold buffers to 1,053
-(lane_order_10) and the top from 5,679 to 1,257 (top_order_2); a whole lane
+(lane_order_10, at a 10 ps input minimum) and the top from 5,679 to 1,257 (top_order_2); a whole lane
 built with an earlier set of them (lane_be_6) routed with 1,162 against
 release 1.0's 6,719 and passed every sign-off check but the record of
 release 1.0's figures (`runs/hold_recovery.rst`). No item is
