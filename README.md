@@ -14,18 +14,19 @@ model's.
 
 ![cuero_rdo routed, release_7](runs/images/cuero_rdo_routed.png)
 
-**Status: both levels are signed off.** `make signoff` in a fresh clone of
-commit 32fb272 with an empty build folder (run `release_8`) rebuilt the lane
-and the top from RTL to GDS and gave `SIGNOFF PASS rdo_lane` (28 passed)
-and `SIGNOFF PASS cuero_rdo` (29 passed), with every own script
-passing, flat timing included (+17.5 ps at SS). Its figures equal the
-record in `runs/signoff.csv` and the table below. The top meets setup by
-+26.2 ps at SS and hold by +5.5 ps at FF, has no pin over the slew limit
-and 0 router violations, and passes LVS, DRC and IR drop (1.71% and 1.64%).
-`signoff run --release` had passed both levels at commit 93ccfd7 on
-release_7's databases, whose figures release_8 repeated. Release 1.0 is commit 32fb272 (`runs/release.rst`); the commits
-after it change only the placed-stage lane views, which no later stage
-reads, and the docs. `signoff/pending` is empty.
+**Status: release 1.0 (commit 32fb272) is signed off at both levels.**
+`make signoff` in a fresh clone of commit 32fb272 with an empty build
+folder (run `release_8`) rebuilt the lane and the top from RTL to GDS and
+gave `SIGNOFF PASS rdo_lane` (28 passed) and `SIGNOFF PASS cuero_rdo` (29
+passed), with every own script passing, flat timing included (+17.5 ps at
+SS). Its figures equal the record in `runs/signoff.csv` and the table
+below. The top meets setup by +26.2 ps at SS and hold by +5.5 ps at FF, has
+no pin over the slew limit and 0 router violations, and passes LVS, DRC and
+IR drop (1.71% and 1.64%). `signoff run --release` had passed both levels
+at commit 93ccfd7 on release_7's databases, whose figures release_8
+repeated. A checkout of 32fb272 rebuilds release 1.0 with `make signoff`
+(`runs/release.rst`); the commits after it are release 1.1's work, below,
+and main has not been signed off as a whole.
 
 **Open.** Release 1.1, which recovers the hold buffers, is under way and
 has not yet been built by `make signoff`. On main the scan chains of both
@@ -34,16 +35,16 @@ and its input registers move up their own branches of the tree, and the
 lane inputs carry a 17 ps minimum input delay that the top must keep
 (integration notes). At the clock tree stage of release 1.0's placed
 databases these take the lane from 6,268 hold buffers to 1,053
-(lane_order_10, at a 10 ps input minimum) and the top from 5,679 to 1,257 (top_order_2); a whole lane
-built with an earlier set of them (lane_be_6) routed with 1,162 against
-release 1.0's 6,719 and passed every sign-off check but the record of
-release 1.0's figures (`runs/hold_recovery.rst`). No item is
-open in `signoff/pending`. The design review's known weaknesses list what
-stays: the lanes' views give each pin a scalar arc, so only the top's
-routed ECO keeps room for slow edges at the lane inputs; the scan outputs
-keep about 17 ps of flat margin, on cells that are SLVT already; and the
-top's remaining hold buffers sit behind its own input ports. Timing and
-power figures on the SRAM's typical-only view are estimates.
+(lane_order_10, at a 10 ps input minimum) and the top from 5,679 to 1,257
+(top_order_2); a whole lane built with an earlier set of them (lane_be_6)
+routed with 1,162 against release 1.0's 6,719 and passed every sign-off
+check but the record of release 1.0's figures (`runs/hold_recovery.rst`).
+No item is open in `signoff/pending`. The design review's known weaknesses
+list what stays: the lanes' views give each pin a scalar arc, so only the
+top's routed ECO keeps room for slow edges at the lane inputs; the scan
+outputs keep about 17 ps of flat margin, on cells that are SLVT already;
+and the top's remaining hold buffers sit behind its own input ports. Timing
+and power figures on the SRAM's typical-only view are estimates.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
