@@ -217,6 +217,27 @@ proc scan_order::prune { name } {
   }
 }
 
+# Start a chain where its ends lie nearest its pins
+# The walk is cut open at the pair of neighbours nearest the input and
+# output pins, so that neither pin has a long wire to its flop: an output
+# pin is timed in functional mode too. Only the hop from the walk's end back
+# to its start is out of the tree's order.
+proc scan_order::cut_open { order in_point out_point } {
+  set centres [lmap flop $order { centre $flop }]
+  set count [llength $order]
+  set best 0
+  set best_cost ""
+  for { set index 0 } { $index < $count } { incr index } {
+    set cost [expr { [distance $in_point [lindex $centres $index]]
+      + [distance [lindex $centres [expr { ($index + $count - 1) % $count }]] $out_point] }]
+    if { $best_cost == "" || $cost < $best_cost } {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  return [concat [lrange $order $best end] [lrange $order 0 [expr { $best - 1 }]]]
+}
+
 proc scan_order::output_net { flop } {
   variable block
   set iterm [$flop findITerm QN]
@@ -331,27 +352,7 @@ dict for {clock entry} $scan_chains {
     utl::error FLW 944 "scan order: the walk of $clock reached [llength $order] of [llength $flops] flops"
   }
 
-  # Start a lone chain where its ends lie nearest its pins
-  # The walk is cut open at the pair of neighbours nearest the input and
-  # output pins, so that neither pin has a long wire to its flop. Only the
-  # hop from the walk's end back to its start is out of the tree's order.
   set count [llength $numbers]
-  if { $count == 1 } {
-    set in_point [scan_order::port_location [format $in_format [lindex $numbers 0]]]
-    set out_point [scan_order::port_location [format $out_format [lindex $numbers 0]]]
-    set centres [lmap flop $order { scan_order::centre $flop }]
-    set best 0
-    set best_cost ""
-    for { set index 0 } { $index < [llength $order] } { incr index } {
-      set cost [expr { [scan_order::distance $in_point [lindex $centres $index]]
-        + [scan_order::distance [lindex $centres [expr { ($index + [llength $centres] - 1) % [llength $centres] }]] $out_point] }]
-      if { $best_cost == "" || $cost < $best_cost } {
-        set best $index
-        set best_cost $cost
-      }
-    }
-    set order [concat [lrange $order $best end] [lrange $order 0 [expr { $best - 1 }]]]
-  }
 
   # Give each segment the port pair nearest its ends
   set segments {}
@@ -383,6 +384,8 @@ dict for {clock entry} $scan_chains {
   # Stitch each chain from its input buffer's net to its output buffer
   foreach pair [lsort -integer -index 0 $pairs] {
     lassign $pair number segment
+    set segment [scan_order::cut_open $segment [scan_order::port_location [format $in_format $number]] \
+      [scan_order::port_location [format $out_format $number]]]
     set source [$scan_order::block findNet scan_chain_${number}_in]
     if { $source == "NULL" } {
       utl::error FLW 945 "scan order: no net scan_chain_${number}_in"

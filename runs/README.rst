@@ -604,3 +604,23 @@ is the placer's estimate of overflowed tiles.
      - PASS; least lane input delay 27.7 ps (func) and 33.1 ps (shift)
      -
      - `hold recovery <hold_recovery.rst>`_
+   * - top_order_3
+     - ``cuero_rdo``
+     - clock tree stage from rebuild_1's placed top with lane_be_6's views (4 threads); 1,257 hold buffers, worst path lane 7's ``scan_out[1]``
+     - -165.4
+     -
+     - +10.0
+     -
+     - not run
+     -
+     - `hold recovery <hold_recovery.rst>`_
+   * - lane_order_12
+     - ``rdo_lane``
+     - clock tree stage from rebuild_1's placed lane with main's settings: taps up each branch, 17 ps input minimum, every chain cut open nearest its pins; 758 hold buffers
+     - +49.2
+     - 0
+     - +10.0
+     -
+     - not run
+     - 9,464.3
+     - `hold recovery <hold_recovery.rst>`_

@@ -267,6 +267,16 @@ chains, read by a probe script from the tree stage's placement.
      - 1,053
      - +22.5
      - 38.2 mm
+   * - lane_order_12
+     - every move up its own branch, a 17 ps minimum, and every chain cut
+       open at the neighbours nearest its pins
+     - 79
+     - 522
+     - 6
+     - 151
+     - 758
+     - +49.2
+     -
 
 Every run held hold at FF to +10.0 ps, the repair's margin. The strict leaf
 walk of lane_order_1 spread the cache words' chains over their banks
@@ -327,9 +337,24 @@ The same order at the top, judged on rebuild_1's placed top (3 threads):
      - 957
      - 1,257
      - -67.6
+   * - top_order_3
+     - top_order_2 timed with lane_be_6's views (4 threads)
+     - 300
+     - 957
+     - 1,257
+     - -165.4
 
 In top_order_1 chain 4 ended about 700 ps of wire from ``scan_out[4]``,
-which its functional output budget cannot take. The top's setup miss at the
+which its functional output budget cannot take. top_order_3 found the same
+fault inside the lanes: lane_be_6's view gives lane 7 a clock-to-output of
+535.3 ps at SS on ``scan_out[1]``, because each lane chain ended wherever its
+segment of the walk ended, and the top's path from that pin to its own
+``scan_out[1]`` missed setup by 165.4 ps. Every chain, the lanes' too, is now
+cut open at the neighbours nearest its pins. lane_order_12, main's lane
+settings with that cut and the 17 ps minimum, had +49.2 ps of setup at the
+tree stage, its worst path once more from ``lrate_engine[1]`` to its pin as
+in release 1.0, with 758 hold buffers (79 scan only, 522 input, 6 both, 151
+functional) and 9,464.3 um2 of cells. No top was timed with such a lane. The top's setup miss at the
 tree stage is release 1.0's own, which its repair after global routing
 closes (+4.3 ps in release_8). The top's functional buffers sit mostly on
 the paths from its own input ports (``coef_level`` 773, ``coef_tag`` 115,
