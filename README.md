@@ -34,17 +34,17 @@ levels are stitched again along the built tree, the lane's gates with trees
 and its input registers move up their own branches of the tree, and the
 lane inputs carry a 17 ps minimum input delay that the top must keep
 (integration notes). At the clock tree stage of release 1.0's placed
-databases these take the lane from 6,268 hold buffers to 1,053
-(lane_order_10, at a 10 ps input minimum) and the top from 5,679 to 1,257
-(top_order_2); a whole lane built with an earlier set of them (lane_be_6)
-routed with 1,162 against release 1.0's 6,719 and passed every sign-off
-check but the record of release 1.0's figures (`runs/hold_recovery.rst`).
-No item is open in `signoff/pending`. The design review's known weaknesses
-list what stays: the lanes' views give each pin a scalar arc, so only the
-top's routed ECO keeps room for slow edges at the lane inputs; the scan
-outputs keep about 17 ps of flat margin, on cells that are SLVT already;
-and the top's remaining hold buffers sit behind its own input ports. Timing
-and power figures on the SRAM's typical-only view are estimates.
+databases these take the lane from 6,268 hold buffers to 758
+(lane_order_12) and the top from 5,679 to 1,257 (top_order_2); a whole lane
+built with an earlier set of them (lane_be_6) routed with 1,162 against
+release 1.0's 6,719 and passed every sign-off check but the record of
+release 1.0's figures (`runs/hold_recovery.rst`). No item is open in
+`signoff/pending`. The design review's known weaknesses list what stays:
+the lanes' views give each pin a scalar arc, so only the top's routed ECO
+keeps room for slow edges at the lane inputs; the scan outputs keep about
+17 ps of flat margin, on cells that are SLVT already; and the top's
+remaining hold buffers sit behind its own input ports. Timing and power
+figures on the SRAM's typical-only view are estimates.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
