@@ -155,6 +155,8 @@ check-bad-inputs: check-bench-bad-inputs
 	  $(CHECKS_OPENROAD) checks/outline.tcl)
 	$(call checks_bad,lane_power,over 0.5 mW above the lane's 40.00 mW,$(PYTHON) checks/lane_power.py \
 	  --lane-report tests/cases/check_lane_power_report.json)
+	$(call checks_bad,power_classes,line 3: total 'nan-watts' is not a number,$(PYTHON) checks/power_classes.py \
+	  tests/cases/check_power_classes.tsv)
 	@mkdir -p $(CHECKS_BAD) && : > $(CHECKS_BAD)/empty.odb
 	$(call checks_bad,hold_buffers,cannot read $(CHECKS_BAD)/empty.odb,env HOLD_ODB=$(CHECKS_BAD)/empty.odb \
 	  HOLD_LEVEL=lane $(CHECKS_OPENROAD) flow/hold_buffers.tcl)
@@ -235,3 +237,10 @@ signoff:
 	@$(MAKE) --no-print-directory -j3 signoff-steps
 	@checks/summary.sh $(CHECKS_RESULTS) build_rdo_lane build_cuero_rdo signoff_rdo_lane lane_power \
 	  signoff_cuero_rdo four_state scan_shift flat_timing vt_mix outline netlist_bench
+
+# Power of one level by class of cell (SRAMs, clock tree, clock gates, flops,
+# hold buffers, the rest), from a sign-off run's per-instance table
+POWER_TABLE ?= build/signoff/rdo_lane/power/instances.tsv
+.PHONY: power-classes
+power-classes:
+	$(PYTHON) checks/power_classes.py $(POWER_TABLE)

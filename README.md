@@ -137,6 +137,7 @@ Verilator, Icarus Verilog and Python 3.11. `make model` also needs Debian's
 | `make handoff` | both levels' hand-off views (GDS, LEF, netlist, Liberty and SPEF for each corner, constraints for each mode) with a manifest of each, `HANDOFF_LANE_RUN` and `HANDOFF_TOP_RUN` naming the runs |
 | `make checks` | the project's own sign-off scripts on both final levels |
 | `make hold-buffers` | the hold buffers of the routed lane and top by class (`HOLD_LANE_ODB`, `HOLD_TOP_ODB` name other databases) |
+| `make power-classes` | a level's sign-off power by class of cell, from its run's `power/instances.tsv` (`POWER_TABLE`) |
 | `make check-lane-power` | the lane power that the top's sign-off counts, against the lane's own sign-off |
 | `make check-bad-inputs` | each own script on an input that it must fail, and the testbenches on theirs |
 | `make check-bench-bad-inputs` | the testbenches alone on their bad inputs: test controls that change too soon, and a chain head planted to take `scan_in` in functional mode |
