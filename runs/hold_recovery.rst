@@ -486,3 +486,121 @@ The power fell by 0.017 mW only. Most of the 5,557 hold buffers that went
 sat on shift paths from the cache words, which the workload seldom writes,
 and the chains' longer wires load the same flops' outputs in functional
 mode. The power was not broken down further.
+
+Release 1.1: release_9
+----------------------
+
+release_9 is ``make signoff FLOW_THREADS=8 SIGNOFF_TOP_CORES=10
+SIGNOFF_RUN_ARGS=--record`` in a fresh clone of commit ``88edcb5`` with an
+empty ``build/`` (release record). Its lane is main's settings built whole for
+the first time: the scan order with every chain cut open nearest its pins, the
+gates and input leaves moved up their own branches, and the 17 ps input
+minimum. Figures from the flow's own reports, ``flow/hold_buffers.tcl`` on
+the stage databases and the lane's sign-off, against release 1.0's lane
+(rebuild_1, which rebuilt it, and the record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - release_9
+   * - hold buffers after the tree
+     - 6,268
+     - 1,005 (scan only 84, input 714, both 5, functional 202)
+   * - hold buffers routed: scan only, input, both, functional
+     - 4,398, 1,262, 10, 1,049 (6,719)
+     - 84, 732, 5, 269 (1,090)
+   * - repair after global routing
+     - 451 hold buffers inserted
+     - 85 hold buffers inserted
+   * - cells routed
+     - 70,297
+     - 64,683
+   * - cell area routed
+     - 9,900.3 um2, 56.2% of the core
+     - 9,491.8 um2, 54.7%
+   * - SLVT share
+     - 7.2%
+     - 7.9%
+   * - setup at SS, hold at FF, final report
+     - +70.9 ps, +6.5 ps
+     - +58.9 ps, +8.3 ps
+   * - setup, hold, sign-off
+     - +74.3 ps, +6.5 ps
+     - +56.5 ps, +5.8 ps
+   * - clock skew, port skew, clock slew (sign-off, SS)
+     - 114 ps (lane back end record), 41.5 ps, 35.8 ps
+     - 71.9 ps, 43.3 ps, 34.0 ps
+   * - routed wire, router violations
+     - 465,548 um, 0
+     - 475,287 um, 0
+   * - IR drop, ``VDD`` and ``VSS``
+     - 0.54%, 0.47%
+     - 0.54%, 0.47%
+   * - power at the sustained workload
+     - 53.215 mW
+     - 53.219 mW
+
+The lane's sign-off gave SIGNOFF PASS rdo_lane with 27 checks passed
+(``record`` not applicable in a recording run), and wrote the figures above
+to ``runs/signoff.csv``. Its worst hold path runs from ``scan_in[2]`` into a
+cache word's SI; its worst setup path is the output ``lrate_engine[1]``.
+
+Power
+~~~~~
+
+The lane's power did not fall. ``checks/power_classes.py`` sorted the
+per-instance table of two power runs by class of cell: release_9's sign-off,
+and ``signoff run signoff/rdo_lane.toml --only power`` in the clone of
+commit ``32fb272`` over rebuild_1's routed lane, which gave 53.215 mW as the
+record does. The SRAMs' ``power.macro_mw`` (3.0 mW each, 24 mW a lane) is
+not in the table and is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (rebuild_1)
+     - release_9
+     - Change
+   * - SRAMs (Liberty part)
+     - 18.384 mW
+     - 18.381 mW
+     - -0.003 mW
+   * - clock tree buffers
+     - 4.724 mW (1,029 cells)
+     - 4.787 mW (1,038 cells)
+     - +0.063 mW
+   * - clock gates
+     - 0.428 mW
+     - 0.430 mW
+     - +0.002 mW
+   * - flops
+     - 2.773 mW
+     - 2.777 mW
+     - +0.004 mW
+   * - hold buffers
+     - 0.127 mW (6,719 cells)
+     - 0.052 mW (1,090 cells)
+     - -0.075 mW
+   * - logic and other buffers
+     - 2.779 mW
+     - 2.791 mW
+     - +0.012 mW
+   * - the table's cells
+     - 29.215 mW
+     - 29.219 mW
+     - +0.004 mW
+
+The hold buffers drew 0.24% of release 1.0's lane, 0.019 uW each on
+average. Most of them delay shift paths into the cache words and paths from
+the lane inputs, and so low a figure means that those paths switch seldom in
+the workload run. Removing 5,629 of
+them saved 0.075 mW. The clock tree, whose nets switch every cycle, has nine
+buffers more in release_9, whose tree was built with the gates and the input
+leaves moved up their branches, and its 0.063 mW more took up most of that
+saving. Where in the tree the nine buffers were added was not read. The
+lane's power is 80% SRAMs and 9% clock tree, and neither was a subject of
+this release. The target "lower than release 1.0's" is
+missed by 0.004 mW (``signoff/pending``).
