@@ -624,3 +624,23 @@ is the placer's estimate of overflowed tiles.
      - not run
      - 9,464.3
      - `hold recovery <hold_recovery.rst>`_
+   * - release_9 lane
+     - ``rdo_lane``
+     - routed, GDS and sign-off from a clean clone of commit 88edcb5 (``make signoff``); 1,090 hold buffers, 64,683 cells; SIGNOFF PASS, also with ``--release`` at commit 2595217
+     - +58.9 (final report), +56.5 (sign-off)
+     - 0
+     - +8.3 (final report), +5.8 (sign-off)
+     - 0 at global route
+     - 0 router violations; DRC, LVS, IR 0.54% pass; 53.219 mW
+     - 9,491.8
+     - `release runs <release.rst>`_, `hold recovery <hold_recovery.rst>`_
+   * - release_9 top
+     - ``cuero_rdo``
+     - routed, ECO, GDS and views on release_9's lane; 1,308 hold buffers, 44,217 cells
+     - -68.7 (final report), at ``scan_out[2]`` from lane 7
+     - -68.7
+     - +5.0
+     - 0 at global route
+     - 0 router violations; sign-off in the release record
+     - 8,040.5
+     - `release runs <release.rst>`_, `hold recovery <hold_recovery.rst>`_

@@ -345,6 +345,102 @@ databases, which release_8 rebuilt to the same figures; between the two
 commits only the summary script of ``make signoff``, its bad input and the
 docs changed.
 
+release_9
+---------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_TOP_CORES=10 SIGNOFF_RUN_ARGS=--record``
+started at 04:06 in a fresh clone of commit ``88edcb5`` (release 1.1's
+work) with its own empty ``build/``, pinned to 15 cores. It rebuilt both
+levels from RTL with no stage kept. ``--record`` let each sign-off run write
+its figures, so that the lane's ``--release`` could follow without another
+whole run; only the lane's figures were committed (commit ``2595217``).
+Beside it ran, on the same cores: from 06:43 to 07:05 the lane's power
+check alone on rebuild_1's lane (``--only power``, 4 jobs), and from 07:18
+to 08:10 the lane's ``--release`` run (4 jobs), both during the top's global
+and detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``build_rdo_lane``
+     - PASS: 64,683 cells, 9,491.8 um2 of logic, 54.7% utilization, 7.9%
+       SLVT; setup +58.9 ps and hold +8.3 ps in the flow's final report;
+       1,090 hold buffers
+   * - ``build_cuero_rdo``
+     - PASS as a build: global route -3.9 ps and 0 slew pins after five
+       rounds; 0 router violations; 6 ECO swaps; 44,217 cells, 8,040.5 um2
+       of logic, 13.6% SLVT; 1,308 hold buffers. The final report misses
+       setup by 68.7 ps at SS (below).
+   * - ``signoff_rdo_lane``
+     - SIGNOFF PASS rdo_lane: 27 passed (``record`` not applicable in a
+       recording run)
+   * - ``lane_power``
+     - PASS: the top counts each lane at 53.5 mW against the lane's
+       53.219 mW
+   * - ``signoff_cuero_rdo``
+     - TOP_SIGNOFF_RESULT
+   * - own scripts
+     - OWN_SCRIPTS_RESULT
+
+Then ``signoff run signoff/rdo_lane.toml --release -j 4`` ran in the same
+clone at commit ``2595217``, which adds only the lane's figures to
+``runs/signoff.csv``::
+
+    SIGNOFF PASS rdo_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+That is the lane of release 1.1: built at commit ``88edcb5`` and judged at
+commit ``2595217`` (excerpt ``runs/excerpts/release_9_rdo_lane_release.txt``).
+The lane's figures against release 1.0's are in the hold recovery record
+(section Release 1.1).
+
+The top's miss
+~~~~~~~~~~~~~~
+
+The top's final report (``6_top_timing.rpt``) misses setup at SS on one
+endpoint, the port ``scan_out[2]``, launched by lane 7 in functional mode:
+
+.. code-block:: text
+
+                   434.0  434.0   clock network delay (propagated)
+           43.8    0.0  434.0 ^ g_lane[7].u_lane/clk (rdo_lane)
+       1   32.4  495.5  929.5 v g_lane[7].u_lane/scan_out[2] (rdo_lane)
+       1   13.9   25.5  955.0 v output575_launch/Y (BUFx12f_ASAP7_75t_SL)
+       1   23.7   65.3 1020.3 v wire5973/Y (BUFx16f_ASAP7_75t_SL)
+       1   20.9   60.6 1080.9 v wire5972/Y (BUFx16f_ASAP7_75t_SL)
+       1   27.9  144.8 1225.7 v output575_repeater/Y (BUFx12f_ASAP7_75t_SL)
+       1   28.1   63.5 1289.2 v output575/Y (BUFx6f_ASAP7_75t_SL)
+                  642.8 1892.8   clock network delay (propagated)
+                  -40.0 1852.8   clock uncertainty
+                 -625.0 1227.8   output external delay
+                         -68.7   slack (VIOLATED)
+
+The other three chains' outputs met it: ``scan_out[0]`` +9.5 ps,
+``scan_out[1]`` +22.3 ps and ``scan_out[3]`` +37.0 ps. The ECO had no
+faster flavour left on the path, which is SLVT from the lane pin on.
+
+The cause is in the lane. The scan order cuts each chain open at the
+neighbour pair nearest its pins, and chain 2's tail fell on a cache word of
+engine 1, ``u_cache.g_bank[1].g_word[19].word[29]``, whose output reaches
+``scan_out[2]`` through two wire buffers: at SS, with the lane's routed
+parasitics, the path from its clock pin to the port takes 235.5 ps, against
+139 to 173 ps for the other three chains' tails (a probe in OpenSTA on the
+lane's final database, its views' SDC and SPEF). The lane's view gives the
+pin 460 to 692 ps against 365 to 611 ps for the other scan outputs. The
+lane's own sign-off passes the pin, because its constraints give every
+output 875 ps outside the lane (section Lane port budgets of the integration
+notes), while a scan output goes on to a top port with 625 ps outside the
+top, after 367 ps of the top's buffers and wire at SS.
+
+Release 1.0 passed the same path class with 17.5 ps of flat margin; its
+lane's slow view gave the four scan outputs 393 to 656 ps. The fix, not yet built, is in
+the lane: give the scan outputs in functional mode the budget that the top
+leaves them, derived from the routed top as the 17 ps input minimum was, so
+that the lane's repair holds each tail's path to it, and let the scan order
+choose each tail by its distance to the pin. Each needs a lane build and a top built
+on its views.
+
 Step times
 ----------
 
