@@ -380,9 +380,9 @@ and detailed route.
      - PASS: the top counts each lane at 53.5 mW against the lane's
        53.219 mW
    * - ``signoff_cuero_rdo``
-     - TOP_SIGNOFF_RESULT
+     - still running when this record was written
    * - own scripts
-     - OWN_SCRIPTS_RESULT
+     - four_state PASS; the rest still running when this record was written
 
 Then ``signoff run signoff/rdo_lane.toml --release -j 4`` ran in the same
 clone at commit ``2595217``, which adds only the lane's figures to
