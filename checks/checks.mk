@@ -238,7 +238,7 @@ signoff:
 	@checks/summary.sh $(CHECKS_RESULTS) build_rdo_lane build_cuero_rdo signoff_rdo_lane lane_power \
 	  signoff_cuero_rdo four_state scan_shift flat_timing vt_mix outline netlist_bench
 
-# Power of one level by class of cell (SRAMs, clock tree, clock gates, flops,
+# Power of one level by class of cell (macros, clock tree, clock gates, flops,
 # hold buffers, the rest), from a sign-off run's per-instance table
 POWER_TABLE ?= build/signoff/rdo_lane/power/instances.tsv
 .PHONY: power-classes

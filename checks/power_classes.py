@@ -10,7 +10,7 @@ NAME = "power_classes"
 
 # First match wins: (class, pattern on the instance name, pattern on the cell)
 CLASSES = [
-    ("sram", None, r"^fakeram"),
+    ("macros", None, r"^(fakeram|rdo_lane$)"),
     ("fill and taps", r"^(FILLER|TAP_|PHY_EDGE)", None),
     ("clock tree", r"(^|/)(clkbuf|clkload)", None),
     ("clock gates", None, r"^ICG"),
@@ -68,7 +68,7 @@ def main():
     for name, _, _ in CLASSES:
         print(f"{NAME}: {name}: {counts[name]} instances, {watts[name] * 1e3:.3f} mW")
     print(f"{NAME}: cells of the table: {sum(watts.values()) * 1e3:.3f} mW "
-          "(the sign-off's figure adds power.macro_mw for each SRAM)")
+          "(the sign-off's figure adds power.macro_mw for each macro: SRAM or lane)")
     print(f"CHECK {NAME} PASS")
 
 

@@ -604,3 +604,83 @@ saving. Where in the tree the nine buffers were added was not read. The
 lane's power is 80% SRAMs and 9% clock tree, and neither was a subject of
 this release. The target "lower than release 1.0's" is
 missed by 0.004 mW (``signoff/pending``).
+
+The top
+~~~~~~~
+
+release_9's top was built on release_9's lane views. Its hold buffers by
+class (``flow/hold_buffers.tcl``), against release 1.0's (rebuild_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0: scan only, functional, total
+     - release_9: scan only, functional, total
+   * - after the tree
+     - 4,719, 960, 5,679
+     - 290, 962, 1,252
+   * - after global routing
+     - 4,783, 1,017, 5,800
+     - 305, 1,003, 1,308
+   * - routed
+     - 4,783, 1,017, 5,800
+     - 305, 1,003, 1,308
+
+None loads a lane input in either run. The functional ones sit mostly behind
+the top's own input ports, whose minimum input delay is 0 in the
+specification. The top routed with 44,217 cells against 49,083 and 8,040.5
+um2 of logic against 8,417.3.
+
+Its setup, however, is missed: -68.7 ps at SS in the final report, on the
+port ``scan_out[2]``, which lane 7's chain 2 drives. The tail that the scan
+order chose for lane chain 2 is a cache word 235.5 ps from the pin, and the
+lane's constraints did not hold that path to what the top leaves it (release
+record, section The top's miss).
+
+Against the targets
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - release_9
+     - Met
+   * - hold buffers in each lane, at most 1,500
+     - 6,719
+     - 1,090
+     - yes
+   * - hold buffers at the top, at most a quarter of release 1.0's (1,450)
+     - 5,800
+     - 1,308
+     - yes
+   * - cells after routing, lane
+     - 70,297
+     - 64,683
+     - yes
+   * - cells after routing, top
+     - 49,083
+     - 44,217
+     - yes
+   * - sign-off power, lane, lower than release 1.0's
+     - 53.215 mW
+     - 53.219 mW
+     - no, by 0.004 mW (``signoff/pending``)
+   * - sign-off power, top, lower than release 1.0's
+     - 451.144 mW
+     - TOP_POWER
+     - TOP_POWER_MET
+   * - SIGNOFF PASS, lane
+     - yes
+     - yes, also with ``--release``
+     - yes
+   * - SIGNOFF PASS, top
+     - yes
+     - TOP_VERDICT
+     - no
+   * - own scripts
+     - all pass
+     - OWN_SCRIPTS
+     - OWN_MET
