@@ -26,25 +26,29 @@ IR drop (1.71% and 1.64%). `signoff run --release` had passed both levels
 at commit 93ccfd7 on release_7's databases, whose figures release_8
 repeated. A checkout of 32fb272 rebuilds release 1.0 with `make signoff`
 (`runs/release.rst`); the commits after it are release 1.1's work, below,
-and main has not been signed off as a whole.
+and main's top has not been signed off.
 
-**Open.** Release 1.1, which recovers the hold buffers, is under way and
-has not yet been built by `make signoff`. On main the scan chains of both
-levels are stitched again along the built tree, the lane's gates with trees
-and its input registers move up their own branches of the tree, and the
-lane inputs carry a 17 ps minimum input delay that the top must keep
-(integration notes). At the clock tree stage of release 1.0's placed
-databases these take the lane from 6,268 hold buffers to 758
-(lane_order_12) and the top from 5,679 to 1,257 (top_order_2); a whole lane
-built with an earlier set of them (lane_be_6) routed with 1,162 against
-release 1.0's 6,719 and passed every sign-off check but the record of
-release 1.0's figures (`runs/hold_recovery.rst`). No item is open in
-`signoff/pending`. The design review's known weaknesses list what stays:
-the lanes' views give each pin a scalar arc, so only the top's routed ECO
-keeps room for slow edges at the lane inputs; the scan outputs keep about
-17 ps of flat margin, on cells that are SLVT already; and the top's
-remaining hold buffers sit behind its own input ports. Timing and power
-figures on the SRAM's typical-only view are estimates.
+**Open.** Release 1.1, which recovers the hold buffers, was built by `make
+signoff` from a clean checkout of commit 88edcb5 (run `release_9`,
+`runs/release.rst`). Its lane is signed off: `SIGNOFF PASS rdo_lane` with
+28 passed under `--release`, with 1,090 hold buffers against release 1.0's
+6,719 and 64,683 cells against 70,297. Its top routed with 1,308 hold
+buffers against 5,800 and 44,217 cells against 49,083, but misses setup at
+SS by 63.9 ps in sign-off on one endpoint, the port `scan_out[2]`, which
+lane 7's scan chain 2 drives: the scan order ended that lane chain on a
+cache word 235.5 ps from the pin, and the lane's constraints do not hold
+its scan outputs to what the top leaves them. The fix is in the lane and
+needs another build of both levels, so release 1.1 of the top is not made
+and the released top stays release 1.0. The lane's power, 53.219 mW, is
+0.004 mW above release 1.0's: the removed hold buffers drew 0.075 mW, and
+the clock tree drew 0.063 mW more (`runs/hold_recovery.rst`). Both stand in
+`signoff/pending`. The lanes on main carry a 17 ps minimum input delay that
+the top must keep (integration notes). The design review's known
+weaknesses list what stays: the lanes' views give each pin a scalar arc,
+so only the top's routed ECO keeps room for slow edges at the lane inputs;
+the scan outputs' margin at the top rests on where each lane chain ends;
+and the top's remaining hold buffers sit behind its own input ports. Timing
+and power figures on the SRAM's typical-only view are estimates.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
