@@ -500,6 +500,18 @@ under the lane's minimum at FF, which it reads from the lane's sign-off
 configuration. A top path that arrives sooner must be delayed at the top.
 Release 1.0's lanes were built with a minimum of 0.
 
+The lane's scan outputs are the exception to the 875 ps. In functional mode
+each one is the output of the last flop of a lane chain, and in lane 7 it
+goes on through the top's channel to a top port that has only 625 ps outside
+the top. In run release_9, the top's buffers and wire from lane 7's
+``scan_out[2]`` pin to the port took 367 ps at SS, and that port missed
+setup by 63.9 ps, because the lane's chain 2 ended 235.5 ps (clock pin to
+lane pin, at SS) from the pin; the other three chains ended 139 to 173 ps
+from theirs, and their ports met setup by 9.5 to 37.0 ps. The lane's
+constraints do not yet hold its scan outputs to this, so the budget that
+the top leaves them is not a rule of the present lane (release record,
+section The top's miss).
+
 Supplies and IR drop
 --------------------
 
@@ -616,7 +628,8 @@ figure, 54.2 mW a lane. The lane's own run has since recorded 53.2 mW
 still counts each lane at 54.2 mW. On main the top counts each lane at the
 lane's own sign-off figure rounded up to the next half milliwatt (53.5 mW,
 from lane_be_6's 53.198 mW), and ``make signoff`` checks it against the
-lane's sign-off of the same run before the top's.
+lane's sign-off of the same run before the top's. Release 1.1's lane
+(release_9) draws 53.219 mW, which that rule also rounds to 53.5 mW.
 
 Keep-outs
 ---------
