@@ -698,7 +698,9 @@ Clocks, resets and modes).
 
 The lengths are those that the project's scan shift check read and shifted
 through in release_5, where the top was rebuilt as top_be_14, and the lane's
-chains are lane_be_5's. Each pattern came out after exactly the listed number
+chains are lane_be_5's. In release_9 the chains of both levels were stitched
+again along the built clock trees, and the same check shifted through every
+chain with the same lengths and the same polarity at each ``scan_out``. Each pattern came out after exactly the listed number
 of cycles, so the lockup latches in the lanes add no cycle. Lane chains 2 and
 3 invert at the lane's own ports, and the eight lanes in series cancel that.
 One load of the longest chain takes 23,632 cycles, or 236.3 us at 10 ns.

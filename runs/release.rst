@@ -382,7 +382,7 @@ and detailed route.
    * - ``signoff_cuero_rdo``
      - still running when this record was written
    * - own scripts
-     - four_state PASS; the rest still running when this record was written
+     - four_state PASS; scan_shift PASS (every chain of both levels, lengths and polarities as in release 1.0); the rest still running when this record was written
 
 Then ``signoff run signoff/rdo_lane.toml --release -j 4`` ran in the same
 clone at commit ``2595217``, which adds only the lane's figures to
