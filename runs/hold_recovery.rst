@@ -670,17 +670,17 @@ Against the targets
      - no, by 0.004 mW (``signoff/pending``)
    * - sign-off power, top, lower than release 1.0's
      - 451.144 mW
-     - TOP_POWER
-     - TOP_POWER_MET
+     - 445.42 mW, each lane counted at 53.5 mW against 54.2; the top's own cells 17.42 mW against 17.54
+     - yes, mostly by the lanes' lower fixed figure
    * - SIGNOFF PASS, lane
      - yes
      - yes, also with ``--release``
      - yes
    * - SIGNOFF PASS, top
      - yes
-     - TOP_VERDICT
+     - SIGNOFF FAIL, 27 passed, failed: slack (setup -63.9 ps at ``scan_out[2]``)
      - no
    * - own scripts
      - all pass
-     - OWN_SCRIPTS
-     - OWN_MET
+     - four_state, scan_shift, vt_mix, outline pass; flat_timing fails (setup -70.0 ps at ``scan_out[2]``; lane 3's ``lrate_credit`` at 12.7 ps in shift mode at FF, under the 17 ps rule); netlist_bench in the release record
+     - no

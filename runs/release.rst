@@ -380,9 +380,22 @@ and detailed route.
      - PASS: the top counts each lane at 53.5 mW against the lane's
        53.219 mW
    * - ``signoff_cuero_rdo``
-     - still running when this record was written
+     - SIGNOFF FAIL cuero_rdo: 27 passed; failed: slack (output setup -63.9
+       ps at SS in ``func``, ``g_lane[7].u_lane/scan_out[2]`` to
+       ``scan_out[2]``, 1 of 114 endpoints); hold +5.4 ps, LVS and DRC
+       passed, IR drop 1.69% on VDD and 1.62% on VSS, 445.42 mW, 8,040.5 um2
+       of cells, 1,155,400 um of wire (estimates, on the SRAM's typical-only
+       view). The run wrote the top's figures to the clone's
+       ``runs/signoff.csv``; they were not committed, since the top is not
+       signed off.
    * - own scripts
-     - four_state PASS; scan_shift PASS (every chain of both levels, lengths and polarities as in release 1.0); the rest still running when this record was written
+     - four_state, vt_mix and outline PASS; scan_shift PASS (every chain of
+       both levels, lengths and polarities as in release 1.0); flat_timing
+       FAIL: setup -70.0 ps at SS in ``func`` on the same path, and lane 3's
+       ``lrate_credit`` at 12.7 ps after the lane's reference clock at FF in
+       ``shift``, under the lane's 17 ps minimum (20.0 ps in ``func``; hold
+       across that boundary +38.8 ps, func FF hold +5.4 ps); netlist_bench
+       still running when this record was written
 
 Then ``signoff run signoff/rdo_lane.toml --release -j 4`` ran in the same
 clone at commit ``2595217``, which adds only the lane's figures to
