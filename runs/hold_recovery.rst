@@ -682,5 +682,5 @@ Against the targets
      - no
    * - own scripts
      - all pass
-     - four_state, scan_shift, vt_mix, outline pass; flat_timing fails (setup -70.0 ps at ``scan_out[2]``; lane 3's ``lrate_credit`` at 12.7 ps in shift mode at FF, under the 17 ps rule); netlist_bench in the release record
+     - four_state, scan_shift, vt_mix, outline pass; netlist_bench pass; flat_timing fails (setup -70.0 ps at ``scan_out[2]``; lane 3's ``lrate_credit`` at 12.7 ps in shift mode at FF, under the 17 ps rule)
      - no

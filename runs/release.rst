@@ -395,7 +395,15 @@ and detailed route.
        ``lrate_credit`` at 12.7 ps after the lane's reference clock at FF in
        ``shift``, under the lane's 17 ps minimum (20.0 ps in ``func``; hold
        across that boundary +38.8 ps, func FF hold +5.4 ps); netlist_bench
-       still running when this record was written
+       PASS: 22 runs, 33,488 transfers at the model's cycle, on the top's
+       final netlist with the lane's
+
+The target printed ``summary: 2 of 11 steps failed`` (the top's sign-off and
+flat timing) and ended with status 1 at 10:03. The top's build took 3 h 14 min
+(05:47 to 09:01), its detailed route 102 minutes against release_8's 64
+beside the lane's sign-off and ``--release`` runs; the lane's build took 101
+minutes (synthesis 107 s, floorplan 131 s, placement 531 s, tree 441 s,
+global route 458 s, detailed route 3,873 s, final 333 s, views 214 s).
 
 Then ``signoff run signoff/rdo_lane.toml --release -j 4`` ran in the same
 clone at commit ``2595217``, which adds only the lane's figures to
