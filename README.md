@@ -42,7 +42,9 @@ needs another build of both levels, so release 1.1 of the top is not made
 and the released top stays release 1.0. The lane's power, 53.219 mW, is
 0.004 mW above release 1.0's: the removed hold buffers drew 0.075 mW, and
 the clock tree drew 0.063 mW more (`runs/hold_recovery.rst`). Both stand in
-`signoff/pending`. The lanes on main carry a 17 ps minimum input delay that
+`signoff/pending`, with the top's stale record and flat timing, which also
+finds lane 3's `lrate_credit` at 12.7 ps in shift mode, under the lanes'
+17 ps input rule. The lanes on main carry a 17 ps minimum input delay that
 the top must keep (integration notes). The design review's known
 weaknesses list what stays: the lanes' views give each pin a scalar arc,
 so only the top's routed ECO keeps room for slow edges at the lane inputs;
