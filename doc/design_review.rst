@@ -51,7 +51,7 @@ First review
      - A round holds at most as many candidates as engines and at most that
        many streams are open. Breaches are flagged and dropped, and a commit
        naming a missing engine is flagged and has no effect.
-     - ``review`` (each reachable breach at four engines; ``STREAM_FULL`` and the missing engine only in a three-engine build); message model at both sizes
+     - ``review`` (``ROUND_ORDER``, ``STREAM_ORDER`` and ``ROUND_FULL`` at four engines); message model at both sizes (the missing engine in its three-engine runs). No test sets ``STREAM_FULL``, since an earlier rule catches the group (Mutants that survive)
    * - DR-5
      - ``aresetn`` alone during an init returns the request and set registers
        to reset while the core streams on, or a stale acknowledge completes a

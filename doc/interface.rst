@@ -282,6 +282,13 @@ register returns ``SLVERR`` (``2'b10``) and changes nothing.
      - 0
      - set operations retired since the ``clk`` reset, modulo 2**32
 
+Bits that the table does not name read 0 and ignore writes; an ``INIT_CMD``
+write takes its set from [1:0] alone. A read shows ``STATUS`` flags and
+``COMMITS`` one ``clk`` cycle after the event, and ``ROUNDS`` and ``RATES``
+two cycles after it: a read accepted at the ``aclk`` edge that ends ``clk``
+cycle n shows flags set and retires up to cycle n-1, and ``ROUNDS`` and rate
+transfers as of cycle n-2.
+
 A write to ``INIT_CMD`` is refused with ``SLVERR``, and sets
 ``INIT_REFUSED``, while the AXI side's request, the core's acknowledge or the
 core's busy is high, or while the core is in reset. An accepted write latches
@@ -314,7 +321,8 @@ STATUS flags
    * - 3
      - ``STREAM_FULL``
      - a first group arrives while as many streams are open as there are
-       engines; dropped
+       engines; dropped. Never set at three or four engines a lane: an earlier
+       rule catches the group
    * - 4
      - ``COMMIT_ENGINE``
      - a commit names an engine that the build does not have; no effect

@@ -16,6 +16,12 @@ AXI4-Lite register block, which runs on ``aclk`` at 400 MHz. The ports and
 registers are specified in the interface document (Cuero-RDO interface), and
 this document uses its names.
 
+Peak throughput is one context-coded bin a cycle in each engine, 32 at four
+engines a lane. At least 80% of peak is sustained for full rounds of dense
+one-group candidates on interleaved streams, each round released or committed
+onto its winner's ``src_set``; smaller rounds, a copying commit every round
+and a candidate's groups sent one after another give less.
+
 Units
 -----
 
@@ -186,7 +192,9 @@ any round number starts that round.
 
 The quantizer must keep to these rules. The dispatcher checks each one, sets
 the status bit named, and drops the offending group. A group that breaks
-several rules sets only the bit of the first one in table order.
+several rules sets only the bit of the first one in table order. A group that
+breaks a rule is dropped when it is checked; it waits for no engine, credit or
+order queue entry.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +215,8 @@ several rules sets only the bit of the first one in table order.
      - ``ROUND_FULL``
    * - A first group arrives while fewer streams are open than there are
        engines.
-     - ``STREAM_FULL``
+     - ``STREAM_FULL``, never set at three or four engines a lane: an
+       earlier rule catches the group
 
 A first group of the next round is dropped while any candidate is open,
 because that candidate could then never close and would keep its engine
@@ -225,12 +234,14 @@ Engine assignment
 
 The dispatcher looks at the head of its skid buffer once per cycle. A first
 group is given the lowest-numbered eligible engine at or after the round-robin
-pointer, which then moves to the engine after it. An engine is eligible when
+pointer, which then moves to the engine after it. A ``clk`` reset puts the
+pointer at engine 0. An engine is eligible when
 it exists, has no open candidate, has at least one input credit and has taken
 no candidate of the group's round since that round was last freed. A later
 group goes to its stream's engine and needs one credit of that engine. A last
-group also needs a free entry in the collector's order queue (64 entries). If
-the head cannot be dispatched it waits, and nothing behind it passes.
+group also needs a free entry in the collector's order queue (64 entries). An
+entry is freed when its rate moves into the rate output register. If the head
+cannot be dispatched it waits, and nothing behind it passes.
 
 The rules above guarantee that an eligible engine exists for every legal first
 group once the engines drain their input, and that an engine never holds
@@ -500,7 +511,8 @@ Rate path
      - ``rate_valid`` is high with the rate word
 
 The rate latency is 5 cycles for a candidate with none earlier pending, and
-the limit is 6. No logic sits between the lane's output register and the
+the limit is 6. Rates that are ready leave one a cycle while ``rate_ready`` is
+high. No logic sits between the lane's output register and the
 collector's input register, because the lanes are far from the collector.
 Each lane sends its rates in candidate order, taken from the last-group flags
 on the broadcast, so a rate never waits behind a younger one of its own lane,
@@ -626,7 +638,7 @@ Top
      - 3
      -
    * - ``rst_n`` first high after a reset
-     - ``coef_ready`` high at the earliest
+     - ``coef_ready`` high
      - 2
      - ``CTRL.enable`` set
 

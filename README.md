@@ -71,7 +71,7 @@ review or a failing test, and is recorded with it.
 | core clock at SS 0.63 V 100 C, top | as above | +26.2 ps, routed, sign-off (estimate), with the functional false path from `scan_in[3:0]`; flat timing +17.5 ps | release_7 (03bf736) and release_8 (32fb272) |
 | hold at FF, lane | met, 8 ps uncertainty | +6.5 ps, routed, sign-off (estimate) | lane_be_5, commit fc5c98c |
 | hold at FF, top | met, 8 ps uncertainty | +5.5 ps in both modes, routed, sign-off (estimate); flat timing +5.5 ps | release_7 (03bf736) and release_8 (32fb272) |
-| sustained throughput, dense workload | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
+| sustained throughput, dense workload: full rounds of dense one-group candidates on interleaved streams, each round released or committed onto its winner's `src_set` (smaller rounds, a copying commit every round and a candidate's groups sent one after another give less) | at least 80% of 32 bins per cycle | 97.9% | bench `workload`, commit fc5c98c |
 | rate latency, no earlier candidate pending | at most 6 cycles | 5 cycles | bench `workload`, commit fc5c98c |
 | SLVT share | at most 28% of cells at each level | lane 7.2%, top 12.4% (both routed) | lane_be_5, release_7, release_8 |
 | lane starting utilization | 53% | 53.0% at floorplan, 56.2% routed | lane_be_5 |
