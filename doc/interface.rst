@@ -287,7 +287,8 @@ write takes its set from [1:0] alone. A read shows ``STATUS`` flags and
 ``COMMITS`` one ``clk`` cycle after the event, and ``ROUNDS`` and ``RATES``
 two cycles after it: a read accepted at the ``aclk`` edge that ends ``clk``
 cycle n shows flags set and retires up to cycle n-1, and ``ROUNDS`` and rate
-transfers as of cycle n-2.
+transfers as of cycle n-2. ``COMMITS`` counts an operation two cycles before
+its retire reaches the lane pins.
 
 A write to ``INIT_CMD`` is refused with ``SLVERR``, and sets
 ``INIT_REFUSED``, while the AXI side's request, the core's acknowledge or the

@@ -240,8 +240,9 @@ it exists, has no open candidate, has at least one input credit and has taken
 no candidate of the group's round since that round was last freed. A later
 group goes to its stream's engine and needs one credit of that engine. A last
 group also needs a free entry in the collector's order queue (64 entries). An
-entry is freed when its rate moves into the rate output register. If the head
-cannot be dispatched it waits, and nothing behind it passes.
+entry is freed when its rate moves into the collector's output stage, which
+holds two rates. If the head cannot be dispatched it waits, and nothing behind
+it passes.
 
 The rules above guarantee that an eligible engine exists for every legal first
 group once the engines drain their input, and that an engine never holds
@@ -506,7 +507,7 @@ Rate path
      - ``lrate_valid`` is high, and the collector's input register takes the
        rate unchanged
    * - 4
-     - the collector merges it into the output register
+     - the collector merges it into its output stage
    * - 5
      - ``rate_valid`` is high with the rate word
 
