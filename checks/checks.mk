@@ -93,7 +93,8 @@ endef
 # functional one on a chain head planted to take scan_in in functional mode
 # and on one transfer that the model gives a cycle later than the RTL, or
 # that the list of misses names although it agrees, or on a pinned distance
-# between two events made one cycle longer.
+# between two events made one cycle longer. Its run credit must fail on an
+# engine choice that takes an engine without a free input slot.
 # None of these needs a build.
 .PHONY: check-bench-bad-inputs
 check-bench-bad-inputs:
@@ -108,6 +109,8 @@ check-bench-bad-inputs:
 	  --stale-miss workload:rate:200,bench_stale_miss)
 	$(call checks_bad,bench,runs failed.*: commit 0 at cycle [0-9]* is 5 cycles after rst_n_high 1 at cycle [0-9]*. the case gives 6,$(PYTHON) \
 	  tests/bench_bad_input.py --work $(CHECKS_BAD)/bench_pin --pin edges:0,bench_pin)
+	$(call checks_bad,bench,runs failed. first test=credit: .*rate transfer [0-9]* at cycle [0-9]*. the model gives,$(PYTHON) \
+	  tests/bench_bad_input.py --work $(CHECKS_BAD)/bench_engine_choice --plant engine_choice --test credit,bench_engine_choice)
 	$(call checks_bad,scan_shift,scan_en changed 5.000 ns after a rising edge of clk,$(PYTHON) checks/scan_shift.py \
 	  --work $(CHECKS_BAD)/scan_controls --lane-netlist tests/cases/check_scan_lane.v \
 	  --lane-chains tests/cases/check_scan_lane_chains.txt --top-netlist tests/cases/check_scan_top.v \

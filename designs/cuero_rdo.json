@@ -30,7 +30,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=review", "+test=second", "+test=axi", "+test=resets",
                  "+test=handshake", "+test=replay", "+test=rules",
-                 "+test=order", "+test=edges"]
+                 "+test=order", "+test=edges", "+test=credit"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdo_model.py",

@@ -321,10 +321,10 @@ The third survivor of the earlier runs, ``request_valid`` held at 1
 (``rdo_engine``), is now caught (R-3).
 
 The lane's own sign-off draws 30 mutants in ``rdo_lane`` and runs the
-testbench's eleven tests on them, the same list as the top's. It catches 28
-of them and all 20 in control logic. The two survivors below change the
-timing at the ports and can be caught by a test, but no case of the present
-testbench reaches them. Each needs a test in the next testbench release:
+testbench's tests on them, the same list as the top's. With the eleven
+tests before ``credit`` it caught 28 of them and all 20 in control logic.
+The two survivors below change the timing at the ports and can be caught by
+a test, but no case of the present testbench reaches them. Each needs a test in the next testbench release:
 
 - ``want_younger`` held at 0 in engine 0 (``rdo_engine``). The younger of
   the two buffered groups then gets its bank only after the head group is
@@ -348,6 +348,16 @@ testbench reaches them. Each needs a test in the next testbench release:
   reads then take the engine's port at the first commit's retire, ahead of
   the held prefetch. In a trial case of this shape the candidate's rate
   left eight cycles late on the mutant, and the case passed without it.
+
+A mutant outside the draw, the engine choice's
+``& ~engine_holds[head_round]`` made ``| ~engine_holds[head_round]``
+(``rdo_dispatch``), makes eligible an engine without input credit that has
+no candidate of the group's round, and a free engine that has one. The run
+``credit`` puts an engine of the first kind at the pointer when a first
+group arrives, at three pointer positions, and on the mutant its rates
+leave at other cycles than the cycle model's. ``make
+check-bench-bad-inputs`` plants this mutant and passes only when the run
+``credit`` fails on it.
 
 Known weaknesses
 ----------------

@@ -604,6 +604,13 @@ Set operations and order
        fields.
      - ``replay``, *cex_stale_status*; ``rules``, *rule 6*. The same cycle:
        no test (the top cannot send it).
+   * - a new round's first group, and an engine at the round-robin pointer
+       whose two input slots are taken
+     - The group goes to the next eligible engine, because an engine with
+       no input credit is not eligible (specification, section Engine
+       assignment). The pointer then moves past the engine that took it.
+     - ``credit``, *a new round's first group passes over an engine whose
+       input buffer is full*, at three pointer positions
 
 AXI4-Lite
 ~~~~~~~~~

@@ -49,6 +49,7 @@ class Case:
         self.chain = None
         self.epoch_number = 0
         self.check_engines = True
+        self.no_credit = set()
         self.rates_total = 0
         self.retired_total = 0
         self.axi_count = 0
@@ -90,7 +91,7 @@ class Case:
     def drain(self):
         while self.waiting:
             index, tag, levels, timed = self.waiting[0]
-            outcome = self.block.group(tag, levels)
+            outcome = self.block.group(tag, levels, credit=lambda engine: engine not in self.no_credit)
             if outcome[0] == "wait":
                 if outcome[1] != "round":
                     raise RuntimeError(f"{self.name}: group {index} waits for {outcome[1]} in the model")
@@ -2140,6 +2141,48 @@ def run_order(engines_per_lane):
     return case
 
 
+def run_credit(engines_per_lane):
+    case = Case("credit", engines_per_lane, 1111, 8000)
+    rng = case.rng
+    engines = 8 * engines_per_lane
+    case.prologue()
+
+    # A long candidate opens on the pointer's engine, a single-group candidate fills every other engine, and
+    # the long candidate's last groups then leave both input slots of its engine taken for about 48 cycles.
+    # The pointer is back on that engine, so the next round's first group must pass over it.
+    for step, opaque in enumerate((0x100, 0x200, 0x300)):
+        case.phase(f"a new round's first group passes over an engine whose input buffer is full, start {step}")
+        r = next_round(case)
+        full = case.block.pointer
+        long_groups = [levels_with_bins(48) for _ in range(4)]
+        case.group(m.make_tag(1, 0, 0, 0, step % 4, r, opaque), long_groups[0])
+        for stream in range(1, engines):
+            case.candidate(stream, r, [sparse_levels(rng, 2)], src_set=0, page=stream % 4, opaque=opaque + stream)
+        assert case.block.pointer == full
+        for number in (1, 2):
+            case.group(m.make_tag(0, 0, 0, 0, step % 4, r, opaque), long_groups[number])
+        case.group(m.make_tag(0, 1, 0, 0, step % 4, r, opaque), long_groups[3])
+        case.no_credit = {full}
+        passed = case.candidate(1, (r + 1) % 4, [dense_levels(rng)], src_set=1, page=2, opaque=opaque + 0x40)
+        case.no_credit = set()
+        assert passed.engine != full
+        case.wait("idle", case.expected)
+        case.release(r)
+        case.release((r + 1) % 4)
+        case.wait("commits", case.commands)
+
+        # Move the pointer on, so the next start is on another engine
+        r = next_round(case)
+        for stream in range(5 * step + 3):
+            case.candidate(stream, r, [sparse_levels(rng, 1)], src_set=2, page=1, opaque=opaque + 0x80 + stream)
+        case.wait("idle", case.expected)
+        case.release(r)
+        case.wait("commits", case.commands)
+    case.counters()
+    case.status()
+    return case
+
+
 def build(engines_per_lane, folder, names):
     runs = {
         "workload": run_workload,
@@ -2153,6 +2196,7 @@ def build(engines_per_lane, folder, names):
         "rules": run_rules,
         "order": run_order,
         "edges": run_edges,
+        "credit": run_credit,
     }
     written = []
     for name, make in runs.items():

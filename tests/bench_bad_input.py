@@ -23,6 +23,11 @@ PLANTS = {
                   "    grp_level_q <= grp_level;\n"
                   "    if (!scan_en && cfg_lane == 3'd0)\n"
                   "      grp_level_q[12] <= scan_in[0];\n"),
+    # The engine choice takes an engine without the head's round even when
+    # it is open or has no input slot free.
+    "engine_choice": ("rtl/rdo_dispatch.sv",
+                      "    eligible = engine_exists & ~engine_open & credit_available & ~engine_holds[head_round];\n",
+                      "    eligible = engine_exists & ~engine_open & credit_available | ~engine_holds[head_round];\n"),
 }
 
 

@@ -146,7 +146,7 @@ Verilator, Icarus Verilog and Python 3.11. `make model` also needs Debian's
 | `make power-classes` | a level's sign-off power by class of cell, from its run's `power/instances.tsv` (`POWER_TABLE`) |
 | `make check-lane-power` | the lane power that the top's sign-off counts, against the lane's own sign-off |
 | `make check-bad-inputs` | each own script on an input that it must fail, and the testbenches on theirs |
-| `make check-bench-bad-inputs` | the testbenches alone on their bad inputs: test controls that change too soon, and a chain head planted to take `scan_in` in functional mode |
+| `make check-bench-bad-inputs` | the testbenches alone on their bad inputs: test controls that change too soon, a chain head planted to take `scan_in` in functional mode, and an engine choice planted to take an engine with no free input slot |
 | `make signoff` | every level rebuilt from nothing to GDS, both `signoff` runs and the own scripts, the lane's sign-off beside the top's build and the scripts beside the top's sign-off (hours, outside CI; `SIGNOFF_LANE_CORES`, `SIGNOFF_TOP_CORES` and `FLOW_THREADS` set the cores) |
 
 `make check` runs the model tests, `signoff run signoff/cuero_rdo.toml --only
