@@ -462,6 +462,63 @@ that the lane's repair holds each tail's path to it, and let the scan order
 choose each tail by its distance to the pin. Each needs a lane build and a top built
 on its views.
 
+release_10
+----------
+
+``make signoff`` of commit ``0157d20`` from clean checkouts, run on two
+other machines, failed on items that release_9 passed and that
+``signoff/pending`` did not list. Between ``88edcb5`` (release_9) and
+``0157d20`` only documents, run records, ``runs/signoff.csv``,
+``signoff/pending`` and the script ``checks/power_classes.py`` changed: the
+RTL, the flow files and the constraints are the same. The failed items
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``cuero_rdo:electrical:slew/func/SS``
+     - 2 pins over 0.32 ns: ``u_dispatch/wire5949/A`` 0.3502 ns,
+       ``u_dispatch/wire5965/A`` 0.3488 ns
+   * - ``cuero_rdo:electrical:slew/func/TT``
+     - the same pins, 0.3472 ns and 0.345 ns
+   * - ``cuero_rdo:electrical:slew/func/FF``
+     - the same pins, 0.3475 ns and 0.3442 ns
+   * - ``cuero_rdo:electrical``, 3 more items
+     - not named in the run's summary
+   * - ``cuero_rdo:routing:rules/Short/M6``
+     - 3 shorts in the routing check's ``violations.txt``: net ``_0424_``
+       and lane 0 at (32.445, 33.552) um, net ``g_row[0].level[184]`` and
+       lane 0 at (32.445, 34.128) um and (32.480, 61.200) um
+
+release_9 had no pin over the slew limit and 0 router violations.
+
+What the figures show, read from them and the flow files alone:
+
+- The two slews differ by under 3% from SS to FF, while a driver's own
+  transition differs far more between those corners, so the edge is set
+  by the wire's RC. ``wire5949`` and ``wire5965`` are buffers that repair
+  put on long wires, so each pin ends a wire that repair had already split
+  on global route's parasitics. The top's ECO (``top-eco``, swap mode) swaps only Vt
+  flavours on the routed wires: it sharpens a driver's edge, not a wire's.
+- The three shorts lie on lane 0's west edge, where the lane's M6 input
+  pins stand and where top wires on M6 end. The detailed router stops
+  after iteration 18 and leaves what remains to the ECO and to sign-off;
+  release_9's route ended with none.
+- The three unnamed electrical items are taken to be the same two pins'
+  slew in shift mode, whose wires are the same; that was not seen here.
+
+Why the same files gave a clean top in release_9 and these misses on the
+other machines is not yet known. Neither is mended: both stand in
+``signoff/pending`` with these figures, and no limit or check was eased.
+
+The run release_10 here rebuilds the same flow from commit ``5b18b6e``,
+which adds only the bench run ``credit`` to ``0157d20``, with ``make
+signoff-build-top FLOW_THREADS=8`` in a fresh clone with an empty
+``build/``, pinned to 8 cores, from 14:23 UTC. At 17:05 it was in the lane's detailed route, so the top
+had not yet been built and neither miss had been seen here.
+
 Step times
 ----------
 

@@ -45,12 +45,18 @@ the clock tree drew 0.063 mW more (`runs/hold_recovery.rst`). Both stand in
 `signoff/pending`, with the top's stale record and flat timing, which also
 finds lane 3's `lrate_credit` at 12.7 ps in shift mode, under the lanes'
 17 ps input rule. The lanes on main carry a 17 ps minimum input delay that
-the top must keep (integration notes). The design review's known
-weaknesses list what stays: the lanes' views give each pin a scalar arc,
-so only the top's routed ECO keeps room for slow edges at the lane inputs;
-the scan outputs' margin at the top rests on where each lane chain ends;
-and the top's remaining hold buffers sit behind its own input ports. Timing
-and power figures on the SRAM's typical-only view are estimates.
+the top must keep (integration notes). The design review's known weaknesses
+list what stays: the lanes' views give each pin a scalar arc, so only the
+top's routed ECO keeps room for slow edges at the lane inputs; the scan
+outputs' margin at the top rests on where each lane chain ends; and the
+top's remaining hold buffers sit behind its own input ports. `make signoff`
+of commit 0157d20, whose RTL and flow files equal release_9's, failed on
+two other machines on items that release_9 passed: two pins in `u_dispatch`
+over the 0.32 ns slew limit at every corner (worst 0.3502 ns at SS) and
+three M6 shorts between top nets and lane 0 at its west edge. Their cause
+is not yet found, and both stand in `signoff/pending` with their figures
+(`runs/release.rst`, section release_10). Timing and power figures on the
+SRAM's typical-only view are estimates.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
 plan's 26,000, so the lane (154.656 x 184.14 um) and the die
