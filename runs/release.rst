@@ -513,11 +513,44 @@ Why the same files gave a clean top in release_9 and these misses on the
 other machines is not yet known. Neither is mended: both stand in
 ``signoff/pending`` with these figures, and no limit or check was eased.
 
-The run release_10 here rebuilds the same flow from commit ``5b18b6e``,
-which adds only the bench run ``credit`` to ``0157d20``, with ``make
+The run release_10 rebuilds the same flow from commit ``5b18b6e``, which
+adds only the bench run ``credit`` to ``0157d20``, with ``make
 signoff-build-top FLOW_THREADS=8`` in a fresh clone with an empty
-``build/``, pinned to 8 cores, from 14:23 UTC. At 17:05 it was in the lane's detailed route, so the top
-had not yet been built and neither miss had been seen here.
+``build/``, pinned to 8 cores, from 14:23 UTC; beside it only the landing
+checks ran, on other cores, and they ended before the lane's detailed
+route began. Its lane routed with the same cells and cell area as
+release_9's, but with other wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane figure
+     - release_9
+     - release_10
+   * - cells routed, cell area
+     - 64,683, 9,491.8 um2
+     - 64,683, 9,491.8 um2
+   * - router's wire length
+     - 475,287 um
+     - 475,309 um
+   * - detailed route
+     - 3,873 s
+     - 8,803 s, 32 iterations: 23,796 markers after the first, 13 after
+       the fifth, then 1 or 2 until the last left none
+
+The same cells, with the same thread count, routed to other wires and took
+more than twice as long, so the detailed router's result differs
+between these runs on equal inputs. The top's slew and short misses above
+are the kind of outcome that such a difference in the top's detailed route
+gives: a wire that takes another path, and a last iteration that leaves
+markers. That is read from these figures; the top's route of release_10
+had not ended when this record was written, so neither miss has yet been
+seen here, nor whether the top routes as release_9's did.
+
+``signoff run signoff/rdo_lane.toml --only electrical,routing -j 6`` on
+release_10's lane passed both: electrical 13 of 13 items, routing 6 of 6,
+with 475,309.6 um of wire by sign-off's count (release_9: 475,287 um in
+``runs/signoff.csv``). The lane's other checks were not run on it.
 
 Step times
 ----------
