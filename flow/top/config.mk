@@ -166,6 +166,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 export TOP_GRT_REPAIR_ROUNDS ?= 5
 # Slew margin of that repair (%)
 export TOP_GRT_SLEW_MARGIN ?= 40
+# The rounds end only once the worst pin is this far under its slew limit
+# (%), which leaves room for the detailed route's longer wires; up to
+# TOP_GRT_SLEW_ROUNDS rounds of slew repair alone follow when they end
+# without it.
+export TOP_GRT_SLEW_EXIT_MARGIN ?= 20
+export TOP_GRT_SLEW_ROUNDS ?= 2
 # Long wires go on the upper layers (WNS -304.6 to -246.3 ps on top_be_13's
 # tree)
 export ENABLE_RESISTANCE_AWARE = 1
@@ -174,16 +180,14 @@ export ENABLE_RESISTANCE_AWARE = 1
 # (EST-0005, top_be_8).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The detailed router's last iteration (0 to 14: 15 in all). In top_be_9, 526 of
-# the 593 violations left after ten iterations lay in 6 x 8 um beside the
-# second column's merge, around a power via stack, and fell by about 80 an
-# iteration of 6 minutes; the router's default of 64 iterations would have
-# run for hours. What is left goes to the ECO stage and to sign-off's DRC.
-# top_be_14 still fell from 50 to 21 in its last iteration, the first of
-# the router's stubborn-tile passes (10 minutes, 35 GB against 17 GB before
-# it), and left 6 markers that sign-off found, so the router now has four
-# more (0 to 18). It stops early once nothing is left.
-export DETAILED_ROUTE_END_ITERATION ?= 18
+# The detailed router runs up to its default last iteration (0 to 63) and
+# stops as soon as no marker is left, so that no router marker reaches the
+# ECO and sign-off; sign-off's routing check found M6 shorts at lane 0's
+# pins after a route limited to iteration 18 (runs/release.rst, section
+# release_10). The
+# stubborn-tile passes take about 35 GB with 8 threads, against 17 GB
+# before them (top_be_14).
+export DETAILED_ROUTE_END_ITERATION ?= 63
 export TOP_M2_ADJUSTMENT ?= 0.20
 export TOP_UPPER_LAYER_ADJUSTMENT ?= 0.05
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \

@@ -13,17 +13,49 @@
 # the rounds, the repeater islands in the channels open, and in each round
 # the buffers that repair puts over a lane go to the row point that best
 # splits their wires before they are legalized (islands.tcl).
-set resistance_aware [expr { $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : "" }]
+#
+# The detailed route may take another path than global route and lengthen
+# a wire, and nothing after it adds a buffer, so the rounds end only when
+# setup is met and the worst pin is TOP_GRT_SLEW_EXIT_MARGIN percent under
+# its slew limit; when they end without that room, up to
+# TOP_GRT_SLEW_ROUNDS more rounds repair slew alone.
+set ::resistance_aware [expr { $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : "" }]
+set ::slew_room_goal [expr { $::env(TOP_GRT_SLEW_EXIT_MARGIN) / 100.0 }]
 source [file join [file dirname [info script]] islands.tcl]
-cuero_open_islands
-for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
+
+# Worst slew slack as a fraction of its pin's limit (1 with no slew check)
+proc cuero_slew_room { } {
+  set room [sta::max_slew_check_slack_limit]
+  if { $room > 1e29 } {
+    return 1.0
+  }
+  return $room
+}
+
+proc cuero_grt_state { label } {
   estimate_parasitics -global_routing
   set setup_slack [sta::worst_slack_cmd max]
   set slew_pins [sta::max_slew_violation_count]
-  puts [format "post_global_route: round %d, worst setup slack %.1f ps, %d pins over their slew limit" \
-    $round [expr { $setup_slack * 1e12 }] $slew_pins]
+  set room [cuero_slew_room]
+  puts [format "post_global_route: %s, worst setup slack %.1f ps, %d pins over their slew limit, worst slew %.1f%% of its limit" \
+    $label [expr { $setup_slack * 1e12 }] $slew_pins [expr { (1.0 - $room) * 100.0 }]]
   report_tns -digits 1
-  if { $round > 1 && $setup_slack >= 0 && $slew_pins == 0 } {
+  return [list $setup_slack $room]
+}
+
+proc cuero_grt_place_and_route { report } {
+  cuero_place_off_lanes
+  detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+  global_connect
+  global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS) {*}$::resistance_aware
+}
+
+cuero_open_islands
+set slew_met 0
+for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
+  lassign [cuero_grt_state "round $round"] setup_slack room
+  set slew_met [expr { $room >= $::slew_room_goal }]
+  if { $round > 1 && $setup_slack >= 0 && $slew_met } {
     break
   }
 
@@ -33,17 +65,27 @@ for { set round 1 } { $round <= $::env(TOP_GRT_REPAIR_ROUNDS) } { incr round } {
 # buffer then drove 446 um of wire with 524 ps of slew.
   repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
-  cuero_place_off_lanes
-  detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
-  global_connect
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
+  cuero_grt_place_and_route $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
+}
+
+# Slew rounds: repair slew alone until the worst pin has its room
+for { set round 1 } { $round <= $::env(TOP_GRT_SLEW_ROUNDS) } { incr round } {
+  lassign [cuero_grt_state "slew round $round"] setup_slack room
+  if { $room >= $::slew_room_goal } {
+    break
+  }
+  repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  cuero_grt_place_and_route $::env(REPORTS_DIR)/congestion_post_slew_$round.rpt
 }
 
 # Report the routes that detailed routing takes
-estimate_parasitics -global_routing
+lassign [cuero_grt_state "after repair"] setup_slack room
 puts "post_global_route: after repair, [sta::max_slew_violation_count] pins over their slew limit"
+if { $room < $::slew_room_goal } {
+  puts [format "post_global_route: the worst pin keeps %.1f%% of its slew limit in hand, under the %s%% sought" \
+    [expr { $room * 100.0 }] $::env(TOP_GRT_SLEW_EXIT_MARGIN)]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
