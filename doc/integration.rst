@@ -782,6 +782,10 @@ does, so that you can rebuild or change a level.
        lanes' insertion, and repair after the tree
    * - ``pre_global_route.tcl``, ``displacement.tcl``
      - set the layer reserves and the legalizer's reach
+   * - ``lane_pin_keepout.tcl``, ``post_detail_route.tcl``
+     - keep M7 off each lane edge that carries M6 pins from global route
+       to the end of detailed route, so that no via lands on M6 inside the
+       lane, then remove the keep-outs
    * - ``post_global_route.tcl``, ``islands.tcl``
      - open the islands and repair slew, setup and hold on global route in
        rounds, with the buffers placed off the lanes

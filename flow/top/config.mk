@@ -181,13 +181,21 @@ export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The detailed router runs up to its default last iteration (0 to 63) and
-# stops as soon as no marker is left, so that no router marker reaches the
-# ECO and sign-off; sign-off's routing check found M6 shorts at lane 0's
-# pins after a route limited to iteration 18 (runs/release.rst, section
-# release_10). The
-# stubborn-tile passes take about 35 GB with 8 threads, against 17 GB
-# before them (top_be_14).
+# stops as soon as no marker is left, since the ECO routes nothing and
+# sign-off allows no short. The stubborn-tile passes take about 35 GB with
+# 8 threads, against 17 GB before them (top_be_14).
 export DETAILED_ROUTE_END_ITERATION ?= 63
+# M7 keep-outs along each lane edge that carries M6 pins, from
+# TOP_LANE_KEEPOUT_OUT um outside the edge to TOP_LANE_KEEPOUT_IN um inside
+# it, over the lane's height, from global route to the end of detailed
+# route (lane_pin_keepout.tcl). A VIA67 on an M7 track inside the edge lands
+# on M6 27 nm either side of its centre, in the lane's M6 obstruction: a
+# short that the router kept from its 12th iteration to its last
+# (runs/release.rst, section release_12). M7 tracks stand 0.064 um apart,
+# so each keep-out closes about seven.
+export TOP_LANE_KEEPOUT_IN ?= 0.3
+export TOP_LANE_KEEPOUT_OUT ?= 0.1
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_detail_route.tcl
 export TOP_M2_ADJUSTMENT ?= 0.20
 export TOP_UPPER_LAYER_ADJUSTMENT ?= 0.05
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \

@@ -28,3 +28,8 @@ if { $::env(SKIP_INCREMENTAL_REPAIR) && [info commands ::global_route_stock] == 
     ::global_route_stock {*}$args
   }
 }
+
+# M7 keep-outs along the lanes' M6 pin edges, seen by global and detailed
+# route; post_detail_route.tcl removes them (lane_pin_keepout.tcl)
+source [file join [file dirname [info script]] lane_pin_keepout.tcl]
+cuero_lane_pin_keepouts_add

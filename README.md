@@ -118,7 +118,8 @@ each script's work in more detail.
 | global placement | `flow/scan_stitch.tcl`: chains by location | `pre_global_place.tcl`: port buffers, reset pin registers, scan launch buffers and channel repeaters; `global_place.tcl` with `blockages.tcl`: lane blockages and repeater islands, chains |
 | repair of the placement | `flow/connect_supplies.tcl`: supplies of new cells | `lane_drops.tcl`: buffers at the channel ends; `resize.tcl`, `repair.tcl` |
 | clock tree | `cts.tcl`, `cts_taps.tcl`: SRAM clock taps, repair | `cts.tcl`, `clock_trunk.tcl`, `clock_balance.tcl`, `post_cts.tcl`: trunk, balance, repair |
-| global route | | `pre_global_route.tcl`: layer reserves; `post_global_route.tcl` with `islands.tcl`: repair rounds with the islands open |
+| global route | | `pre_global_route.tcl`: layer reserves, M7 keep-outs along the lanes' M6 pin edges (`lane_pin_keepout.tcl`); `post_global_route.tcl` with `islands.tcl`: repair rounds with the islands open |
+| detailed route | | `post_detail_route.tcl`: removes the M7 keep-outs |
 | routed repair | | `eco.tcl`, `eco_extract.tcl`, `eco_apply.tcl`: Vt swaps on extracted wires for setup (60 ps more room at the lanes' inputs), hold and slew |
 | final | `final.tcl`: timing at each corner | `pre_final.tcl`, `final.tcl`, `net_names.tcl` |
 | views | `write_views.tcl`, `flow/views/lane_views.tcl`: one corner a session | `write_views.tcl` |
