@@ -552,6 +552,192 @@ release_10's lane passed both: electrical 13 of 13 items, routing 6 of 6,
 with 475,309.6 um of wire by sign-off's count (release_9: 475,287 um in
 ``runs/signoff.csv``). The lane's other checks were not run on it.
 
+release_11 and release_12
+-------------------------
+
+Commit ``7004113`` changes two things in the top's flow against
+``5b18b6e``: the repair rounds after global route end only once setup is
+met and the worst pin is 20% under its slew limit on global route's
+parasitics, with up to two rounds of slew repair alone after them; and the
+detailed router runs up to its default last iteration, stopping once no
+marker is left, in place of stopping after iteration 18.
+
+release_11 ran ``make signoff FLOW_THREADS=8`` in a fresh clone of
+``7004113`` with an empty ``build/``, pinned to 15 cores with ``taskset``
+and alone on the machine, from 23:21 UTC on 30 December. The machine was
+shut down at about 01:40 on 31 December, in the top's global route, and the
+run stopped with it. Until then its lane's build had passed (detailed route
+3,527 s, 28 iterations, none of its markers left, 475,294 um of wire), its
+lane's sign-off had passed, and the top's first two repair rounds had given
+setup +9.7 ps with 191 pins over the slew limit (worst 282.8% of it), then
+-5.0 ps with 4 pins (168.4%).
+
+release_12 ran the same command on the same commit in a new fresh clone,
+alone on the machine, from 02:12 UTC on 31 December. Beside its top's ECO,
+final stages and sign-off ran only single-threaded OpenROAD sessions that
+read its routed top (below). Its steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - release_12
+   * - lane: build to views
+     - 02:12 to 03:43 (placement 429 s, tree 311 s, global route 401 s,
+       detailed route 3,384 s, final report 333 s)
+   * - lane: detailed route
+     - 8 iterations: 24,221 markers after the first, 11 after the fifth,
+       none after the last; 475,319 um of wire
+   * - lane: sign-off
+     - 03:43 to 04:21, beside the top's build: ``signoff_rdo_lane PASS``
+   * - top: build to views
+     - 03:43 to 06:45 (synthesis to tree 11 min, global route with its
+       repair 3,689 s, detailed route 5,498 s, final report 535 s)
+   * - top: sign-off
+     - 06:45 to 08:18, beside the own scripts; the target ended with
+       ``summary: 2 of 11 steps failed`` (the top's sign-off and flat timing)
+
+The top's repair rounds after global route, as the stage's log gives them
+(setup at the slow corner, on global route's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup
+     - Pins over the slew limit
+     - Worst slew, share of its limit
+   * - 1
+     - -0.6 ps
+     - 185
+     - 285.4%
+   * - 2
+     - +11.3 ps
+     - 0
+     - 96.7%
+   * - 3
+     - +11.0 ps
+     - 1
+     - 102.7%
+   * - 4
+     - +13.1 ps
+     - 0
+     - 85.1%
+   * - 5
+     - +9.4 ps
+     - 0
+     - 91.7%
+   * - slew 1, slew 2
+     - +11.0 ps, +11.2 ps
+     - 0, 0
+     - 94.5%, 88.4%
+   * - after repair
+     - +10.4 ps
+     - 0
+     - 89.2%
+
+Each round repairs slew to 60% of each pin's limit and then routes every
+net again. The nets over 60% when a round began fell from 638 in the first
+to 69, 37, 21, 15, 13 and 11 in the later ones, but the worst pin stayed
+between 85% and 103% of its limit: the rounds never reached the 20% room
+sought, and the stage ended with the worst pin 10.8% under its limit. The
+stage's report lists only pins over their limit, so it does not name that
+pin.
+
+The top's detailed route ran every iteration, 0 to 62. It left 21,106
+markers after the first, 51 after the eighth, 15 after the ninth to
+eleventh, then 1 from the 12th to the last: an M6 short between lane 4 and
+the net ``g_row[1].level[9]`` at (32.469, 360.000) to (32.491, 360.032) um,
+on lane 4's west edge. The route gave 1,154,724 um of wire and 599,211
+vias. The ECO swapped 20 cells; the worst slew on the extracted wires
+before it was 313.2 ps at SS on ``u_dispatch/wire5830/A``, whose driver it
+gave a faster flavour.
+
+The short, read from the routed database in an OpenROAD session:
+``g_row[1].level[9]`` reaches lane 4's pin ``grp_level[9]`` down an M7
+track at x = 32.464 um, 64 nm inside the lane's west edge, from y =
+393.808 um to 360.016 um, then by a VIA67 and 22 nm of M6 to the pin. The
+pin is 0.069 um long, from the edge to x = 32.469 um, and the lane's
+abstract covers M6 over the whole lane with an obstruction. The via's M6
+landing reaches 27 nm either side of its centre, to x = 32.491 um, and so
+past the pin's end into the obstruction. M7 is free over the lanes, so any
+via dropped from an M7 track inside a lane's pin edge gives this short.
+The three shorts of ``0157d20`` (section release_10) lie on lane 0's west
+edge 45 and 80 nm inside it (x = 32.445 and 32.480 um), two of them below
+the lane's pins, so their places fit the same class; their wires were not
+read.
+
+The mend is in the top's flow on main: ``lane_pin_keepout.tcl`` puts an M7
+routing obstruction along each lane edge that carries M6 pins, from 0.1 um
+outside it to 0.3 um inside, over the lane's height, before global route;
+``post_detail_route.tcl`` removes them after the detailed route. On
+release_12's routed top the 16 keep-outs cover no M7 supply strap, and two
+nets' M7 wires lie in them: ``g_row[1].level[9]`` and ``net8015``. On
+release_12's global-route database, with the keep-outs, a new global route
+in a single-threaded OpenROAD session ended with no overflow, and M7's resource fell
+by 0.14% (1,548,521 to 1,546,368). No layout has yet been built with them.
+
+Sign-off of release_12's top, against ``0157d20``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``0157d20``, two other machines
+     - release_12
+   * - ``electrical:slew/func/SS``
+     - 2 pins over 0.32 ns: ``u_dispatch/wire5949/A`` 0.3502 ns,
+       ``u_dispatch/wire5965/A`` 0.3488 ns
+     - passed: none over, worst ``u_dispatch/wire5830/A`` 0.3052 ns
+   * - ``electrical:slew/func/TT``
+     - the same pins, 0.3472 and 0.345 ns
+     - passed: worst the same pin, 0.3017 ns
+   * - ``electrical:slew/func/FF``
+     - the same pins, 0.3475 and 0.3442 ns
+     - passed: worst the same pin, 0.3011 ns
+   * - ``electrical``, 3 more items
+     - failed, not named in that run's summary
+     - ``slew/shift/SS``, ``TT`` and ``FF``: passed, with the same worst
+       pin and figures as in ``func``
+   * - ``electrical``, the pending row ``cuero_rdo:electrical:slew/*``
+     - (no such row then)
+     - failed: nothing failed under it, and sign-off asks for its removal
+   * - ``routing:rules/Short/M6``
+     - 3 shorts at lane 0's west edge: ``_0424_`` at (32.445, 33.552) um,
+       ``g_row[0].level[184]`` at (32.445, 34.128) and (32.480, 61.200) um
+     - 1 short at lane 4's west edge: ``g_row[1].level[9]`` at (32.480,
+       360.016) um
+
+The electrical check of release_12 has 14 items: slew and capacitance in
+each mode at each corner, the port buffers and the pending row. In
+release_12 the worst slew in ``shift`` is the one in ``func``, on the same
+pin with the same figure at each corner, since the same wires set it. By
+that and by the item list, the three unnamed items of ``0157d20`` are taken
+to be ``slew/shift/SS``, ``TT`` and ``FF``; that run's own report was not
+seen here.
+
+The top's sign-off ended at 08:18 with ``SIGNOFF FAIL cuero_rdo (not
+signed off): 25 passed; failed: electrical; open: routing, slack, record``.
+``electrical`` failed only on its stale pending row, ``routing`` and
+``slack`` were open on their pending rows, and ``record`` on its pending
+row, with 8,050.2 um2 of cells against the recorded 8,417.3 and setup
+-37.0 ps against +26.2 ps. DRC (3 of 3 items, 5,598 s), LVS and IR drop
+passed, as did the other checks. The
+own scripts beside it:
+``four_state``, ``scan_shift``, ``vt_mix``, ``outline`` and
+``netlist_bench`` passed (24 runs, 34,196 transfers at the model's cycle),
+``lane_power`` passed, and ``flat_timing`` failed on setup -43.1 ps at SS
+in ``func``, from lane 7 to ``scan_out[0]`` (the ``flat_timing`` pending
+row's class); its least lane input delay was 18.3 ps at FF in ``shift``,
+at lane 3's ``lrate_credit``, over the lanes' 17 ps.
+
+The slew items pass with 14.8 ps to spare at SS, on a pin that ends a long
+wire (0.3052 ns at SS against 0.3011 ns at FF). The repair after global
+route left the worst pin 10.8% under its limit, not the 20% sought, so
+this pass rests on release_12's route, and another route may take that
+margin: the slew mend of ``7004113`` is not yet shown to hold whichever
+route the detailed router gives.
+
 Step times
 ----------
 

@@ -51,11 +51,24 @@ top's routed ECO keeps room for slow edges at the lane inputs; the scan
 outputs' margin at the top rests on where each lane chain ends; and the
 top's remaining hold buffers sit behind its own input ports. `make signoff`
 of commit 0157d20, whose RTL and flow files equal release_9's, failed on
-two other machines on items that release_9 passed: two pins in `u_dispatch`
-over the 0.32 ns slew limit at every corner (worst 0.3502 ns at SS) and
-three M6 shorts between top nets and lane 0 at its west edge. Their cause
-is not yet found, and both stand in `signoff/pending` with their figures
-(`runs/release.rst`, section release_10). Timing and power figures on the
+two other machines on two pins in `u_dispatch` over the 0.32 ns slew limit
+(worst 0.3502 ns at SS) and three M6 shorts between top nets and lane 0.
+The last finished layout of both levels is of commit 7004113, whose top
+flow repairs slew after global route towards 20% under the limit and
+routes to the detailed router's last iteration: `make signoff` from a
+clean checkout (run release_12, `runs/release.rst`) gave `SIGNOFF PASS
+rdo_lane` (28 passed) and `SIGNOFF FAIL cuero_rdo` (25 passed; failed:
+electrical, on its stale slew row alone, now removed; open: routing, slack,
+record); the top passed DRC, LVS and IR drop. That top has no pin over the slew limit (worst
+0.3052 ns at SS), but its repair left the worst pin 10.8% under the limit
+at global route, not 20%, so the margin rests on that route. It misses
+setup at SS on 3 of 114 output endpoints (worst -37.0 ps at `scan_out[2]`,
+the lane scan output above), flat timing by 43.1 ps at a lane 7 scan output, and routing on one M6
+short at lane 4's west edge, where a via from an M7 track inside the lane's
+edge lands on M6 past a pin's end. The top's flow on main keeps M7 off the
+lanes' M6 pin edges from global route to the end of detailed route for
+that short; no layout has yet been built with it, and the short stands in
+`signoff/pending` with release_12's figure. Timing and power figures on the
 SRAM's typical-only view are estimates.
 
 The lane holds 64,195 cells at synthesis and 70,297 after routing, against the
